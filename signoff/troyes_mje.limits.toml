@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the specification's estimate of 50,000 standard cells
-cells = 100000
+# planned size: the specification's estimate of about 50,000 standard cells,
+# corrected at trial synthesis to about 70,000 logic cells at eight lanes;
+# the size check allows 1.5 times this
+cells = 70000
 
 [limits]
 ir_drop_pct = 3.0
@@ -71,3 +73,8 @@ min = 0.99
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 29999
+
+# outline fixed at RTL freeze: 285.282 x 158.76 um at 56% utilization, 1.8:1; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 45292
