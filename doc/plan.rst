@@ -431,6 +431,10 @@ cell density in those rows              11,000 / 29,288                        3
 
 The outline is fixed at RTL freeze from the measured area of the first full
 pass (scan flops, clock tree and repair included) and is never enlarged.
+That pass gave 13,002 um2 of cells, and at 56% utilization with the
+macros the outline came to 285.282 x 158.76 um, or 45,291 um2 with the die
+equal to the core. The limits now hold the die area to at most 45,292 um2
+as a goal of every sign-off run, so the block can never grow past it.
 
 Macro walls
 ~~~~~~~~~~~
@@ -584,8 +588,9 @@ total                                                 12,700     56,000
 
 The block thus comes to about 56,000 to 58,000 cells, above the stated
 50,000. The count that sign-off compares is the synthesized logic without
-buffers and ties. The measured count of the first synthesis replaces this
-estimate in the run records.
+buffers and ties. The first synthesis measured 68,797 such cells (69,526 at
+RTL freeze), so the limits now plan 70,000 cells, and the sign-off size
+check allows 1.5 times that.
 
 The requirements let ``LANES`` move between 6 and 8 after trial synthesis, and
 the count alone would point to 7. The specification's limits, however, hold
