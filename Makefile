@@ -140,7 +140,7 @@ GDS_FILES = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(
 GDS_ALLOW_EMPTY = fake.*
 KLAYOUT ?= klayout
 
-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp flow/gds.py
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
@@ -152,6 +152,13 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.stamp scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PICTURE=$@ LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/routed_picture.log; exit 1; }
+
+# Floorplan picture of the final layout: units in colour, no wires
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.stamp scripts/floorplan_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))" \
+	  $(KLAYOUT) -zz -r scripts/floorplan_picture.py > $(FLOW_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/floorplan_picture.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place_detail.stamp scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/placed.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
