@@ -40,8 +40,12 @@ cause was not the mean skew (0 ps between neighbours in the median) but the
 now re-orders each chain within its stripe so that flops of one leaf follow
 each other, which cut links between leaves to 1,971, and hold repair may use
 the HB delay cells. The chain and collar map is written again after the
-tree (``views/troyes_mje.scan_chains.map``, checked by sign-off's rebuilt
-check against the one the flow writes).
+tree, and the committed copy (``views/troyes_mje.scan_chains.map``) was
+taken from this run's build. The sign-off configuration of this run had no
+``[[rebuilt]]`` entry yet, since it was added with the committed map after
+the run, so the report lists ``rebuilt`` as not applicable and this run
+does not show that the map matches the layout. The closing run of the
+frozen outline judges it.
 
 Results
 -------
