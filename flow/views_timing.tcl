@@ -47,12 +47,16 @@ foreach lib $corner_libs {
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# Constraints of the layout mode, in which scan_en and the collar select are
-# free, so that the model holds the arcs of every mode. The ports get no
-# driving cell, because write_timing_model would count it into every arc.
+# Constraints of the functional mode. The ports get no driving cell, because
+# write_timing_model would count it into every arc.
 set port_drivers 0
-read_mode_constraints $layout_sdc
+read_mode_constraints [file join [file dirname $layout_sdc] func.sdc]
 set_propagated_clock [all_clocks]
+
+# scan_en is held low here and high in shift, and either constant would drop
+# its arcs from the model. Left free, it gets setup and hold arcs for its own
+# transitions, while every other arc stays as it is in both modes.
+unset_case_analysis [get_ports $scan_enable_port]
 read_spef $views_dir/$design.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

@@ -1,0 +1,121 @@
+# Timing model against flat timing, and the integration test on the views,
+# included by the top Makefile after the hand-off views
+
+.PHONY: model-check model-check-cases integration
+
+MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
+INTEGRATION_DIR = $(FLOW_DIR)/integration
+MODEL_CHECK_CORNERS = ss tt ff
+INTEGRATION_CORNERS = ss ff
+BLOCK_MODES = func shift
+
+# Comparison point (ps and fF): the slew at every input, clk too, and the load
+# on every output. The tolerance is derived in doc/integration.rst.
+MODEL_CHECK_SLEW = 20
+MODEL_CHECK_LOAD = 5
+MODEL_TOLERANCE = 4
+
+# The wrapper's registers, the wire on each of its port nets (fF) and the
+# slew of its clocks (ps)
+INTEGRATION_REGISTER = DFFHQNx1_ASAP7_75t_L
+INTEGRATION_WIRE = 4.4
+INTEGRATION_CLOCK_SLEW = 20
+
+VIEWS_TIMING_SCRIPTS = scripts/flat_ports.tcl scripts/block_timing.tcl scripts/block_wrapper.py
+MODEL_CHECK_VIEWS = $(FLOW_DIR)/views_ff.stamp
+# Each session takes seconds, so one that runs ten minutes has hung.
+FLAT_PORTS = timeout 600 $(FLOW_PIN) $(PNR_RUN) scripts/flat_ports.tcl
+BLOCK_SESSION = timeout 600 $(FLOW_PIN) $(OPENROAD) -no_init -no_splash -exit
+
+# $(call flat_clock,CORNER,MODE,BOUNDARY,SLEW,PREFIX): the block's clock
+# facts at a corner and mode, which the session of the model takes over
+flat_clock = { PORTS_CORNER=$(1) PORTS_MODE=$(2) PORTS_BOUNDARY=$(3) PORTS_CLOCK_SLEW=$(4) PORTS_CLOCK=$(5).clock \
+  $(FLAT_PORTS) > $(5).clock.log 2>&1 || { grep -v '^ ' $(5).clock.log | tail -5; false; }; }
+
+# $(call model_session,SCRIPT,PREFIX,SETTINGS)
+model_session = { $(3) PORTS_CLOCK=$(2).clock PORTS_OTHER=$(2).pins \
+  $(BLOCK_SESSION) $(1) > $(2).model.log 2>&1 || { grep -v '^ ' $(2).model.log | tail -5; false; }; }
+
+# $(call flat_compare,CORNER,MODE,BOUNDARY,CHECK,SIDE,PREFIX): flat timing of
+# the same ports, compared pin by pin, and the summary line
+flat_compare = { PORTS_CORNER=$(1) PORTS_MODE=$(2) PORTS_BOUNDARY=$(3) PORTS_CHECK=$(4) PORTS_SIDE=$(5) \
+  PORTS_OTHER=$(6).pins PORTS_REPORT=$(6).txt PORTS_TOLERANCE=$(MODEL_TOLERANCE) $(FLAT_PORTS) > $(6).log 2>&1; \
+  status=$$?; grep -E '^$(4)(:| )' $(6).log; \
+  [ $$status -eq 0 ] || grep -q '^$(4) ' $(6).log || grep -v '^ ' $(6).log | tail -5; \
+  [ $$status -eq 0 ]; }
+
+# $(call model_check,CORNER,MODE,MODEL,PREFIX)
+model_check = rm -f $(4).*; \
+  $(call flat_clock,$(1),$(2),clock,$(MODEL_CHECK_SLEW),$(4)) && \
+  $(call model_session,scripts/model_check.tcl,$(4),PORTS_MODE=$(2) MODEL_LIB=$(3) PORTS_SLEW=$(MODEL_CHECK_SLEW) \
+    PORTS_LOAD=$(MODEL_CHECK_LOAD) PORTS_NETLIST=$(MODEL_CHECK_DIR)/troyes_mje_ports.v) && \
+  $(call flat_compare,$(1),$(2),clock,model-check,model,$(4))
+
+# $(call integration,CORNER,MODE,PREFIX)
+integration = rm -f $(3).*; \
+  $(call flat_clock,$(1),$(2),budget,$(INTEGRATION_CLOCK_SLEW),$(3)) && \
+  $(call model_session,scripts/integration.tcl,$(3),PORTS_CORNER=$(1) PORTS_MODE=$(2) \
+    MODEL_LIB=$(VIEWS_DIR)/troyes_mje_$(1).lib PORTS_NETLIST=$(INTEGRATION_DIR)/troyes_mje_wrapper.v \
+    WRAPPER_REGISTER=$(INTEGRATION_REGISTER) WRAPPER_WIRE=$(INTEGRATION_WIRE) \
+    WRAPPER_CLOCK_SLEW=$(INTEGRATION_CLOCK_SLEW)) && \
+  $(call flat_compare,$(1),$(2),budget,integration,wrapper,$(3))
+
+$(MODEL_CHECK_DIR)/troyes_mje_ports.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
+	@mkdir -p $(MODEL_CHECK_DIR)
+	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/troyes_mje.lef --macro troyes_mje --top troyes_mje_ports --clock clk --out $@
+
+# Model check
+# Every port's setup and hold, or clock-to-output, in the model against flat
+# timing of the routed block with the views' parasitics, at each corner and
+# mode. Each pair runs even where an earlier one failed.
+model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
+	@failed=""; \
+	for corner in $(MODEL_CHECK_CORNERS); do \
+	  for mode in $(BLOCK_MODES); do \
+	    { $(call model_check,$$corner,$$mode,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_CHECK_DIR)/$${corner}_$$mode); } \
+	      || failed="$$failed $$corner/$$mode"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-check failed:$$failed"; exit 1; fi
+
+# Each case edits a copy of the slow model, and the check must fail on it in
+# the functional mode with the messages that the case names.
+MODEL_CASES = $(wildcard tests/cases/model_*.sh)
+model-check-cases: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS) $(MODEL_CASES)
+	@[ -n "$(MODEL_CASES)" ] || { echo "model-check-cases: no cases"; exit 1; }
+	@for case in $(MODEL_CASES); do \
+	  name=$$(basename $$case .sh); \
+	  prefix=$(MODEL_CHECK_DIR)/$$name; \
+	  sh $$case $(VIEWS_DIR)/troyes_mje_ss.lib $$prefix-model.lib || { echo "$$name: the case could not be applied"; exit 1; }; \
+	  if cmp -s $(VIEWS_DIR)/troyes_mje_ss.lib $$prefix-model.lib; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  if { $(call model_check,ss,func,$$prefix-model.lib,$$prefix); } > $$prefix-check.txt 2>&1; then \
+	    echo "$$name: the check passed an edited model"; exit 1; \
+	  fi; \
+	  sed -n 's/^# expect: //p' $$case | { \
+	    count=0; \
+	    while read -r expected; do \
+	      count=$$((count + 1)); \
+	      grep -qF -- "$$expected" $$prefix.log || { echo "$$name: no '$$expected' in $$prefix.log"; exit 1; }; \
+	    done; \
+	    [ $$count -gt 0 ] || { echo "$$name: the case expects nothing"; exit 1; }; \
+	  } || exit 1; \
+	  echo "$$name: failed as expected: $$(grep -m1 ': FAIL' $$prefix.log)"; \
+	done
+
+# Integration test
+# A register on every port of the block, read as its abstract and model, at
+# SS and FF in both modes. Each port's slack must equal the block's own flat
+# slack plus the part of its budget that the register and wire leave unused.
+$(INTEGRATION_DIR)/troyes_mje_wrapper.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
+	@mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/troyes_mje.lef --macro troyes_mje --top troyes_mje_wrapper --clock clk \
+	  --register $(INTEGRATION_REGISTER) --out $@
+
+integration: $(MODEL_CHECK_VIEWS) $(INTEGRATION_DIR)/troyes_mje_wrapper.v scripts/integration.tcl $(VIEWS_TIMING_SCRIPTS)
+	@failed=""; \
+	for corner in $(INTEGRATION_CORNERS); do \
+	  for mode in $(BLOCK_MODES); do \
+	    { $(call integration,$$corner,$$mode,$(INTEGRATION_DIR)/$${corner}_$$mode); } || failed="$$failed $$corner/$$mode"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "integration failed:$$failed"; exit 1; fi
