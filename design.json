@@ -54,6 +54,7 @@
       "+test=merge_long",
       "+test=peak",
       "+test=mbist +stuck_macro=payload_bank[5] +stuck_bit=17 +stuck_value=1",
+      "+test=mbist_sweep",
       "+test=config",
       "+test=semi",
       "+test=backpressure",

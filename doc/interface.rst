@@ -145,6 +145,67 @@ Malformed entries are counted in ``DICT_ERROR_COUNT`` and set the error flag
 
 A malformed entry counts once, however many of these rules it breaks.
 
+Merge rate
+~~~~~~~~~~
+
+Every cycle the merge compares one 16-byte chunk of the current probe entry
+with the same chunk of the current build entry, and then retires one entry or
+steps both entries to their next chunk. Strings of 16 bytes or less therefore
+retire one entry a cycle, and an equal pair takes two cycles for its two
+entries. Of a longer entry the merge holds only chunk 0 ahead of time. Its
+later chunks are read from staging once it is the current entry of its side,
+one read a cycle on each side, and a chunk can be compared two cycles after
+its read. Each side's staging holds up to 32 entries, so entries wait there
+whenever the merge falls behind their stream.
+
+An entry has C chunks and is sent in C beats (2 for 17 to 32 bytes, 3 for 33
+to 48 and 4 for 49 to 64). P is the number of leading chunks that it shares
+with the entry it is compared against, so the order is decided in chunk P.
+Entries decided in chunk 0 (P = 0) need only the chunk 0 that is read ahead,
+and they retire one a cycle as long as they wait in staging, like short
+strings. Once staging runs empty, the streams set the pace, which is one entry
+every C cycles on each stream.
+
+For P of 1 or more, the table gives the cycles per retired entry in steady
+state, for entries of one length sent with beats back to back on both
+dictionary streams. Sides alternate when every entry sorts between two
+entries of the other side. A run is a series of unmatched entries on one side
+that all sort below the current entry of the other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - dictionaries
+     - cycles per retired entry
+   * - equal, every probe entry matched
+     - (C + 3) / 2, for any P
+   * - sides alternate
+     - P + 2.5 for C = 2 or 4, and for C = 3 either P + 2 or P + 3,
+       depending on how the series starts
+   * - run, P = C - 1
+     - P + 2
+   * - run, P from 1 to C - 2
+     - P + 3
+
+For example, take 64-byte probe entries that all sort below the current build
+entry and share their first 16 bytes with it (C = 4, P = 1). A probe entry
+that becomes current at cycle t has chunk 0 compared at t, while that cycle's
+staging read fetches chunk 0 of the entry behind it. Chunk 1 is read at t + 1
+and compared at t + 3, which retires the entry, and the next entry is current
+at t + 4. Chunks 2 and 3 are still being read at t + 2 and t + 3, so every
+entry of the run starts the same way and takes 4 cycles. A run of 100 such
+entries adds 400 cycles to the merge, which is also the pace of the probe
+stream at four beats an entry. Had the same entries differed from the build
+entry in their first 16 bytes (P = 0), those waiting in staging would have
+retired one a cycle.
+
+The start of a merge and the map builder's last writes add cycles of their
+own, and the last writes depend on how many probe entries the last group of
+32 holds. A rate is best measured as the difference between two merges that
+differ only in the length of one series, with the same number of probe
+entries in their last group, or with 24 or fewer in both.
+
 
 Probe stream
 ------------

@@ -528,27 +528,15 @@ package mje_tb_tests_pkg;
                lane_results[4], lane_results[5], lane_results[6], lane_results[7]);
     endtask
 
-    // Full-size merge of short strings. Its duration is taken from the
-    // outside: STATUS reads are sent back to back behind the merge-start, and
-    // the merge lasts from the edge that takes the merge-start to the edge
-    // that takes the first read answered with the map valid. Both packets act
-    // at the same distance behind their transfer, because nothing is in flight.
-    task test_merge_short();
-      mje_tb_job job;
-      int base;
+    // A merge's duration, taken from the outside: STATUS reads are sent back
+    // to back behind the merge-start, and the merge lasts from the edge that
+    // takes the merge-start to the edge that takes the first read answered
+    // with the map valid. Both packets act at the same distance behind their
+    // transfer, because nothing is in flight.
+    task time_merge(output int cycles);
       int polls[$];
       logic [31:0] status;
       int done_edge;
-      real rate;
-      base = $urandom_range(50000, 300);
-      send_write(REG_CODE_BASE, 32'(base));
-      load_payload(4096, 85);
-      // one beat an entry, so that the stream rate is no limit
-      job = make_job(8192, 4096, 60, 16, 1'b0, 0, 0);
-      send_sizes(job);
-      queue_dictionaries(job);
-      drain();
-
       send_merge_start();
       done_edge = -1;
       while (done_edge < 0) begin
@@ -561,9 +549,28 @@ package mje_tb_tests_pkg;
         if (done_edge < 0) step(1);
       end
       drain();
-      rate = real'(job.probe_count() + job.build_count()) / real'(done_edge - merge_start_edge);
+      cycles = done_edge - merge_start_edge;
+    endtask
+
+    // full-size merge of short strings
+    task test_merge_short();
+      mje_tb_job job;
+      int base;
+      int cycles;
+      real rate;
+      base = $urandom_range(50000, 300);
+      send_write(REG_CODE_BASE, 32'(base));
+      load_payload(4096, 85);
+      // one beat an entry, so that the stream rate is no limit
+      job = make_job(8192, 4096, 60, 16, 1'b0, 0, 0);
+      send_sizes(job);
+      queue_dictionaries(job);
+      drain();
+
+      time_merge(cycles);
+      rate = real'(job.probe_count() + job.build_count()) / real'(cycles);
       $display("merge of %0d probe and %0d build entries (%0d matches) took %0d cycles",
-               job.probe_count(), job.build_count(), job.match_count(), done_edge - merge_start_edge);
+               job.probe_count(), job.build_count(), job.match_count(), cycles);
       $display("FIGURE merge_entries_per_cycle %0.4f", rate);
       if (rate < 0.99) fail($sformatf("merge rate %0.4f entries a cycle is below 0.99", rate));
 
@@ -613,9 +620,57 @@ package mje_tb_tests_pkg;
       return job;
     endfunction
 
+    // A run of build entries, a run of probe entries and one entry in both.
+    // All share their first `shared` chunks and differ in the next one.
+    function mje_tb_job make_run_job(int build_run, int probe_run, int length, int shared);
+      mje_tb_job job;
+      text_t t;
+      job = new();
+      job.split_last_percent = 0;
+      t = text_fill('0, 0, length, 1'b0);
+      for (int i = 0; i <= build_run + probe_run; i++) begin
+        t.bytes[16 * shared] = 8'(16 + i / 200);
+        t.bytes[16 * shared + 1] = 8'(16 + i % 200);
+        if (i >= build_run) job.add_entry(SIDE_PROBE, t, STYLE_NORMAL);
+        if (i < build_run || i == build_run + probe_run) job.add_entry(SIDE_BUILD, t, STYLE_NORMAL);
+      end
+      job.finish();
+      return job;
+    endfunction
+
     task probe_job(mje_tb_job job, int base, int extra_beats);
       send_code_run(base, job.probe_count());
       send_random_codes(extra_beats, base, base + job.probe_count() + 16);
+    endtask
+
+    // Two merges of 64-byte entries that differ only in the length of the
+    // probe run, whose entries sort below the current build entry. The build
+    // run of 40 entries ahead lets the probe staging fill first. Both run
+    // lengths must leave the map builder the same last words to write, so
+    // that the start and the end of the two merges cancel. Each added entry
+    // may then take at most `limit` cycles.
+    task time_probe_runs(int base, int shared, int short_run, int long_run, int limit);
+      mje_tb_job job;
+      int lengths[2];
+      int cycles[2];
+      int added;
+      lengths = '{short_run, long_run};
+      foreach (lengths[i]) begin
+        job = make_run_job(40, lengths[i], 64, shared);
+        send_sizes(job);
+        queue_dictionaries(job);
+        drain();
+        time_merge(cycles[i]);
+        probe_job(job, base, 4);
+        drain();
+      end
+      added = long_run - short_run;
+      $display("probe runs sharing %0d chunks: %0d and %0d entries merged in %0d and %0d cycles, %0.3f cycles an added entry",
+               shared, short_run, long_run, cycles[0], cycles[1], real'(cycles[1] - cycles[0]) / real'(added));
+      if (cycles[1] - cycles[0] > limit * added) begin
+        fail($sformatf("probe run sharing %0d chunks: %0d cycles for %0d more entries, more than %0d an entry",
+                       shared, cycles[1] - cycles[0], added, limit));
+      end
     endtask
 
     task test_merge_long();
@@ -682,6 +737,11 @@ package mje_tb_tests_pkg;
       start_job(job);
       probe_job(job, base, 20);
       drain();
+      read_all_registers();
+
+      // merge rate of long strings
+      time_probe_runs(base, 0, 3, 23, 1);
+      time_probe_runs(base, 1, 32, 160, 4);
       read_all_registers();
     endtask
 
@@ -839,6 +899,64 @@ package mje_tb_tests_pkg;
       job = make_job(400, 400, 60, 16, 1'b0, 0);
       start_job(job);
       probe_job(job, base, 20);
+      drain();
+      send_write(REG_ERRORS, 32'h3f);
+      read_all_registers();
+    endtask
+
+    function void set_stuck_cell(string target, int address, int bit_index, bit value);
+      fakeram_256x64_faults::set_cell(target, address, bit_index, value);
+      fakeregfile_128x64_faults::set_cell(target, address, bit_index, value);
+    endfunction
+
+    // One stuck cell in each of the 20 memories in turn, with both stuck
+    // values and a new word and bit each time, then a clean run. Every BIST
+    // run must flag exactly the memory that holds the cell.
+    task test_mbist_sweep();
+      string names[4] = '{"map_bank", "payload_bank", "staging_build", "staging_probe"};
+      int copies[4] = '{8, 8, 2, 2};
+      string targets[$];
+      mje_tb_job job;
+      int base;
+      int done_edge;
+      logic [31:0] value;
+      foreach (names[kind]) begin
+        for (int copy = 0; copy < copies[kind]; copy++) targets.push_back($sformatf("%s[%0d]", names[kind], copy));
+      end
+      targets.push_back("");
+
+      foreach (targets[memory]) begin
+        int address;
+        int bit_index;
+        bit level;
+        // the staging memories have 128 words
+        address = (37 * memory + 11) % ((memory < 16) ? 256 : 128);
+        bit_index = (13 * memory + 5) % 64;
+        level = memory[0];
+        model.stuck_fail_mask = (targets[memory] == "") ? '0 : 20'(1 << bist_fail_bit(targets[memory]));
+        set_stuck_cell(targets[memory], address, bit_index, level);
+        send_bist_start();
+        wait_bist_done(done_edge);
+        read_reg(REG_BIST_FAIL, value);
+        if (targets[memory] == "") begin
+          $display("no stuck cell: BIST_FAIL %05h", value[19:0]);
+        end else begin
+          $display("stuck cell in %s word %0d bit %0d at %0d: BIST_FAIL %05h, expected %05h",
+                   targets[memory], address, bit_index, level, value[19:0], model.stuck_fail_mask);
+        end
+        if (value[19:0] !== model.stuck_fail_mask) begin
+          fail($sformatf("BIST_FAIL %05h, expected %05h", value[19:0], model.stuck_fail_mask));
+        end
+      end
+      read_all_registers();
+
+      // the memories work again without a stuck cell
+      base = $urandom_range(1000, 0);
+      send_write(REG_CODE_BASE, 32'(base));
+      load_payload(300, 80);
+      job = make_job(300, 300, 60, 16, 1'b0, 0);
+      start_job(job);
+      probe_job(job, base, 10);
       drain();
       send_write(REG_ERRORS, 32'h3f);
       read_all_registers();
@@ -1760,6 +1878,7 @@ package mje_tb_tests_pkg;
         "merge_long": test_merge_long();
         "peak": test_peak();
         "mbist": test_mbist();
+        "mbist_sweep": test_mbist_sweep();
         "config": test_config();
         "semi": test_semi();
         "backpressure": test_backpressure();
