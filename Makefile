@@ -216,16 +216,20 @@ $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out $@
 
 # Whole sign-off of the routed block, then our own checks on it: the
-# floorplan and scan targets, the macro tap offsets and equivalence of the
-# final netlist. Each runs even where an earlier one failed.
+# floorplan and scan targets, the macro tap offsets, equivalence of the
+# final netlist, and the hand-off views written from the same layout with
+# their checks and those checks' bad-input cases. Each runs even where an
+# earlier one failed.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory flow-check CHECK_DEF=$(FLOW_DIR)/final.def CHECK_MAP=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed flow-check"; \
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_DEF=$(FLOW_DIR)/final.def \
 	  CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.map \
 	  UTILIZATION_LIMIT=56 || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Reference and cycle models
@@ -286,14 +290,50 @@ $(VIEWS_DIR)/troyes_mje.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-.PHONY: views
+# The abstract is held to the routed DEF, pin by pin and strap by strap.
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(FLOW_DIR)/final.def $(filter %.lef,$(FLOW_PLATFORM))
+
+# Every check runs even where an earlier one failed.
+.PHONY: views lef-check-cases
 views: $(FLOW_DIR)/views_ff.stamp $(VIEWS_DIR)/troyes_mje.v $(VIEWS_DIR)/troyes_mje.gds
 	@for view in $(VIEWS_FILES); do \
 	  [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
 	@cmp -s $(FLOW_DIR)/final.v $(VIEWS_DIR)/troyes_mje.v && cmp -s $(FLOW_DIR)/final.gds $(VIEWS_DIR)/troyes_mje.gds \
 	  || { echo "views: the netlist or GDS differs from the final layout's"; exit 1; }
-	@$(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl > $(FLOW_DIR)/views_check.log 2>&1 \
-	  || { grep -v '^ ' $(FLOW_DIR)/views_check.log | tail -20; exit 1; }
-	@grep -E '^(RTL top|LEF|netlist, SPEF and SDC|(ss|tt|ff) model|views):' $(FLOW_DIR)/views_check.log
-	@ls -l $(VIEWS_FILES)
+	@failed=""; \
+	if $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl > $(FLOW_DIR)/views_check.log 2>&1; then \
+	  grep -E '^(RTL top|LEF|netlist, SPEF and SDC|(ss|tt|ff) model|views):' $(FLOW_DIR)/views_check.log; \
+	else \
+	  grep -v '^ ' $(FLOW_DIR)/views_check.log | tail -20; failed="$$failed views-check"; \
+	fi; \
+	( $(ABSTRACT_CHECK) --lef $(VIEWS_DIR)/troyes_mje.lef > $(FLOW_DIR)/abstract_check.log 2>&1; \
+	  $(call check_passed,abstract,$(FLOW_DIR)/abstract_check.log) ) || failed="$$failed abstract"; \
+	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory integration || failed="$$failed integration"; \
+	ls -l $(VIEWS_FILES); \
+	if [ -n "$$failed" ]; then echo "make views failed:$$failed"; exit 1; fi
+
+# Each case spoils a copy of the abstract, and the check must fail on it
+# with the messages that the case names.
+LEF_CASES = $(wildcard tests/cases/lef_*.tcl)
+lef-check-cases: $(FLOW_DIR)/views_layout.stamp
+	@[ -n "$(LEF_CASES)" ] || { echo "lef-check-cases: no cases"; exit 1; }
+	@for case in $(LEF_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  CASE_LEF=$(VIEWS_DIR)/troyes_mje.lef CASE_OUT=$(FLOW_DIR)/$$name.lef tclsh $$case > $(FLOW_DIR)/$$name.log 2>&1 \
+	    && ! cmp -s $(VIEWS_DIR)/troyes_mje.lef $(FLOW_DIR)/$$name.lef \
+	    || { echo "$$name: the case could not be applied"; tail $(FLOW_DIR)/$$name.log; exit 1; }; \
+	  if $(ABSTRACT_CHECK) --lef $(FLOW_DIR)/$$name.lef > $(FLOW_DIR)/$$name.check 2>&1; then \
+	    echo "$$name: the check passed a spoiled abstract"; exit 1; \
+	  fi; \
+	  grep -q '^# expect: ' $$case || { echo "$$name: the case expects nothing"; exit 1; }; \
+	  sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	    grep -qF -- "$$expected" $(FLOW_DIR)/$$name.check \
+	      || { echo "$$name: no '$$expected' in the check's report"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$name: failed as expected: $$(grep -m1 'abstract: FAIL' $(FLOW_DIR)/$$name.check)"; \
+	done
+
+# Timing model check and integration test on the views
+include scripts/views.mk

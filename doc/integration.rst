@@ -7,15 +7,21 @@ in the interface specification, section Ports. All signal pins are on M4,
 the streams, clock, reset and scan on the west edge and the results on the
 east edge, and the supplies come in from above on M9.
 
-The views are written from the routed layout by ``make views``. The target
-builds nothing new in the layout, runs outside CI and fails when a view is
-missing, empty or fails its checks.
+The views are written by ``make signoff`` from the same routed layout that
+it signs off (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+of one flow folder), so one clean run gives the signed-off layout and every
+view. ``make views`` writes and checks them again without the sign-off.
+Neither target builds anything new in the layout, both run outside CI, and
+both fail when a view is missing, empty or fails its checks. The figures in
+this note belong to the final layout of the run record Sign-off in the
+frozen outline.
 
 
 Views
 -----
 
-Every view lies in ``build/views``.
+Every view lies in ``build/views``, except the scan chain and collar map,
+which is kept under version control in ``views``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +30,8 @@ Every view lies in ``build/views``.
    * - file
      - contents
    * - ``troyes_mje.lef``
-     - abstract with the 957 signal pins, ``VDD`` and ``VSS``, and
-       obstructions over the whole die on M1 to M9
+     - abstract with the 957 signal pins on M4, ``VDD`` and ``VSS`` on M9,
+       and obstructions over the whole die on M1 to M9
    * - ``troyes_mje_ss.lib``
      - timing model at SS (0.63 V, 100 C)
    * - ``troyes_mje_tt.lib``
@@ -40,13 +46,16 @@ Every view lies in ``build/views``.
      - final netlist, with the clock tree, repair buffers and scan chains
    * - ``troyes_mje.gds``
      - final layout
+   * - ``views/troyes_mje.scan_chains.map``
+     - scan chains and BIST collars of the final layout (section Scan)
 
 The kit's extraction rules hold a single model, so the one SPEF serves every
 corner. The SRAM macros have no layout in the kit and stay empty cells in
 the GDS, so the chip's merge must supply them or treat them as black boxes.
 The abstract blocks every layer the block uses, so the top routes nothing
 across it. The M9 straps, and with them the supply pins, run 9 nm past the
-north and south die edges, as they do in the layout.
+north and south die edges, as they do in the layout, and the obstructions
+run 23 nm past them. A neighbour abutting those edges must allow for that.
 
 
 Timing models
@@ -55,59 +64,215 @@ Timing models
 Each model is written in a session that has only its own corner's
 libraries loaded. With a second corner in the session, the fast model got
 the slow clock-to-output and would have hidden hold misses at the top. The
-models are written in the layout mode, in which ``scan_en`` and the collar
-select are free, so they hold the arcs of the functional, BIST and shift
-paths together. Every input but ``clk`` has setup and hold arcs from
-``clk``, and every output a clock-to-output arc. The macros have typical
-views only, which every corner uses with the 10% derate of the constraints.
+ports get no driving cell in these sessions, because the model would count
+the driver into every arc (about 25 ps on ASAP7). The top must therefore
+time the block's inputs with its own drivers. Outputs were characterized
+over loads up to 92 fF. The macros have typical views only, which every
+corner uses with the 10% derate of the constraints.
 
-The ports get no driving cell in these sessions, because the model would
-count the driver into every arc (about 25 ps on ASAP7). The top must
-therefore time the block's inputs with its own drivers. Outputs were
-characterized over loads up to 92 fF.
+The models are written in the functional mode with ``scan_en`` left free.
+Every input but ``clk`` has setup and hold arcs from ``clk``, and every
+output a clock-to-output arc. One model serves the functional and the shift
+mode, because no arc depends on the clock period and the two modes differ
+only in the level of ``scan_en``. Held at either level, ``scan_en`` would
+lose its own arcs, which time its transitions between capture and shift.
+The top sets ``scan_en`` by case analysis in each mode, as the block's
+constraints do. The BIST mode only holds the collar select, which removes
+paths, so the model is at worst pessimistic there.
+
+The setup and hold arcs include the block's 5% derates. The clock-to-output
+arcs and the clock tree paths do not, so the top's own 5% cell derate must
+reach the block as it reaches any other cell, and the top must set no check
+derate on it.
 
 The arcs count from the ``clk`` pin and so include the block's clock tree.
-The model gives the tree's insertion delay on ``clk`` as its earliest and
-latest arrival at a clock sink. The figures below are at the fastest input
-slew.
+The top must therefore time the block with a propagated clock. With an
+ideal clock, OpenROAD's timer takes the tree back out of the arcs, so the
+clock-to-output comes out short by the latest arrival in the table below.
+The model gives the tree's earliest and latest arrival at a clock sink on
+``clk``, without derate. The port budgets count from the mean register
+arrival, which the model does not carry.
 
 ======  =============  ===========  ==========================
 corner  earliest (ps)  latest (ps)  mean register arrival (ps)
 ======  =============  ===========  ==========================
-SS      118            312          298
-TT      93             242
-FF      78             204          189
+SS      123            317          282
+TT      97             246          218
+FF      82             208          183
 ======  =============  ===========  ==========================
 
-The mean register arrivals come from the final layout's clock report, which
-covers SS and FF only. The top's clock tree should reach the block's
-``clk`` pin so that these arrivals line up with its own registers. The
-block closed hold at FF with +5.9 ps, so there is little room for a clock
-that reaches the block's registers later than the registers that drive its
-inputs.
+The figures are at 20 ps of slew on ``clk``. The mean register arrival is
+the mid arrival of the rising edge, averaged over the registers in a flat
+session of each corner with the views' parasitics. The final layout's
+clock report gives 298 and 189 ps, because it counts the sign-off driver on
+``clk`` in. The top's clock tree should reach ``clk`` so that the block's
+registers line up with its own. A tree that took the midpoint of the
+earliest and latest arrival as the block's insertion delay would clock the
+block's registers 62 ps late at SS. The block closed hold at FF with
++5.9 ps, so there is little room for a clock that reaches the block's
+registers later than the registers that drive its inputs.
+
+``make model-check`` compares every port of each model with flat timing of
+the routed block, on the final layout with the views' parasitics, at the
+same corner. It runs in the functional and the shift mode, and leaves
+``scan_en`` free in shift on both sides, so that its arcs are compared too.
+Both sides time the ports from and to the edge at ``clk``, with 20 ps of
+slew on every input and the sign-off load of 5 fF on every output. At each
+pin the check compares, for rising and falling data, the required time of
+an input and the arrival at an output. It fails on a port or arc that
+either side lacks, and on a difference over 4 ps.
+
+The tolerance covers the interpolation of the model's tables. The setup and
+hold tables have points at 20 ps on both axes, so they need none. The
+clock-to-output tables have load points at 2.88 fF and at 11.52 or
+23.04 fF, so the 5 fF falls between two points. The error of linear
+interpolation there is at most half the product of the distances to those
+points times the table's second derivative. With the largest second
+derivative that the table shows on either side, the check finds this bound
+at 3.1 ps at SS. With 0 ps of slew and 0.04 fF of load, where the bound is
+zero, the model still differed from flat timing by up to 1.0 ps at SS. The
+tolerance is the sum, rounded up to 4 ps.
+
+=======  ========================  ========================
+corner   largest difference (ps)   interpolation bound (ps)
+=======  ========================  ========================
+SS       0.69                      3.08
+TT       0.51                      1.95
+FF       0.49                      1.76
+=======  ========================  ========================
+
+Both modes gave the same differences. ``make model-check-cases`` runs the
+check on edited copies of the SS model and requires it to fail with the
+messages that each case names. One case asks for the data at ``bdict_valid``
+25 ps earlier in its setup arc, which the check finds as a difference of
+-24.99 ps. The other leaves out the hold arc of ``result_ready``.
 
 
-Port budgets
-------------
+Integration test
+----------------
+
+``make integration`` puts the block into a wrapper with a register
+(``DFFHQNx1_ASAP7_75t_L``) on every port bit and 4.4 fF of wire, about
+20 um, on every port net. The block is read only as the views give it, as
+its abstract and timing model, and the wrapper is timed in OpenROAD at SS
+and FF in the functional and the shift mode, with ``scan_en`` free in shift
+as in the model check. The block's clock reaches ``clk`` at the edge with
+20 ps of slew. The wrapper's registers have an ideal clock where the
+block's constraints put the outside registers: at the late arrival of the
+register that the budgets count from for setup, and at its early arrival
+for hold.
+
+Each port's slack in the wrapper must equal the block's own slack at that
+port plus the part of its budget that the wrapper's register and wire leave
+unused, within the 4 ps of the model check. The block's own slack comes
+from flat timing of the routed block with its own constraints at the same
+corner and mode, with the slew and load that the wrapper gives the pin. The
+unused part of a budget is the budget less the register's clock-to-output
+and the wire at an input, and less the register's setup or hold time and
+the wire at an output. The test also fails where a slack is negative.
+
+======  =====  ========================================  ========================================
+corner  mode   worst setup slack (ps)                    worst hold slack (ps)
+======  =====  ========================================  ========================================
+SS      func   +501.6 at ``pdict_last``                  +31.6 at ``result_data[380]``
+               (block +90.9, unused 410.7)               (block +58.3, unused -26.4)
+SS      shift  +9251.6 at ``pdict_last``                 +31.6 at ``result_data[380]``
+               (block +8840.9, unused 410.7)             (block +58.3, unused -26.4)
+FF      func   +837.7 at ``pdict_last``                  +5.6 at ``result_data[62]``
+               (block +384.4, unused 453.3)              (block +25.8, unused -20.1)
+FF      shift  +9587.6 at ``scan_en``                    +5.6 at ``result_data[62]``
+               (block +5635.0, unused 3952.6)            (block +25.8, unused -20.1)
+======  =====  ========================================  ========================================
+
+Every port agreed within 0.85 ps at SS and 0.56 ps at FF. The minimum
+output delay of 0 ps in the budgets leaves nothing for the hold time of the
+chip's register. The wrapper's register took 26 ps of it at SS and 20 ps at
+FF, which left ``result_data[62]`` with +5.6 ps of hold at FF. A chip
+register with a longer hold time, or with a clock later than the block's
+reference register, needs hold buffers on those outputs.
+
+
+Clock
+-----
+
+``clk`` enters on the west edge and drives one tree of SLVT buffers and
+clock gates to the 13,316 registers. The functional and BIST modes run it
+at 1.25 ns and the shift mode at 10 ns. The chip must time the block with a
+propagated clock, as the section Timing models explains, and should
+balance its own registers against the mean arrival at the block's
+registers, from which the port budgets count. Sign-off measured the arrivals with the
+``BUFx4_ASAP7_75t_L`` of the constraints in front of ``clk``, so they are a
+little later than the model's figures at 20 ps of slew.
+
+======  ========================  ==============
+corner  mean arrival (ps)         port skew (ps)
+======  ========================  ==============
+SS      300                       26.2
+TT      230                       20.9
+FF      192                       18.4
+======  ========================  ==============
+
+The port skew is the largest distance from the mean of the arrival at any
+of the 1,117 registers on port paths, against a limit of 62.5 ps (5% of
+the period). Over all registers the final layout's clock report gives
+271.8 to 327.0 ps at SS and 170.8 to 210.0 ps at FF, and sign-off gives a
+clock slew of 30 ps at the registers at TT.
+
+The macros are not on the register tree. The clock pins of each channel's
+two macros hang on a tap buffer of their own (``BUFx12f_ASAP7_75t_SL``) at
+the channel's mouth, on a net named after the channel, such as
+``channel_map_bank_0_1_clock``. The clock-tree stage connects the tap's
+input to the tree net that puts the macros at least 25 ps ahead of every
+register that drives their inputs at FF. Clocking the macros early gives
+their inputs the hold time they need without a wall of hold buffers in
+the channels. In the final layout the macros lead those registers by 29.4
+to 90.2 ps at FF and by 48.5 to 137.6 ps at SS. The taps are internal, and
+the chip sees only ``clk``.
+
+
+Reset
+-----
+
+``rst_n`` is a synchronous reset, active low and sampled at every rising
+edge of ``clk``, so the clock must run while it is low. It is a timed input
+with the budget of the next section, so the chip must drive it from its own
+registers on the same clock. One low sample is the minimum reset. It
+reaches every register of the block by the third edge after it, and
+``probe_ready`` rises at the fourth edge after the last low sample.
+
+Reset sets every register and counter to its reset value, marks the map
+absent and ends a merge or BIST run. It leaves the memories alone, so the
+payload table survives a reset but the map must be merged again. The scan
+chains are not reset. The port behaviour in and after reset is given in the
+interface specification, section Reset.
+
+
+Port budgets and pin sides
+--------------------------
 
 The budgets are the time that the chip may use outside the block, counted
 from the mean clock arrival of the block's registers. Each applies in both
 directions of its stream, so ``bdict_ready`` has 500 ps of output delay and
-``result_ready`` 625 ps of input delay.
+``result_ready`` 625 ps of input delay. Every signal pin is a
+0.084 x 0.024 um rectangle on M4 at the die edge. The positions below are
+in um from the south die edge, and the abstract gives each pin exactly.
 
-====================================  ==========  ======================
-ports                                 edge        outside the block
-====================================  ==========  ======================
-``bdict_*``, ``pdict_*``              west        500 ps
-``probe_*``                           west        550 ps
-``result_*``                          east        625 ps
-``rst_n``, ``scan_en``, ``scan_in``   west        500 ps, 4 ns in shift
-``scan_out``                          west        500 ps, 4 ns in shift
-====================================  ==========  ======================
+==================  =====  ==================  =====  ======================
+ports               edge   position (um)       pins   outside the block
+==================  =====  ==================  =====  ======================
+``bdict_*``         west   98.16 to 114.98     136    500 ps
+``probe_*``         west   70.42 to 85.42      131    550 ps
+``clk``             west   82.03               1
+``rst_n``           west   81.46               1      500 ps, 4 ns in shift
+``scan_*``          west   58.03 to 65.93      33     500 ps, 4 ns in shift
+``pdict_*``         west   37.01 to 56.04      136    500 ps
+``result_*``        east   41.23 to 109.51     519    625 ps
+==================  =====  ==================  =====  ======================
 
-The minimum external delay is 0 ps on every port. The budgets of ``rst_n``
-and the scan ports are 40% of the period and are our own choice, so they
-must be confirmed by the chip. The block was signed off with a
+The minimum external delay is 0 ps on every port. In the shift mode the
+streams keep their budgets, which bind nothing at 10 ns. The budgets of
+``rst_n`` and the scan ports are 40% of the period and are our own choice,
+so they must be confirmed by the chip. The block was signed off with a
 ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output, and
 ``troyes_mje.sdc`` keeps both. Its port delays name the register nearest
 the mean arrival as their reference pin.
@@ -117,22 +282,41 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9, in 1.6 um straps that run north to
-south over the whole die at 5.4 um per net, the two nets alternating. M8
-carries straps of the same width and pitch across them, and neither layer
-holds signals.
+south over the whole die at 5.4 um per net, the two nets alternating. The
+first ``VSS`` strap starts 1.2 um and the first ``VDD`` strap 3.9 um from
+the west edge, which gives 52 ``VDD`` and 53 ``VSS`` straps. M8 carries
+straps of the same width and pitch across them, and neither layer holds
+signals.
+
+The chip must supply 0.7 V, the voltage of the typical libraries (the SS
+and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
+144 mW in the workload run at TT, about 205 mA, of which 130 mW are the
+SRAM macros as their Liberty states them.
 
 The block was analysed for static drop on an assumed array of copper
 micro-bumps at 40 um pitch with 20 um pads. Every bump over the block is a
 supply bump, ``VDD`` and ``VSS`` alternate in a checkerboard, and the array
-is centred on the die with a ``VDD`` bump in the middle. The drop came to
-1.64% on ``VDD`` and 1.47% on ``VSS`` against a limit of 3% of 0.7 V. The
-phase of the real array against the block is not known, and a shift of
-half a pitch raised the drop to about 2.5%. A chip whose bumps differ from
-this array must analyse the drop again.
+is centred on the die with a ``VDD`` bump in the middle, which puts 17
+``VDD`` and 18 ``VSS`` bumps over the die. Each pad feeds the straps of its
+net along the chord that it covers.
+
+=======  ===============  ==================================================
+net      static drop      worst place
+=======  ===============  ==================================================
+``VDD``  1.64%, 11.5 mV   ``u_merge.staging_build[0]`` macro, north-west
+``VSS``  1.47%, 10.3 mV   ``u_merge.staging_probe[0]`` macro, south-west
+=======  ===============  ==================================================
+
+The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
+assumed array, on the workload run's activity and on the macros' power,
+which is an estimate. The phase of the real array against the block is not
+known, and a shift of half a pitch in x, y or both gave 1.14% to 2.54%. A
+chip whose bumps differ from this array, or that puts signal bumps over
+the block, must analyse the drop again. No dynamic drop was analysed.
 
 
-Scan and memory test
---------------------
+Scan
+----
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 shifted at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test
@@ -146,11 +330,11 @@ port             width  use
 ``scan_out``     16     chain outputs, not reset
 ===============  =====  ==========================================
 
-The chains hold 832 or 833 flops each. Every scan flop has only an inverting
-output, so each stage inverts what it shifts, and a chain of odd length
-inverts overall. The test program must follow the chain and collar map
-``views/troyes_mje.scan_chains.map``, which matches the final layout. It
-has three kinds of line:
+Twelve chains hold 832 flops and four hold 833, 13,316 in all. Every scan
+flop has only an inverting output, so each stage inverts what it shifts,
+and the four chains of odd length invert overall. The test program must
+follow the chain and collar map ``views/troyes_mje.scan_chains.map``, which
+matches the final layout. It has three kinds of line:
 
 * ``chain INDEX IN_PORT OUT_PORT LENGTH INVERTED``, one for each chain,
 * ``flop INDEX POSITION INSTANCE X_UM Y_UM POLARITY``, one for each flop in
@@ -167,18 +351,63 @@ payload bank 0 reports in bit 8 and that its fail flag is flop 628 of
 chain 11.
 
 
+
+Memory test
+-----------
+
+The block tests its 20 memories itself with one March C- run, started and
+read back by configuration packets on the probe stream, so the test program
+needs only the functional ports and ``clk`` at 800 MHz. The packets and the
+answers to expect are given in the memory test sequence, section Sequence,
+and the memory behind each ``BIST_FAIL`` bit in its section Fail flags. A
+run took 2,566 cycles from the start packet to done in the testbench, about
+3.2 us. It leaves every memory at zero and the map absent, so the payload
+table must be loaded and the map merged again before the next job. The BIST
+mode was signed off at 1.25 ns like the functional mode.
+
+
 Checks
 ------
 
-``make views`` reads every view back and checks it before it passes. The
-abstract must have a pin for every port bit of the RTL top with the same
-direction, ``VDD`` as power and ``VSS`` as ground on M9, and obstructions
-on every routing layer up to M9. The netlist is linked, the SPEF read onto
-it and the SDC read after both, and every driver with a load must have
-parasitics. Each Liberty file is read by OpenROAD and must give every port
-with its direction, an arc from ``clk`` on every other port, the supply
-pins, and the voltage and temperature of its corner's cell libraries. The
-clock tree's latest arrival must fall from SS to TT to FF, which a model
-written with a second corner loaded would not do. The netlist and GDS must
-equal the final layout's. The target prints the summary of these checks
-and the size of every view.
+``make views``, and with it ``make signoff``, reads every view back and
+checks it before it passes. Every check runs even where an earlier one
+failed.
+
+The abstract must have a pin for every port bit of the RTL top with the
+same direction, ``VDD`` as power and ``VSS`` as ground on M9, and
+obstructions on every routing layer up to M9. It is then held to the final
+DEF by ``scripts/check_abstract.py``. The outline must equal the die, and
+every signal pin must have exactly the rectangles, layer and direction of
+the DEF's pin and lie on the die edge. Each supply pin must have exactly
+the straps of its net on the top layer of the DEF's special wiring (the 52
+and 53 M9 straps), because that is where the chip's grid meets the block.
+Every routing layer that holds a wire, a pin or a cell shape of the block
+must be blocked over the whole die.
+
+The netlist is linked, the SPEF read onto it and the SDC read after both,
+and every driver with a load must have parasitics. Each Liberty file is
+read by OpenROAD and must give every port with its direction, an arc from
+``clk`` on every other port, the supply pins, and the voltage and
+temperature of its corner's cell libraries. The clock tree's latest arrival
+must fall from SS to TT to FF, which a model written with a second corner
+loaded would not do. The netlist and GDS must equal the final layout's.
+The model check and the integration test of the sections above follow.
+The target prints the summary of these checks and the size of every view.
+
+``make lef-check-cases`` spoils copies of the abstract and requires the
+abstract check to fail on each with the messages that the case names.
+``make signoff`` runs it, and ``make model-check-cases``, after the views. One
+case moves ``rst_n`` by 0.48 um along the west edge. The other cuts one
+``VSS`` strap 2 um short of the north edge and drops the M3 obstruction.
+
+
+Estimates
+---------
+
+These figures rest on assumptions that the chip must confirm:
+
+* The SRAM macros have typical timing views only, which every corner uses
+  with a 10% derate, so every path to or from a macro pin is an estimate.
+  Their power is what their Liberty states.
+* The bump array is assumed, and with it the static drop.
+* The budgets of ``rst_n`` and the scan ports are our own choice.

@@ -17,13 +17,14 @@ set ::clock_tree_built 1
 # the router's patches.
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
-# Constraints of the functional mode, with port budgets counted from the
-# mean register arrival of this layout
-read_mode_constraints [file join [file dirname $layout_sdc] func.sdc]
-set_propagated_clock [all_clocks]
-write_sdc -digits 3 $views_dir/$design.sdc
-
 # Parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/$design.spef
+
+# Constraints of the functional mode
+# They are read on the extracted parasitics, so that the port budgets count
+# from the same mean register arrival as in sign-off.
+read_mode_constraints [file join [file dirname $layout_sdc] func.sdc]
+set_propagated_clock [all_clocks]
+write_sdc -digits 3 $views_dir/$design.sdc
