@@ -13,8 +13,9 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to the final layout of the run record Sign-off in the
-frozen outline.
+this note belong to Release 1.0, the final layout of the closing run in the
+frozen outline (commit 8e50ed2), whose layout equals that of the first
+run that signed off in this outline.
 
 
 Views

@@ -65,8 +65,28 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 0
      - 0
      - core 45,291 um2, 55.5%
+   * - `closing`_
+     - 8e50ed2
+     - GDS and views, SIGNOFF PASS from a clean checkout
+     - +103.7 / +103.7
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 55.5%
+   * - `release`_
+     - 8e50ed2
+     - release run on the closing build, SIGNOFF PASS
+     - +103.7 / +103.7
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 55.5%
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
 .. _first_pass: first_pass.rst
 .. _signoff_pass: signoff_pass.rst
+.. _closing: closing.rst
+.. _release: release.rst
