@@ -113,8 +113,7 @@ Own checks
 
 ::
 
-  PASS chains (16 chains of 832 to 833, limit 1250)        floorplan and scan targets, 14 items
-  eqcheck exit 0 (0 is equivalent)                          final netlist against the RTL, scan_en low
+  PASS chains (16 chains of 832 to 833, limit 1250)
   scan-sim: PASS, 16 chains shift as the map states
   reset-xcheck: PASS, build/flow/final.v: bdict_ready, pdict_ready, probe_ready, result_valid known from reset on
   vt share: PASS, SLVT is 3.0% of the cells (limit 28%)
@@ -126,8 +125,10 @@ Own checks
   lef_moved_pin: failed as expected: abstract: FAIL, 1 problem in build/flow/lef_moved_pin.lef
   model_setup_late: failed as expected: model-check ss func: ... -24.99 ps (bdict_valid setup) ...: FAIL, 2 problems
 
-The model check passed at SS, TT and FF in both modes, and the integration
-test at SS and FF in both modes.
+The floorplan and scan target check passed all 14 items, and the
+equivalence check proved the final netlist equal to the RTL with
+``scan_en`` held low (exit status 0). The model check passed at SS, TT and
+FF in both modes, and the integration test at SS and FF in both modes.
 
 Not checked
 -----------
