@@ -5,6 +5,13 @@ file mkdir $out
 
 set_thread_count 8
 
+# Units kept apart
+# With "units" after the folder, every module keeps its own cells, for the
+# count by unit. Logic is still optimised across the module borders.
+if {[lindex $argv 1] eq "units"} {
+  set_keep_hierarchy -all -across
+}
+
 # Libraries
 # SLOW_LIBERTY lists the SS cells first, which sets the units (ps, fF), and the macros last.
 read_liberty {*}$env(SLOW_LIBERTY)

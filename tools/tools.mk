@@ -39,8 +39,23 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
 
 $(SYNTH_SDC): $(SYNTH_NETLIST)
 
-.PHONY: synth synth-timing equivalence
+.PHONY: synth synth-timing equivalence units
 synth: $(SYNTH_NETLIST)
+
+# Cells by unit
+# The same synthesis with every module kept, optimised across the borders,
+# counted by scripts/unit_cells.py.
+UNITS_DIR = build/units
+
+$(UNITS_DIR)/units.rst: tools/synth.tcl scripts/unit_cells.py $(RTL_FILES) $(wildcard constraints/*.sdc)
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	$(SYNTH) tools/synth.tcl $(UNITS_DIR) units > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; exit 1)
+	python3 scripts/unit_cells.py $(UNITS_DIR)/troyes_mje.v troyes_mje $(SLOW_LIBERTY) > $@.new
+	mv $@.new $@
+	cat $@
+
+units: $(UNITS_DIR)/units.rst
 
 # Timing after synthesis
 # Ideal clocks and no wires, so the figures are only a first look.
