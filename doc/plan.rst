@@ -273,6 +273,109 @@ result gives no beat. The output register has a skid stage, and
 ``result_ready`` loads only that stage.
 
 
+Logic area recovery
+-------------------
+
+Release 1.0 came to 69,526 logic cells against the estimate of about
+50,000. The count by unit (the run record Logic cells by unit) puts 27,505
+of them in the reorder buffer, and 22,451 of those are write selects: each
+of the 128 entries can take its 32-bit result from any of the eight payload
+banks, so every stored bit sits behind an eight-way AND-OR. The output stage
+adds 4,079 cells, most of them a 517-bit skid register and its select in
+front of a port register that the retire register already feeds. Release
+1.1 changes these two structures and keeps every port, packet, register,
+the probe order, the one-cycle merge decision, the 20 macros and the BIST
+read-back as they are.
+
+Payload return by lane and slot group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result is written into exactly one reorder entry, row slot ``s`` and lane
+``l``. We give the reorder buffer 32 return buses, one for each lane and
+slot group, where the slot group is ``s[1:0]``. Bus (``l``, ``g``) serves
+the four entries of lane ``l`` in slots ``g``, ``g + 4``, ``g + 8`` and
+``g + 12``, and carries one result a cycle: ``s[3:2]``, the presence bit and
+the 31-bit payload. An entry's payload flops load straight from their bus
+under the entry's clock gate, so the write select of each bit disappears.
+For example, the result for slot 6, lane 3 travels on bus (3, 2) with
+``s[3:2]`` = 1.
+
+Each payload bank's result register becomes a two-entry result buffer.
+Every cycle each bus takes the oldest of the buffer heads that name it, and
+a head that is not taken waits in its buffer. Age is the row slot counted
+from the reorder head, ``(s - head) mod 16``. Heads on one bus have the same
+lane and different slots, so two ages never tie. A bank grants a read only
+if its buffer will hold at most one result at the end of the cycle, counting
+the head that leaves now and the read in flight
+(``count - taken + in_flight <= 1``). The read granted now lands one cycle
+later, so the buffer never holds more than two. This is the only new place
+where requests meet, and it changes only when a result is written, never
+which result or where.
+
+A result waits only when an older result of another bank names the same
+bus in the same cycle. The results of one row name eight different lanes,
+so conflict-free beats never wait, and the latency at the peak stays the
+same. Done-only writes from the lane and map stages keep their own one-bit
+ports into every entry.
+
+The committed cycle model (``python3 model/lookup_cycles.py --lane-return``)
+gives the rates below on uniform codes at 8 lanes, 16 rows and queues of 8
+(12,000 cycles, seed 1). One bus per lane would cost far too much, because
+each lane is busy in four of five cycles at full rate. Four slot groups
+with oldest-first buses lose 1% against the free write of Release 1.0, and
+the testbench's workload has run 6% above the model so far.
+
+==================================  ===================
+payload return                      codes a cycle
+==================================  ===================
+any bank into any entry (1.0)       6.42
+one bus a lane                      5.25
+two slot groups, oldest first       6.13
+four slot groups, lowest bank first  6.17
+four slot groups, oldest first      6.35
+==================================  ===================
+
+The write selects go, and in come 32 buses of 34 bits behind eight-way
+AND-OR selects (about 4,400 cells), the oldest-first choice (about 1,000)
+and the second buffer entries (about 700). The reorder buffer and the
+payload results should fall from 29,152 cells to about 13,500.
+
+Output stage without a skid register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retire register and the port register are two registers in a row, and
+the skid register beside the port register exists only so that
+``result_ready`` loads nothing but the port stage. We drop the skid and the
+retire register. The reorder head row then goes through the compactor
+straight into the port register, which loads whenever it is empty or its
+beat is taken (``~result_valid | result_ready``). Answers enter the port
+register when no row retires, as before. ``result_ready`` now also reaches
+the retire decision of the reorder buffer, a path of a few gates inside the
+590 ps that the port's budget leaves.
+
+A probe beat's last result then leaves one edge earlier, at edge 8 on
+conflict-free beats. The reorder buffer keeps the rows that the skid and
+the retire register held, so back-pressure reaches ``probe_ready`` a little
+sooner and no result is lost or reordered. The port register holds a beat
+under back-pressure exactly as before. The two registers carried 805 flops
+and their selects, about 2,000 cells.
+
+Expected count
+~~~~~~~~~~~~~~
+
+=====================================  =========  ============
+structure                              1.0 cells  1.1 estimate
+=====================================  =========  ============
+reorder buffer and payload results     29,152     13,500
+output stage                           4,079      2,100
+rest of the block                      36,269     36,300
+total                                  69,500     51,900
+=====================================  =========  ============
+
+That is under the 56,000 that this release must reach, and near the 50,000
+of the specification. LANES, ROB_ROWS and QUEUE_DEPTH stay at 8, 16 and 8.
+
+
 Memory test
 -----------
 

@@ -8,6 +8,7 @@ from collections import deque
 
 BANKS = 8
 MAP_OUT_DEPTH = 3
+SLOT_GROUPS = 4
 PIPELINE_EDGES_AFTER_RETIRE = 2
 LANE_STAGE_EDGE = 1
 STALL_EDGES = 100
@@ -16,8 +17,9 @@ STALL_EDGES = 100
 class Lookup:
     """One call of step() is one clock edge. A request is (age, reorder slot, map bank, payload bank)."""
 
-    def __init__(self, lanes, rob_rows, queue_depth, rows, whole_row=False):
+    def __init__(self, lanes, rob_rows, queue_depth, rows, whole_row=False, lane_return=False):
         self.lanes = lanes
+        self.lane_return = lane_return
         self.rob_rows = rob_rows
         self.queue_depth = queue_depth
         self.whole_row = whole_row
@@ -31,6 +33,7 @@ class Lookup:
         self.payload_queues = [deque() for _ in range(BANKS)]
         self.payload_macros = [None] * BANKS
         self.payload_results = [None] * BANKS
+        self.result_buffers = [deque() for _ in range(BANKS)]
 
         self.done = [0] * rob_rows
         self.slot_rows = [None] * rob_rows
@@ -54,12 +57,15 @@ class Lookup:
             self.rob_used -= 1
 
         # payload results into the reorder buffer
-        for bank in range(BANKS):
-            result = self.payload_results[bank]
-            if result is not None:
-                self.done[result[1]] += 1
-            self.payload_results[bank] = self.payload_macros[bank]
-            self.payload_macros[bank] = None
+        if self.lane_return:
+            self.return_by_lane()
+        else:
+            for bank in range(BANKS):
+                result = self.payload_results[bank]
+                if result is not None:
+                    self.done[result[1]] += 1
+                self.payload_results[bank] = self.payload_macros[bank]
+                self.payload_macros[bank] = None
 
         # crossbar 2 and done-only writes
         offers = [[] for _ in range(BANKS)]
@@ -75,7 +81,9 @@ class Lookup:
             queue = self.payload_queues[bank]
             waiting = sorted(offers[bank])
             room = self.queue_depth - len(queue)
-            if queue:
+            if self.lane_return and len(self.result_buffers[bank]) > 1:
+                pass
+            elif queue:
                 self.payload_macros[bank] = queue.popleft()
             elif waiting:
                 request = waiting.pop(0)
@@ -116,6 +124,27 @@ class Lookup:
         # lane stage takes the next row when a reorder row is free
         if self.lane_stage is None and not rob_full and self.next_row < len(self.rows):
             self.load_row()
+
+    def return_by_lane(self):
+        """One result a cycle on each bus of one lane and slot group, the oldest first.
+
+        A result that loses waits in its bank's two-entry buffer.
+        """
+        taken = set()
+        heads = [bank for bank in range(BANKS) if self.result_buffers[bank]]
+        heads.sort(key=lambda bank: (self.result_buffers[bank][0][1] - self.rob_head) % self.rob_rows)
+        for bank in heads:
+            request = self.result_buffers[bank][0]
+            bus = (request[0] % self.lanes, request[1] % SLOT_GROUPS)
+            if bus not in taken:
+                taken.add(bus)
+                self.done[request[1]] += 1
+                self.result_buffers[bank].popleft()
+        for bank in range(BANKS):
+            if self.payload_macros[bank] is not None:
+                self.result_buffers[bank].append(self.payload_macros[bank])
+                assert len(self.result_buffers[bank]) <= 2, "result buffer overrun"
+            self.payload_macros[bank] = None
 
     def row_fits(self, pending, outstanding):
         for bank in range(BANKS):
@@ -158,10 +187,10 @@ def conflict_free_rows(lanes, count):
     return [[(lane, lane) for lane in range(lanes)] for _ in range(count)]
 
 
-def sustained(lanes, rob_rows, queue_depth, cycles, seed, whole_row=False):
+def sustained(lanes, rob_rows, queue_depth, cycles, seed, whole_row=False, lane_return=False):
     generator = random.Random(seed)
     rows = uniform_rows(generator, lanes, cycles)
-    model = Lookup(lanes, rob_rows, queue_depth, rows, whole_row)
+    model = Lookup(lanes, rob_rows, queue_depth, rows, whole_row, lane_return)
     retired = model.run(limit=cycles)
     if not retired or model.edge - retired[-1][0] > STALL_EDGES:
         return None
@@ -172,14 +201,14 @@ def sustained(lanes, rob_rows, queue_depth, cycles, seed, whole_row=False):
     return (len(late) - 1) * lanes / (late[-1] - late[0])
 
 
-def peak_and_latency(lanes, rob_rows, queue_depth):
+def peak_and_latency(lanes, rob_rows, queue_depth, lane_return=False):
     gearbox = 1 if lanes < 8 else 0
     rows = conflict_free_rows(lanes, 200)
-    model = Lookup(lanes, rob_rows, queue_depth, rows)
+    model = Lookup(lanes, rob_rows, queue_depth, rows, lane_return=lane_return)
     retired = model.run(limit=10000)
     peak = (len(retired) - 1) * lanes / (retired[-1][0] - retired[0][0])
 
-    single = Lookup(lanes, rob_rows, queue_depth, conflict_free_rows(lanes, 1))
+    single = Lookup(lanes, rob_rows, queue_depth, conflict_free_rows(lanes, 1), lane_return=lane_return)
     edge, row = single.run(limit=100)[0]
     latency = edge + PIPELINE_EDGES_AFTER_RETIRE - single.taken_edge[row] + gearbox
     return peak, latency
@@ -191,19 +220,23 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--whole-row", action="store_true",
                         help="lane stage moves only when all its lanes fit in the bank queues")
+    parser.add_argument("--lane-return", action="store_true",
+                        help="payload results return on one bus for each lane and slot group")
     options = parser.parse_args()
 
     lane_counts = (6, 7, 8)
     rob_sizes = (8, 12, 16, 24)
     depths = (4, 8)
-    print("codes/cycle on uniform codes, %d cycles, seed %d, lane stage %s"
-          % (options.cycles, options.seed, "whole row" if options.whole_row else "per lane"))
+    print("codes/cycle on uniform codes, %d cycles, seed %d, lane stage %s, payload return %s"
+          % (options.cycles, options.seed, "whole row" if options.whole_row else "per lane",
+             "by lane and slot group" if options.lane_return else "into any entry"))
     print()
     print("LANES  ROB_ROWS  " + "  ".join("QUEUE_DEPTH=%d" % depth for depth in depths))
     failed = False
     for lanes in lane_counts:
         for rob_rows in rob_sizes:
-            rates = [sustained(lanes, rob_rows, depth, options.cycles, options.seed, options.whole_row)
+            rates = [sustained(lanes, rob_rows, depth, options.cycles, options.seed, options.whole_row,
+                               options.lane_return)
                      for depth in depths]
             print("%5d  %8d  " % (lanes, rob_rows) + "  ".join(
                 "%13s" % ("stalls" if rate is None else "%.2f" % rate) for rate in rates))
@@ -211,7 +244,7 @@ def main():
                 failed = True
     print()
     for lanes in lane_counts:
-        peak, latency = peak_and_latency(lanes, 16, 8)
+        peak, latency = peak_and_latency(lanes, 16, 8, options.lane_return)
         print("LANES %d conflict-free: %.2f codes/cycle, probe_latency %d edges" % (lanes, peak, latency))
     return 1 if failed else 0
 
