@@ -217,3 +217,68 @@ are "lookup messages" and "lookup pipeline".
        advances for every probe code taken, out-of-range and dropped codes
        included.
      - ``jobs``
+
+
+Review of the logic area recovery
+---------------------------------
+
+The plan's section Logic area recovery, as first written with the payload
+return by lane and slot group and the output stage without skid and retire
+registers, was reviewed against the interface specification and the
+findings above. The review worked the credit rule, deadlock with
+``result_ready`` held low, ordering of answers and results, bank conflicts,
+the latency on conflict-free beats, reset in mid-traffic, ``BIST_START`` and
+a semi-join through the new structures and found no fault there. It found
+the four faults below, R3-1 to R3-4. The payload queues' limit of three
+requests a cycle was added to the section after this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The estimate counted every non-flop cell of the reorder buffer as a
+       write select. The 16:1 head-row select (2,338 cells) and the map
+       stage's done-only decode (1,096) stay, and the result buffers cost
+       more than planned. The payload return alone measured 58,380 cells in
+       a trial synthesis, and with the output stage the block would land
+       near 56,500, above the 56,000 that the release must reach.
+     - serious
+     - The estimate was redone from the traced split and from trial
+       synthesis of each change. The payload queues' limit of three
+       requests a cycle and the narrower compactor select were added.
+     - run record Logic cells by unit, and the flat synthesis count of
+       each change
+   * - R3-2
+     - The grant waits for this cycle's take, and the payload queue's room
+       counted the head leaving in this cycle, so the bus arbitration came
+       in front of crossbar 2's accept and the map buffers' pops, already
+       the longest path.
+     - minor
+     - The payload queues offer only the room of their stored entries. The
+       cycle model counts room that way, and the workload keeps its rate.
+     - ``workload`` (rate), sign-off setup timing
+   * - R3-3
+     - The pipeline table, the units table, the budgets section and the
+       specification's count of result beats waiting in the output stage
+       still described Release 1.0. ``result_ready`` also reaches
+       ``answer_ready``. The cycle model still gave 9 edges of latency, and
+       the Murphi models still had one payload result register and the
+       skid.
+     - minor
+     - Those sections and the cycle model follow the change. The Murphi
+       models follow it where they model the output stage and the payload
+       return.
+     - ``peak`` (latency), "lookup messages", "lookup pipeline"
+   * - R3-4
+     - A bus of 34 bits cannot show that it is idle, and the plan said that
+       a result waits only behind an older result on its bus, leaving out
+       its own bank's buffer head and the read credit.
+     - minor
+     - Each bus has a valid bit, and the section names every wait.
+     - ``workload``, ``conflict``

@@ -278,13 +278,16 @@ Logic area recovery
 
 Release 1.0 came to 69,526 logic cells against the estimate of about
 50,000. The count by unit (the run record Logic cells by unit) puts 27,505
-of them in the reorder buffer, and 22,451 of those are write selects: each
-of the 128 entries can take its 32-bit result from any of the eight payload
-banks, so every stored bit sits behind an eight-way AND-OR. The output stage
-adds 4,079 cells, most of them a 517-bit skid register and its select in
-front of a port register that the retire register already feeds. Release
-1.1 changes these two structures and keeps every port, packet, register,
-the probe order, the one-cycle merge decision, the 20 macros and the BIST
+of them in the reorder buffer. Tracing each of its cells to the flops that it
+feeds gives 16,068 cells of write selects for the payload flops and 1,355 of
+payload tag decode, because each of the 128 entries can take its 32-bit
+result from any of the eight payload banks. The 16:1 head-row select of the
+retire register (2,338), the done-only decode of the map stage (1,096) and
+the flops stay. The output stage adds 4,079 cells, most of them a 517-bit
+skid register and its select in front of a port register that the retire
+register already feeds. Release 1.1 changes the payload return, the output
+stage and the payload queues, and keeps every port, packet, register, the
+probe order, the one-cycle merge decision, the 20 macros and the BIST
 read-back as they are.
 
 Payload return by lane and slot group
@@ -294,11 +297,11 @@ A result is written into exactly one reorder entry, row slot ``s`` and lane
 ``l``. We give the reorder buffer 32 return buses, one for each lane and
 slot group, where the slot group is ``s[1:0]``. Bus (``l``, ``g``) serves
 the four entries of lane ``l`` in slots ``g``, ``g + 4``, ``g + 8`` and
-``g + 12``, and carries one result a cycle: ``s[3:2]``, the presence bit and
-the 31-bit payload. An entry's payload flops load straight from their bus
-under the entry's clock gate, so the write select of each bit disappears.
-For example, the result for slot 6, lane 3 travels on bus (3, 2) with
-``s[3:2]`` = 1.
+``g + 12``, and carries at most one result a cycle: a valid bit, ``s[3:2]``,
+the presence bit and the 31-bit payload. An entry's payload flops load
+straight from their bus under the entry's clock gate, so the write select of
+each bit disappears. For example, the result for slot 6, lane 3 travels on
+bus (3, 2) with ``s[3:2]`` = 1.
 
 Each payload bank's result register becomes a two-entry result buffer.
 Every cycle each bus takes the oldest of the buffer heads that name it, and
@@ -308,40 +311,52 @@ lane and different slots, so two ages never tie. A bank grants a read only
 if its buffer will hold at most one result at the end of the cycle, counting
 the head that leaves now and the read in flight
 (``count - taken + in_flight <= 1``). The read granted now lands one cycle
-later, so the buffer never holds more than two. This is the only new place
-where requests meet, and it changes only when a result is written, never
-which result or where.
+later, when the next take may be 0, so the buffer never holds more than
+two, and the rule is tight: allowing two would let it reach three. At full
+rate (one in, one out, one in flight) it still grants every cycle.
 
-A result waits only when an older result of another bank names the same
-bus in the same cycle. The results of one row name eight different lanes,
-so conflict-free beats never wait, and the latency at the peak stays the
-same. Done-only writes from the lane and map stages keep their own one-bit
-ports into every entry.
+A result waits when an older result of another bank names the same bus in
+the same cycle, and behind its own bank's buffer head, and a read waits for
+its bank's credit. Results always drain into their own entries whatever
+``result_ready`` does, so the oldest row's result never waits for good. The
+results of one row name eight different lanes, so conflict-free beats never
+wait, and the latency at the peak is unchanged by the buses. Done-only
+writes from the lane and map stages keep their own one-bit ports into every
+entry.
+
+The grant now depends on this cycle's take, which comes from the age
+comparison of all eight buffer heads. A payload queue's offered room used to
+count its head leaving in this cycle, so the take reached crossbar 2's
+accept and the map output buffers' pops, which was already the block's
+longest path. The payload queues therefore offer only the room of their
+stored entries, ``QUEUE_DEPTH - occupancy``. The cycle model already counts
+room that way, and the testbench's workload keeps its rate. The map queues
+keep counting a leaving head, because their room goes only to the lane
+stage's whole-row check, where one entry less costs 2% of the workload's
+rate.
 
 The committed cycle model (``python3 model/lookup_cycles.py --lane-return``)
 gives the rates below on uniform codes at 8 lanes, 16 rows and queues of 8
-(12,000 cycles, seed 1). One bus per lane would cost far too much, because
-each lane is busy in four of five cycles at full rate. Four slot groups
-with oldest-first buses lose 1% against the free write of Release 1.0, and
-the testbench's workload has run 6% above the model so far.
+(12,000 cycles, seed 1, every code matching, which is the most payload
+traffic). One bus per lane would cost far too much, because each lane is
+busy in four of five cycles at full rate. Four slot groups with
+oldest-first buses lose 1% against the free write of Release 1.0, and the
+testbench's workload has run 6% above the model so far. Two slot groups
+would save about 2,200 more cells, but the model's 6.13 leaves too little
+above the required 6.0.
 
-==================================  ===================
-payload return                      codes a cycle
-==================================  ===================
-any bank into any entry (1.0)       6.42
-one bus a lane                      5.25
-two slot groups, oldest first       6.13
+===================================  ===================
+payload return                       codes a cycle
+===================================  ===================
+any bank into any entry (1.0)        6.42
+one bus a lane                       5.25
+two slot groups, oldest first        6.13
 four slot groups, lowest bank first  6.17
-four slot groups, oldest first      6.35
-==================================  ===================
+four slot groups, oldest first       6.35
+===================================  ===================
 
-The write selects go, and in come 32 buses of 34 bits behind eight-way
-AND-OR selects (about 4,400 cells), the oldest-first choice (about 1,000)
-and the second buffer entries (about 700). The reorder buffer and the
-payload results should fall from 29,152 cells to about 13,500.
-
-Output stage without a skid register
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Output stage without skid and retire registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The retire register and the port register are two registers in a row, and
 the skid register beside the port register exists only so that
@@ -350,31 +365,57 @@ retire register. The reorder head row then goes through the compactor
 straight into the port register, which loads whenever it is empty or its
 beat is taken (``~result_valid | result_ready``). Answers enter the port
 register when no row retires, as before. ``result_ready`` now also reaches
-the retire decision of the reorder buffer, a path of a few gates inside the
-590 ps that the port's budget leaves.
+the retire decision of the reorder buffer and ``answer_ready``, which loads
+the decoder's answer register. Both are paths of a few gates inside the
+590 ps that the port's budget leaves. The head row is gated by its
+completion, so the compactor's lanes are all zero when no row is offered,
+and an answer needs only an OR into lane 0 instead of a 512-bit select.
+
+The compactor now selects only the 3-bit source lane of each beat lane and
+adds it to the row number behind the select, instead of selecting eight
+32-bit row numbers. The head-row select and the compactor are one stage
+now, and the trial synthesis puts them at 130 ps of slack with ideal
+clocks.
 
 A probe beat's last result then leaves one edge earlier, at edge 8 on
 conflict-free beats. The reorder buffer keeps the rows that the skid and
 the retire register held, so back-pressure reaches ``probe_ready`` a little
-sooner and no result is lost or reordered. The port register holds a beat
-under back-pressure exactly as before. The two registers carried 805 flops
-and their selects, about 2,000 cells.
+sooner and no result is lost or reordered. At most one result beat waits in
+the output stage instead of two. The port register holds a beat under
+back-pressure exactly as before.
+
+Payload queues take three requests a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A payload queue can take a request from each of the eight map output
+buffers in one cycle, so each of its entries selects among eight ports. Its
+bank serves one request a cycle, and the map output buffers already hold the
+requests that are not taken. A payload queue now takes the three oldest
+requests a cycle at most. They first go to three push lanes by rank, and
+each entry selects among the three lanes. The others stay at the head of
+their map output buffers, still in age order, so two codes of one beat on
+one payload bank are still served the lower lane first. The cycle model
+gives 6.35 codes a cycle with three pushes and 6.29 with two, against 6.35
+with eight. The map queues keep eight pushes, because the lane stage moves
+whole rows.
 
 Expected count
 ~~~~~~~~~~~~~~
 
-=====================================  =========  ============
-structure                              1.0 cells  1.1 estimate
-=====================================  =========  ============
-reorder buffer and payload results     29,152     13,500
-output stage                           4,079      2,100
-rest of the block                      36,269     36,300
-total                                  69,500     51,900
-=====================================  =========  ============
+The figures below were measured by flat synthesis of trial RTL for each
+change, in the order of the sections above.
 
-That is under the 56,000 that this release must reach, and near the 50,000
-of the specification. LANES, ROB_ROWS and QUEUE_DEPTH stay at 8, 16 and 8.
+=========================================  ===========
+step                                       logic cells
+=========================================  ===========
+Release 1.0                                69,526
+payload return by lane and slot group      about 57,700
+output stage and compactor                 about 55,400
+payload queues take three a cycle          about 54,300
+=========================================  ===========
 
+That is under the 56,000 that this release must reach. ``LANES``,
+``ROB_ROWS`` and ``QUEUE_DEPTH`` stay at 8, 16 and 8.
 
 Memory test
 -----------
