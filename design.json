@@ -10,6 +10,7 @@
     "rtl/mje_lookup_lanes.sv",
     "rtl/mje_lookup_map_buffer.sv",
     "rtl/mje_lookup_payload_result.sv",
+    "rtl/mje_lookup_return.sv",
     "rtl/mje_mbist.sv",
     "rtl/mje_merge.sv",
     "rtl/mje_merge_compare.sv",

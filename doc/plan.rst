@@ -253,8 +253,10 @@ request and names the reorder-buffer entry that the payload return writes.
 An entry is also marked done without a payload read when its code is out of
 range (a done-only write from the lane stage) or its map entry is a no-match
 (a done-only write from the map stage). A row retires when all its entries
-are done. These write ports into every entry (8 payload returns and the
-done-only writes) take the largest share of the block's cells.
+are done. Payload results reach their entries over the return buses of
+section Logic area recovery, one for each lane and slot group, so an entry's
+payload flops have no write select. The done-only writes still reach every
+entry.
 
 A payload queue can be full when a map read returns, and the macro's read
 data cannot be held back. Each map bank therefore has an output buffer of

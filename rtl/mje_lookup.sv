@@ -253,16 +253,21 @@ module mje_lookup
   logic [7:0][TAG_BITS-1:0]  payload_tag;
   logic [7:0]                payload_presence;
   logic [7:0][30:0]          payload_data;
+  logic [7:0]                payload_taken;
 
   for (genvar q = 0; q < 8; q++) begin : payload_bank
     logic [PAYLOAD_REQUEST_BITS-1:0] queue_head;
     logic                            write;
+    logic                            room;
     logic                            grant;
     logic [63:0]                     read_data;
 
+    // The room offered leaves out the head that leaves this cycle, which
+    // keeps the return buses' take off crossbar 2's accept.
     mje_xbar_queue #(
-      .PORTS (8),
-      .WIDTH (PAYLOAD_REQUEST_BITS)
+      .PORTS         (8),
+      .COUNT_LEAVING (1'b0),
+      .WIDTH         (PAYLOAD_REQUEST_BITS)
     ) u_queue (
       .clk          (clk),
       .rst          (rst),
@@ -273,7 +278,7 @@ module mje_lookup
       .older        (payload_order),
       .accept       (payload_accept[q]),
       .free         (),
-      .grant_enable (~write),
+      .grant_enable (room & ~write),
       .grant        (grant),
       .head_data    (queue_head)
     );
@@ -301,19 +306,40 @@ module mje_lookup
     mje_lookup_payload_result #(
       .TAG_BITS (TAG_BITS)
     ) u_result (
-      .clk             (clk),
-      .rst             (rst),
-      .grant           (grant),
-      .grant_tag       (queue_head[PAYLOAD_REQUEST_BITS-1:9]),
-      .grant_entry     (queue_head[8]),
-      .read_data       (read_data),
-      .semi_join       (semi_join),
-      .result_valid    (payload_valid[q]),
-      .result_tag      (payload_tag[q]),
-      .result_presence (payload_presence[q]),
-      .result_payload  (payload_data[q])
+      .clk           (clk),
+      .rst           (rst),
+      .grant         (grant),
+      .grant_tag     (queue_head[PAYLOAD_REQUEST_BITS-1:9]),
+      .grant_entry   (queue_head[8]),
+      .room          (room),
+      .read_data     (read_data),
+      .semi_join     (semi_join),
+      .head_valid    (payload_valid[q]),
+      .head_tag      (payload_tag[q]),
+      .head_presence (payload_presence[q]),
+      .head_payload  (payload_data[q]),
+      .taken         (payload_taken[q])
     );
   end
+
+  // return buses into the reorder buffer
+  logic [LANES-1:0][3:0]                bus_valid;
+  logic [LANES-1:0][3:0][SLOT_BITS-3:0] bus_row;
+  logic [LANES-1:0][3:0]                bus_presence;
+  logic [LANES-1:0][3:0][30:0]          bus_payload;
+
+  mje_lookup_return u_return (
+    .rob_head       (rob_head),
+    .offer_valid    (payload_valid),
+    .offer_tag      (payload_tag),
+    .offer_presence (payload_presence),
+    .offer_payload  (payload_data),
+    .taken          (payload_taken),
+    .bus_valid      (bus_valid),
+    .bus_row        (bus_row),
+    .bus_presence   (bus_presence),
+    .bus_payload    (bus_payload)
+  );
 
   // reorder buffer
   logic                     rob_empty;
@@ -337,10 +363,10 @@ module mje_lookup
     .init_row         (init_row),
     .map_done_valid   (map_done_valid),
     .map_done_tag     (map_head_tag),
-    .payload_valid    (payload_valid),
-    .payload_tag      (payload_tag),
-    .payload_presence (payload_presence),
-    .payload_data     (payload_data),
+    .bus_valid        (bus_valid),
+    .bus_row          (bus_row),
+    .bus_presence     (bus_presence),
+    .bus_payload      (bus_payload),
     .head             (rob_head),
     .retire_valid     (retire_valid),
     .retire_ready     (retire_ready),

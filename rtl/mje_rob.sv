@@ -1,9 +1,9 @@
 // Reorder buffer of ROB_ROWS rows of LANES entries, retired in order.
 // The lane stage sets up each row and marks lanes without a lookup done, the
-// map stage marks no-match lanes done, and the payload banks write the rest.
-// Every entry is written by at most one payload port a cycle, the one whose
-// tag names it. The oldest row retires once all its entries are done, into
-// the retire register if it has results and silently if it has none.
+// map stage marks no-match lanes done, and the payload results arrive on one
+// return bus for each lane and slot group, so an entry loads its bus without
+// a select. The oldest row retires once all its entries are done, into the
+// retire register if it has results and silently if it has none.
 module mje_rob
   import mje_pkg::*;
 #(
@@ -31,10 +31,10 @@ module mje_rob
   input  logic [7:0]                  map_done_valid,
   input  logic [7:0][TAG_BITS-1:0]    map_done_tag,
 
-  input  logic [7:0]                  payload_valid,
-  input  logic [7:0][TAG_BITS-1:0]    payload_tag,
-  input  logic [7:0]                  payload_presence,
-  input  logic [7:0][30:0]            payload_data,
+  input  logic [LANES-1:0][3:0]                  bus_valid,
+  input  logic [LANES-1:0][3:0][SLOT_BITS-3:0]   bus_row,
+  input  logic [LANES-1:0][3:0]                  bus_presence,
+  input  logic [LANES-1:0][3:0][30:0]            bus_payload,
 
   output logic                        retire_valid,
   input  logic                        retire_ready,
@@ -129,20 +129,14 @@ module mje_rob
 
       always_comb begin
         mapped = 1'b0;
-        written = 1'b0;
-        presence = 1'b0;
-        data = '0;
         for (int m = 0; m < 8; m++) begin
           mapped = mapped | (map_done_valid[m] & (map_done_tag[m] == TAG));
         end
-        for (int q = 0; q < 8; q++) begin
-          if (payload_valid[q] & (payload_tag[q] == TAG)) begin
-            written = 1'b1;
-            presence = presence | payload_presence[q];
-            data = data | payload_data[q];
-          end
-        end
       end
+
+      assign written = bus_valid[l][s % 4] & (bus_row[l][s % 4] == (SLOT_BITS - 2)'(s / 4));
+      assign presence = bus_presence[l][s % 4];
+      assign data = bus_payload[l][s % 4];
 
       always_ff @(posedge clk) begin
         if (set_up) begin

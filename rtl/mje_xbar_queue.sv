@@ -1,13 +1,14 @@
 // Bank request queue that takes a request from every port in one cycle.
 // Requests enter oldest first behind the stored ones and leave one a cycle
 // from the head. An empty queue hands its first new request straight to the
-// macro, still writing and popping it at the same edge. The room offered
-// counts a stored head that leaves this cycle, because its entry is read
-// before the edge that overwrites it.
+// macro, still writing and popping it at the same edge. With COUNT_LEAVING
+// the room offered counts a stored head that leaves this cycle, because its
+// entry is read before the edge that overwrites it.
 module mje_xbar_queue
   import mje_pkg::*;
 #(
   parameter  int PORTS = 8,
+  parameter  bit COUNT_LEAVING = 1'b1,
   parameter  int WIDTH = 16,
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH),
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1),
@@ -57,7 +58,7 @@ module mje_xbar_queue
   endfunction
 
   assign stored = occupancy != '0;
-  assign free = COUNT_BITS'(QUEUE_DEPTH) - occupancy + COUNT_BITS'(stored & grant_enable);
+  assign free = COUNT_BITS'(QUEUE_DEPTH) - occupancy + COUNT_BITS'(COUNT_LEAVING & stored & grant_enable);
 
   // rank among this cycle's requests, oldest first
   always_comb begin
