@@ -444,8 +444,8 @@ reset value.
      - refused packets since reset
 
 Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes when their
-beat is transferred, so a read can miss up to two result beats that are
-still waiting in the output stage. The other counters count when the event happens, so a
+beat is transferred, so a read can miss one result beat that is still
+waiting in the output stage. The other counters count when the event happens, so a
 read behind a probe beat always includes that beat.
 
 .. list-table::
@@ -526,7 +526,7 @@ streams are not held back by the result stream.
 
 With ``result_ready`` held high, and no two codes on one memory bank within
 any beat in flight, the last result of a probe beat taken at edge 0 is
-transferred at edge 9 or earlier, whether the beats come singly or back to
+transferred at edge 8 or earlier, whether the beats come singly or back to
 back. The block's requirement allows 11. With uniformly spread codes and
 ``LANES`` = 8 the block sustains at least 6 codes a cycle.
 

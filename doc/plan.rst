@@ -80,7 +80,7 @@ merge unit                    ``u_merge``      dictionary inputs, staging in fou
 lookup                        ``u_lookup``     gearbox (only below 8 lanes), lane stage, crossbar 1 with
                                                bank queues, 8 map banks and their output buffers,
                                                crossbar 2, 8 payload banks, reorder buffer, compactor,
-                                               output register and skid
+                                               output register
 MBIST controller              ``u_mbist``      March C- sequencer and the broadcast test bus
 ============================  ===============  ==========================================================
 
@@ -114,16 +114,17 @@ edge   register loaded
        queue is bypassed)
 3      map output buffer, after entry select
 4      payload macro, through crossbar 2's grant and the collar
-5      payload result register
-6      reorder buffer
-7      retire register
-8      output register (``result_valid`` is high in the next cycle)
-9      the result beat is transferred
+5      payload result buffer
+6      reorder buffer, through the return bus
+7      output register, through the head-row select and the compactor
+       (``result_valid`` is high in the next cycle)
+8      the result beat is transferred
 =====  ==================================================================
 
-That is 9 edges against the 11 allowed, so two edges are left for registers
-on long crossbar wires if placement asks for them. The collars get no stage
-of their own. Retire and packing can share one stage if more room is needed.
+That is 8 edges against the 11 allowed, so three edges are left for
+registers on long crossbar wires if placement asks for them. The collars get
+no stage of their own. Release 1.0 had a retire register between the
+reorder buffer and the output register and took 9 edges.
 
 Below 8 lanes an input gearbox repacks 8-code beats into rows of ``LANES``
 codes. It packs across beats while they keep coming, and sends a partial row
@@ -266,13 +267,14 @@ cycle: the slot taken by a grant at edge 2 is freed by crossbar 2's grant at
 edge 4 and can be granted again from edge 5, so grants at edges 2, 3 and 4
 are covered.
 
-A row slot is allocated at edge 1 and freed when the row retires at edge 7,
+A row slot is allocated at edge 1 and freed when the row leaves at edge 7,
 so at the peak of one row a cycle six rows are in flight. The other ten of
-the 16 rows absorb bank-queue delays. The retire stage takes one row a cycle
-in order, and the compactor packs its results to the low lanes of one beat
-with a count. It never holds a result back to fill a beat, and a row with no
-result gives no beat. The output register has a skid stage, and
-``result_ready`` loads only that stage.
+the 16 rows absorb bank-queue delays. One row a cycle leaves in order, and
+the compactor packs its results to the low lanes of one beat with a count on
+the way into the output register. It never holds a result back to fill a
+beat, and a row with no result gives no beat. The output register loads
+whenever it is empty or its beat is taken, so ``result_ready`` reaches the
+retire decision and ``answer_ready``.
 
 
 Logic area recovery
@@ -804,9 +806,10 @@ scan (``scan_*``)                  west   shift only                            
 clock and reset                    west                                           2
 =================================  =====  ==========  ==========================  =====
 
-Every ready and ``result_valid`` comes straight from a register, and
-``result_ready`` loads only the skid stage, so each crossing has one register
-and little logic on the inside. The minimum external delay is 0 ps, so the
+Every ready and ``result_valid`` comes straight from a register, so each
+outgoing crossing has one register and no logic on the inside.
+``result_ready`` reaches the output register's enable, the reorder buffer's
+retire decision and ``answer_ready``, a few gates each. The minimum external delay is 0 ps, so the
 first register behind an input needs a data delay of at least its hold
 time, its clock skew from the mean arrival (from which the budgets count) and
 the 10 ps uncertainty. The west end keeps room for those hold buffers.

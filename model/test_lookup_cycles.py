@@ -4,8 +4,8 @@ from lookup_cycles import Lookup, conflict_free_rows, peak_and_latency, sustaine
 
 
 def test_conflict_free_peak_and_latency():
-    assert peak_and_latency(8, 16, 8) == (8.0, 9)
-    assert peak_and_latency(7, 16, 8) == (7.0, 10)
+    assert peak_and_latency(8, 16, 8) == (8.0, 8)
+    assert peak_and_latency(7, 16, 8) == (7.0, 9)
 
 
 def test_sustained_rate_at_planned_size():
@@ -39,3 +39,32 @@ def test_reorder_rows_bound_the_rows_in_flight():
     while model.edge < 50:
         model.step()
         assert model.rob_used <= 8
+
+
+def test_lane_return_keeps_peak_latency_and_rate():
+    assert peak_and_latency(8, 16, 8, lane_return=True) == (8.0, 8)
+    assert sustained(8, 16, 8, 6000, seed=3, lane_return=True) >= 6.3
+    assert sustained(8, 16, 8, 6000, seed=3, whole_row=True, lane_return=True) >= 6.3
+
+
+def test_lane_return_retires_in_row_order():
+    rows = uniform_rows(random.Random(7), 8, 2000)
+    retired = Lookup(8, 16, 8, rows, lane_return=True).run(limit=10000)
+    assert [row for _, row in retired] == list(range(2000))
+
+
+def test_one_bus_takes_the_oldest_result_a_cycle():
+    model = Lookup(8, 16, 8, [], lane_return=True)
+    model.rob_head = 3
+    # (age, slot, map bank, payload bank): lane 2 of slots 4 and 8 share bus (2, 0)
+    younger = (8 * 8 + 2, 8, 0, 0)
+    older = (4 * 8 + 2, 4, 1, 1)
+    other = (4 * 8 + 3, 4, 2, 2)
+    model.result_buffers[0].append(younger)
+    model.result_buffers[1].append(older)
+    model.result_buffers[2].append(other)
+    model.return_by_lane()
+    assert model.done[4] == 2 and model.done[8] == 0
+    assert list(model.result_buffers[0]) == [younger]
+    model.return_by_lane()
+    assert model.done[8] == 1

@@ -375,7 +375,7 @@ module mje_lookup
     .retire_payload   (retire_payload)
   );
 
-  assign lookup_idle = ~holding & rob_empty & ~retire_valid;
+  assign lookup_idle = ~holding & rob_empty;
 
   // compactor and result port
   logic [7:0][63:0] packed_lanes;
@@ -391,7 +391,6 @@ module mje_lookup
 
   mje_result_output u_output (
     .clk              (clk),
-    .rst              (rst),
     .scan_en          (scan_en),
     .port_enable      (port_enable),
     .row_valid        (retire_valid),

@@ -2,8 +2,8 @@
 // The lane stage sets up each row and marks lanes without a lookup done, the
 // map stage marks no-match lanes done, and the payload results arrive on one
 // return bus for each lane and slot group, so an entry loads its bus without
-// a select. The oldest row retires once all its entries are done, into the
-// retire register if it has results and silently if it has none.
+// a select. The oldest row leaves once all its entries are done, through the
+// compactor into the port register, or silently if it has no result.
 module mje_rob
   import mje_pkg::*;
 #(
@@ -56,7 +56,6 @@ module mje_rob
   logic                                   head_complete;
   logic                                   head_results;
   logic                                   retire;
-  logic                                   retire_load;
 
   function automatic logic [SLOT_BITS-1:0] next_slot(logic [SLOT_BITS-1:0] slot);
     return (slot == SLOT_BITS'(ROB_ROWS - 1)) ? '0 : slot + 1'b1;
@@ -170,31 +169,11 @@ module mje_rob
   // in-order retire
   assign head_complete = complete[head];
   assign head_results = |result[head];
-  assign retire_load = head_complete & head_results & (~retire_valid | retire_ready);
-  assign retire = head_complete & (~head_results | ~retire_valid | retire_ready);
+  assign retire = head_complete & (~head_results | retire_ready);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      retire_valid <= 1'b0;
-    end else begin
-      retire_valid <= retire_load | (retire_valid & ~retire_ready);
-    end
-  end
-
-  // retire register
-  logic retire_clk;
-
-  mje_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (retire_load),
-    .test_enable (scan_en),
-    .gated_clk   (retire_clk)
-  );
-
-  always_ff @(posedge retire_clk) begin
-    retire_row <= first_row[head];
-    retire_mask <= result[head];
-    retire_payload <= payload[head];
-  end
+  assign retire_valid = head_complete & head_results;
+  assign retire_row = first_row[head];
+  assign retire_mask = result[head] & {LANES{head_complete}};
+  assign retire_payload = payload[head];
 
 endmodule
