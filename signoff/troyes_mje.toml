@@ -91,3 +91,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[rebuilt]]
 committed = "views/troyes_mje.scan_chains.map"
 built = "$flow_dir/scan_chains_final.map"
+
+# Cases added after Release 1.0
+# The main testbench is held as it was at Release 1.0, so later cases run
+# on the same harness from a top of their own.
+[[extra_bench]]
+top = "troyes_mje_tb_extra"
+files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/mje_tb_extra_pkg.sv", "tb/troyes_mje_tb_extra.sv"]
+plusargs = ["+test=latency"]
