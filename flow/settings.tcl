@@ -247,8 +247,11 @@ set macro_tap_spare 3
 set scan_enable_port_loads 4
 
 # Repair margins (ps)
+# Hold inside the block can read a few ps worse in flat timing at the chip,
+# so hold is repaired to 15 ps. On the Release 1.1 netlist that took about
+# 8,600 delay cells against 2,200 at 5 ps, 0.6 points of utilization.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 
 # Hold repair may use the delay cells that the xp pattern bars. At FF an
 # HB4xp67 gives about 30 ps on the footprint of a BUFx4, which gives 17.
