@@ -282,3 +282,66 @@ requests a cycle was added to the section after this review.
      - minor
      - Each bus has a valid bit, and the section names every wait.
      - ``workload``, ``conflict``
+
+A second review took the section as revised: the payload queues' limit of
+three requests a cycle, their room without a leaving head, and the
+compactor's narrower select. It ran a random unit test of the bank queue
+against a reference queue at three, two and eight pushes, proved the new
+compactor equal to the old one at 8, 7 and 6 lanes, and ran every bench run
+with eight more seeds. It found no fault in those changes and the five
+minor faults below, R4-1 to R4-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A register read of ``RESULT_COUNT`` missed two result beats, against
+       one in the specification. A beat transferred at edge E is counted
+       one cycle later, and the read that acts at E+1 also misses the beat
+       in the port register. A monitor found it in 8 of 22 reads of the
+       ``backpressure`` run.
+     - minor
+     - The specification (Registers) now allows up to two beats and says
+       why. Release 1.0 counted the same way.
+     - ``backpressure`` and ``config`` (the bench checks the count as a
+       range)
+   * - R4-2
+     - The specification now gives edge 8, but the ``peak`` run still allows
+       9, so a lost edge would pass. The main testbench is held as it was at
+       Release 1.0.
+     - minor
+     - A run of the extra testbench holds every conflict-free beat, single
+       and back to back, to 8 edges.
+     - ``latency`` (extra testbench)
+   * - R4-3
+     - The specification said that codes on one payload bank are served the
+       lower lane first and in arrival order. A lane whose map read returns
+       later is served later, so both rules fail in ``workload``,
+       ``conflict`` and ``jobs``, before and after the limit. Results and
+       row order were always right.
+     - minor
+     - The specification (Requests that meet) now gives the order at a
+       payload bank as the order in which map reads reach crossbar 2, older
+       row and then lower lane within one cycle, and the plan says the
+       same.
+     - ``workload``, ``conflict``, ``jobs`` (results and order)
+   * - R4-4
+     - The plan's sizing table still named the skid register, and the
+       models' README still gave 9 edges and the Release 1.0 rates. The
+       committed cycle model had no push limit.
+     - minor
+     - The sizing table is marked as the first plan's estimate. The cycle
+       model takes ``--payload-pushes`` and its README gives the Release
+       1.1 table.
+     - ``make model-test``
+   * - R4-5
+     - The plan's table of expected counts lagged the commits.
+     - minor
+     - It now gives the flat synthesis count of each commit.
+     - run record Logic cells by unit

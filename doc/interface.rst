@@ -443,9 +443,10 @@ reset value.
      - 0
      - refused packets since reset
 
-Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes when their
-beat is transferred, so a read can miss one result beat that is still
-waiting in the output stage. The other counters count when the event happens, so a
+Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes one cycle
+after their beat is transferred, so a read can miss up to two result beats:
+one still waiting in the output stage and one transferred in the cycle
+before the read acts. The other counters count when the event happens, so a
 read behind a probe beat always includes that beat.
 
 .. list-table::
@@ -540,11 +541,16 @@ Requests that meet
 
    * - requests
      - outcome
-   * - two codes of one beat on one map or payload bank
+   * - two codes of one beat on one map bank
      - served one after the other, the lower lane first; the results are the
        same, only later
-   * - codes of different beats on one bank
+   * - codes of different beats on one map bank
      - served in arrival order; results still leave in row order
+   * - codes on one payload bank
+     - served one at a time in the order in which their map reads reach
+       crossbar 2; those that reach it in the same cycle enter the older
+       row first, then the lower lane. The results are the same, only later,
+       and still leave in row order
    * - map builder writes and lookups
      - never meet, because lookups run only while the map is valid and the
        builder writes only while it is absent

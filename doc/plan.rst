@@ -397,8 +397,8 @@ bank serves one request a cycle, and the map output buffers already hold the
 requests that are not taken. A payload queue now takes the three oldest
 requests a cycle at most. They first go to three push lanes by rank, and
 each entry selects among the three lanes. The others stay at the head of
-their map output buffers, still in age order, so two codes of one beat on
-one payload bank are still served the lower lane first. The cycle model
+their map output buffers and enter in a later cycle, so requests that reach
+crossbar 2 together still enter oldest row first, then lower lane. The cycle model
 gives 6.35 codes a cycle with three pushes and 6.29 with two, against 6.35
 with eight. The map queues keep eight pushes, because the lane stage moves
 whole rows.
@@ -406,16 +406,16 @@ whole rows.
 Expected count
 ~~~~~~~~~~~~~~
 
-The figures below were measured by flat synthesis of trial RTL for each
-change, in the order of the sections above.
+The figures below are the flat synthesis counts of the commits that made
+each change, in the order of the sections above.
 
 =========================================  ===========
 step                                       logic cells
 =========================================  ===========
 Release 1.0                                69,526
-payload return by lane and slot group      about 57,700
-output stage and compactor                 about 55,400
-payload queues take three a cycle          about 54,300
+payload return by lane and slot group      58,206
+output stage and compactor                 55,801
+payload queues take three a cycle          54,279
 =========================================  ===========
 
 That is under the 56,000 that this release must reach. ``LANES``,
@@ -509,6 +509,19 @@ macro output to register (entry select, wires)  1,250 - 35 - 240 + 45        1,0
 
 The read side has no hold concern, since the macro's clock-to-output is
 still 218 x 0.9 = 196 ps with the early derate.
+
+Hold repair margin
+~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at SS and FF to a margin of 15 ps above the 10 ps
+uncertainty. Release 1.0 used 5 ps, which left +5.9 ps at FF on scan links,
+and flat timing at the chip can read a few ps worse than the block alone (the
+integration test read +5.6 ps at a chip register). With the logic recovery
+of Release 1.1 the core has room for the delay cells. Most of them sit on
+scan links, where a flop's output drives the next flop's scan input
+directly. On the Release 1.1 netlist the margin of 15 ps took about 8,600
+delay cells against 2,200 at 5 ps, 0.6 points of utilization, and left setup
+unchanged.
 
 Reset
 ~~~~~
@@ -718,8 +731,9 @@ bumps on one side only.
 Sizing
 ------
 
-This estimate is for ``LANES`` = 8, ``ROB_ROWS`` = 16 and
-``QUEUE_DEPTH`` = 8. It includes the correction found in the design review
+This estimate of the first plan is for ``LANES`` = 8, ``ROB_ROWS`` = 16 and
+``QUEUE_DEPTH`` = 8, with the structures of Release 1.0. Section Logic area
+recovery gives the measured counts of Release 1.1. It includes the correction found in the design review
 (finding DR-17), in which the reorder
 buffer's write selects alone came to about 12,700 cells.
 

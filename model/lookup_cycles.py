@@ -17,9 +17,11 @@ STALL_EDGES = 100
 class Lookup:
     """One call of step() is one clock edge. A request is (age, reorder slot, map bank, payload bank)."""
 
-    def __init__(self, lanes, rob_rows, queue_depth, rows, whole_row=False, lane_return=False):
+    def __init__(self, lanes, rob_rows, queue_depth, rows, whole_row=False, lane_return=False,
+                 payload_pushes=BANKS):
         self.lanes = lanes
         self.lane_return = lane_return
+        self.payload_pushes = payload_pushes
         self.rob_rows = rob_rows
         self.queue_depth = queue_depth
         self.whole_row = whole_row
@@ -81,6 +83,7 @@ class Lookup:
             queue = self.payload_queues[bank]
             waiting = sorted(offers[bank])
             room = self.queue_depth - len(queue)
+            pushes = self.payload_pushes
             if self.lane_return and len(self.result_buffers[bank]) > 1:
                 pass
             elif queue:
@@ -89,7 +92,8 @@ class Lookup:
                 request = waiting.pop(0)
                 self.map_outputs[request[2]].popleft()
                 self.payload_macros[bank] = request
-            for request in waiting[:room]:
+                pushes -= 1
+            for request in waiting[:min(room, pushes)]:
                 self.map_outputs[request[2]].popleft()
                 queue.append(request)
 
@@ -187,10 +191,11 @@ def conflict_free_rows(lanes, count):
     return [[(lane, lane) for lane in range(lanes)] for _ in range(count)]
 
 
-def sustained(lanes, rob_rows, queue_depth, cycles, seed, whole_row=False, lane_return=False):
+def sustained(lanes, rob_rows, queue_depth, cycles, seed, whole_row=False, lane_return=False,
+              payload_pushes=BANKS):
     generator = random.Random(seed)
     rows = uniform_rows(generator, lanes, cycles)
-    model = Lookup(lanes, rob_rows, queue_depth, rows, whole_row, lane_return)
+    model = Lookup(lanes, rob_rows, queue_depth, rows, whole_row, lane_return, payload_pushes)
     retired = model.run(limit=cycles)
     if not retired or model.edge - retired[-1][0] > STALL_EDGES:
         return None
@@ -222,21 +227,24 @@ def main():
                         help="lane stage moves only when all its lanes fit in the bank queues")
     parser.add_argument("--lane-return", action="store_true",
                         help="payload results return on one bus for each lane and slot group")
+    parser.add_argument("--payload-pushes", type=int, default=BANKS,
+                        help="requests a payload queue takes in one cycle")
     options = parser.parse_args()
 
     lane_counts = (6, 7, 8)
     rob_sizes = (8, 12, 16, 24)
     depths = (4, 8)
-    print("codes/cycle on uniform codes, %d cycles, seed %d, lane stage %s, payload return %s"
+    print("codes/cycle on uniform codes, %d cycles, seed %d, lane stage %s, payload return %s, "
+          "%d payload pushes a cycle"
           % (options.cycles, options.seed, "whole row" if options.whole_row else "per lane",
-             "by lane and slot group" if options.lane_return else "into any entry"))
+             "by lane and slot group" if options.lane_return else "into any entry", options.payload_pushes))
     print()
     print("LANES  ROB_ROWS  " + "  ".join("QUEUE_DEPTH=%d" % depth for depth in depths))
     failed = False
     for lanes in lane_counts:
         for rob_rows in rob_sizes:
             rates = [sustained(lanes, rob_rows, depth, options.cycles, options.seed, options.whole_row,
-                               options.lane_return)
+                               options.lane_return, options.payload_pushes)
                      for depth in depths]
             print("%5d  %8d  " % (lanes, rob_rows) + "  ".join(
                 "%13s" % ("stalls" if rate is None else "%.2f" % rate) for rate in rates))

@@ -45,6 +45,20 @@ def test_lane_return_keeps_peak_latency_and_rate():
     assert peak_and_latency(8, 16, 8, lane_return=True) == (8.0, 8)
     assert sustained(8, 16, 8, 6000, seed=3, lane_return=True) >= 6.3
     assert sustained(8, 16, 8, 6000, seed=3, whole_row=True, lane_return=True) >= 6.3
+    assert sustained(8, 16, 8, 6000, seed=3, whole_row=True, lane_return=True, payload_pushes=3) >= 6.3
+
+
+def test_payload_queue_takes_at_most_its_pushes():
+    # all eight lanes on map bank k and payload bank 0: eight offers a cycle at most
+    rows = [[(lane, 0) for lane in range(8)] for _ in range(3)]
+    model = Lookup(8, 16, 8, rows, lane_return=True, payload_pushes=3)
+    longest = 0
+    while len(model.retired) < 3 and model.edge < 500:
+        before = len(model.payload_queues[0])
+        model.step()
+        longest = max(longest, len(model.payload_queues[0]) - before)
+    assert len(model.retired) == 3
+    assert longest <= 3
 
 
 def test_lane_return_retires_in_row_order():

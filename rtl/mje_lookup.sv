@@ -263,9 +263,11 @@ module mje_lookup
     logic [63:0]                     read_data;
 
     // The room offered leaves out the head that leaves this cycle, which
-    // keeps the return buses' take off crossbar 2's accept.
+    // keeps the return buses' take off crossbar 2's accept. Requests beyond
+    // the three oldest wait in their map output buffers.
     mje_xbar_queue #(
       .PORTS         (8),
+      .PUSHES        (3),
       .COUNT_LEAVING (1'b0),
       .WIDTH         (PAYLOAD_REQUEST_BITS)
     ) u_queue (

@@ -1,13 +1,14 @@
-// Bank request queue that takes a request from every port in one cycle.
-// Requests enter oldest first behind the stored ones and leave one a cycle
-// from the head. An empty queue hands its first new request straight to the
-// macro, still writing and popping it at the same edge. With COUNT_LEAVING
-// the room offered counts a stored head that leaves this cycle, because its
-// entry is read before the edge that overwrites it.
+// Bank request queue that takes up to PUSHES requests from its ports in one
+// cycle. Requests enter oldest first behind the stored ones and leave one a
+// cycle from the head. An empty queue hands its first new request straight
+// to the macro, still writing and popping it at the same edge. With
+// COUNT_LEAVING the room offered counts a stored head that leaves this cycle,
+// because its entry is read before the edge that overwrites it.
 module mje_xbar_queue
   import mje_pkg::*;
 #(
   parameter  int PORTS = 8,
+  parameter  int PUSHES = 8,
   parameter  bit COUNT_LEAVING = 1'b1,
   parameter  int WIDTH = 16,
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH),
@@ -69,7 +70,8 @@ module mje_xbar_queue
           rank[p] = rank[p] + RANK_BITS'(request[q] & older[q][p]);
         end
       end
-      accept[p] = push_enable & request[p] & (COUNT_BITS'(rank[p]) < free);
+      accept[p] = push_enable & request[p] & (COUNT_BITS'(rank[p]) < free)
+                & (rank[p] < RANK_BITS'(PUSHES));
       position[p] = advance(write_pointer, rank[p]);
     end
   end
@@ -82,14 +84,52 @@ module mje_xbar_queue
   end
 
   // entry writes
-  always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      entry_write[j] = 1'b0;
-      entry_data[j] = '0;
+  // With fewer pushes than ports, the accepted requests first go to push
+  // lanes by rank, and each entry then selects among the push lanes only.
+  if (PUSHES < PORTS) begin : by_lane
+    logic [PUSHES-1:0][WIDTH-1:0] lane_data;
+
+    always_comb begin
+      for (int k = 0; k < PUSHES; k++) begin
+        lane_data[k] = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (accept[p] & (rank[p] == RANK_BITS'(k))) begin
+            lane_data[k] = lane_data[k] | request_data[p];
+          end
+        end
+      end
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        entry_write[j] = 1'b0;
+        entry_data[j] = '0;
+        for (int k = 0; k < PUSHES; k++) begin
+          if ((RANK_BITS'(k) < push_count) & (advance(write_pointer, RANK_BITS'(k)) == POINTER_BITS'(j))) begin
+            entry_write[j] = 1'b1;
+            entry_data[j] = entry_data[j] | lane_data[k];
+          end
+        end
+      end
+    end
+
+    assign first_data = lane_data[0];
+  end else begin : by_port
+    always_comb begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        entry_write[j] = 1'b0;
+        entry_data[j] = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (accept[p] & (position[p] == POINTER_BITS'(j))) begin
+            entry_write[j] = 1'b1;
+            entry_data[j] = entry_data[j] | request_data[p];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      first_data = '0;
       for (int p = 0; p < PORTS; p++) begin
-        if (accept[p] & (position[p] == POINTER_BITS'(j))) begin
-          entry_write[j] = 1'b1;
-          entry_data[j] = entry_data[j] | request_data[p];
+        if (request[p] & (rank[p] == '0)) begin
+          first_data = first_data | request_data[p];
         end
       end
     end
@@ -114,15 +154,6 @@ module mje_xbar_queue
   end
 
   // head, with the bypass for an empty queue
-  always_comb begin
-    first_data = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (request[p] & (rank[p] == '0)) begin
-        first_data = first_data | request_data[p];
-      end
-    end
-  end
-
   assign stored_head = entry[read_pointer];
   assign head_valid = stored | (push_enable & (|request));
   assign head_data = stored ? stored_head : first_data;
