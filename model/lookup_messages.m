@@ -1,31 +1,16 @@
--- Troyes-MJE lookup ordering as messages (2 lanes, 2 banks, 2 reorder rows)
---
--- Every unit moves one message at a time in any interleaving, so the model
--- covers every relative timing of the banks, the reorder buffer, the output
--- stage and the configuration barrier. Data are checked where a row retires,
--- against the codes it was dispatched with, and order where a beat leaves.
--- A deadlock shows up as a state with no enabled rule. The source stops once
--- the input register is full, so an item that can never leave ends in one.
---
--- Cut down to finish in minutes: lane 0 draws from a match, a no-match and an
--- out-of-range code, and lane 1 from three matches over both payload banks,
--- one of them without its presence bit. A payload return or done-only write
--- lands in the reorder buffer in the step that sends it. Register writes, the
--- merge, BIST and the absent-map drop are left out, and an answer's value is
--- not modelled, only its place in the stream.
---
--- A read packet holds the input register until the output stage has taken
--- its answer. Otherwise a beat behind the read can retire while result_ready
--- is low and win the free output slot ahead of the answer.
+-- Troyes-MJE lookup ordering as messages, one message a rule
 
+-- One return bus a lane serves both rows. With slot mod 2 every entry would
+-- have a bus of its own and no two results would ever meet on one.
 const
   LANES: 2;
   BANKS: 2;
   ROWS: 2;
+  GROUPS: 1;
   QUEUE_DEPTH: 2;
   MAP_OUT_DEPTH: 2;
-  OUTPUT_SLOTS: 2;
-  OUTPUTS: 6;
+  RESULT_DEPTH: 2;
+  OUTPUTS: 4;
 
 type
   lane_t: 0..LANES-1;
@@ -39,7 +24,7 @@ type
   count_t: 0..LANES;
   queue_count_t: 0..QUEUE_DEPTH;
   map_out_count_t: 0..MAP_OUT_DEPTH;
-  output_count_t: 0..OUTPUT_SLOTS;
+  result_count_t: 0..RESULT_DEPTH;
 
   request_t: record
     row: row_t;
@@ -75,6 +60,16 @@ type
     item: array [0..QUEUE_DEPTH-1] of payload_request_t;
   end;
 
+  payload_read_t: record
+    valid: boolean;
+    request: payload_request_t;
+  end;
+
+  result_buffer_t: record
+    count: result_count_t;
+    item: array [0..RESULT_DEPTH-1] of payload_request_t;
+  end;
+
   rob_entry_t: record
     done: boolean;
     present: boolean;
@@ -91,15 +86,9 @@ type
     entry: array [lane_t] of rob_entry_t;
   end;
 
-  beat_out_t: record
-    answer: boolean;
-    results: boolean;
+  beat_t: record
+    full: boolean;
     order: order_t;
-  end;
-
-  output_fifo_t: record
-    count: output_count_t;
-    item: array [0..OUTPUT_SLOTS-1] of beat_out_t;
   end;
 
   item_kind_t: enum { PROBE, READ, ANSWERING };
@@ -120,15 +109,15 @@ var
   credit: array [bank_t] of map_out_count_t;
   credit_return: array [bank_t] of map_out_count_t;
   payload_queue: array [bank_t] of payload_queue_t;
+  payload_read: array [bank_t] of payload_read_t;
+  result_buffer: array [bank_t] of result_buffer_t;
 
   rob: array [row_t] of rob_row_t;
   rob_head: row_t;
   rob_used: 0..ROWS;
 
-  retire: output_fifo_t;
-  answer: output_fifo_t;
-  output: output_fifo_t;
-  output_credit: output_count_t;
+  answer: beat_t;
+  port: beat_t;
 
 -- code table
 
@@ -182,22 +171,6 @@ end;
 
 -- helpers
 
-procedure push_output(var fifo: output_fifo_t; beat: beat_out_t);
-begin
-  if fifo.count = OUTPUT_SLOTS then error "output stage overrun"; end;
-  fifo.item[fifo.count] := beat;
-  fifo.count := fifo.count + 1;
-end;
-
-procedure pop_output(var fifo: output_fifo_t);
-begin
-  for i: 0..OUTPUT_SLOTS-2 do
-    if i + 1 < fifo.count then fifo.item[i] := fifo.item[i + 1]; end;
-  end;
-  undefine fifo.item[fifo.count - 1];
-  fifo.count := fifo.count - 1;
-end;
-
 procedure pop_map_result(var fifo: map_result_fifo_t);
 begin
   for i: 0..MAP_OUT_DEPTH-2 do
@@ -205,6 +178,15 @@ begin
   end;
   undefine fifo.item[fifo.count - 1];
   fifo.count := fifo.count - 1;
+end;
+
+procedure pop_result(var buffer: result_buffer_t);
+begin
+  for i: 0..RESULT_DEPTH-2 do
+    if i + 1 < buffer.count then buffer.item[i] := buffer.item[i + 1]; end;
+  end;
+  undefine buffer.item[buffer.count - 1];
+  buffer.count := buffer.count - 1;
 end;
 
 procedure take_place(var order: order_t);
@@ -239,6 +221,39 @@ begin
     if in_range(input.code[l]) & map_bank(input.code[l]) = bank then count := count + 1; end;
   end;
   return count;
+end;
+
+function age(row: row_t): row_t;
+begin
+  return (row + ROWS - rob_head) % ROWS;
+end;
+
+-- Heads on one bus share the lane and differ in row, so two ages never tie.
+function older_on_bus(bank: bank_t): boolean;
+var mine: payload_request_t;
+var other: payload_request_t;
+begin
+  mine := result_buffer[bank].item[0];
+  for b: bank_t do
+    if b != bank & result_buffer[b].count > 0 then
+      other := result_buffer[b].item[0];
+      if other.lane = mine.lane & other.row % GROUPS = mine.row % GROUPS
+         & age(other.row) < age(mine.row) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function complete(row: row_t): boolean;
+begin
+  return rob[row].used & forall l: lane_t do rob[row].entry[l].done end;
+end;
+
+function has_results(row: row_t): boolean;
+begin
+  return exists l: lane_t do rob[row].entry[l].present end;
 end;
 
 -- probe stream
@@ -298,17 +313,19 @@ begin
 end;
 
 -- configuration barrier
+-- The read keeps the input register until its answer is in the port
+-- register. Otherwise a beat behind it can retire while result_ready is low
+-- and take the port ahead of the answer.
 
 rule "read packet acts"
-  input.full & input.kind = READ & rob_used = 0 & retire.count = 0
+  input.full & input.kind = READ & rob_used = 0
 ==>
-var beat: beat_out_t;
 begin
-  beat.answer := true;
-  beat.results := false;
-  beat.order := input.order;
-  push_output(answer, beat);
+  if answer.full then error "second answer while one waits"; end;
+  answer.full := true;
+  answer.order := input.order;
   input.kind := ANSWERING;
+  undefine input.order;
 end;
 
 -- map and payload banks
@@ -380,97 +397,102 @@ ruleset bank: bank_t do
     credit[bank] := credit[bank] + 1;
   end;
 
-  rule "payload bank returns an entry"
-    payload_queue[bank].count > 0
+  -- A read lands before the bank can grant again, so count - taken +
+  -- in_flight <= 1 comes down to a buffer of at most one here.
+  rule "payload bank reads"
+    payload_queue[bank].count > 0 & !payload_read[bank].valid
+    & result_buffer[bank].count <= 1
   ==>
-  var request: payload_request_t;
   begin
-    request := payload_queue[bank].item[0];
+    payload_read[bank].valid := true;
+    payload_read[bank].request := payload_queue[bank].item[0];
     for i: 0..QUEUE_DEPTH-2 do
       if i + 1 < payload_queue[bank].count then payload_queue[bank].item[i] := payload_queue[bank].item[i + 1]; end;
     end;
     undefine payload_queue[bank].item[payload_queue[bank].count - 1];
     payload_queue[bank].count := payload_queue[bank].count - 1;
-    write_rob(request.row, request.lane, present(request.build), request.build + 1);
+  end;
+
+  rule "payload read lands in the result buffer"
+    payload_read[bank].valid
+  ==>
+  begin
+    if result_buffer[bank].count = RESULT_DEPTH then error "payload result buffer overrun"; end;
+    result_buffer[bank].item[result_buffer[bank].count] := payload_read[bank].request;
+    result_buffer[bank].count := result_buffer[bank].count + 1;
+    undefine payload_read[bank];
+    payload_read[bank].valid := false;
+  end;
+
+  rule "return bus takes a result"
+    result_buffer[bank].count > 0 & !older_on_bus(bank)
+  ==>
+  var result: payload_request_t;
+  begin
+    result := result_buffer[bank].item[0];
+    write_rob(result.row, result.lane, present(result.build), result.build + 1);
+    pop_result(result_buffer[bank]);
   end;
 end;
 
--- in-order retire
+-- in-order retire through the compactor
 
 rule "head row retires"
-  rob_used > 0 & output_credit > 0 & forall l: lane_t do rob[rob_head].entry[l].done end
+  complete(rob_head) & (!has_results(rob_head) | !port.full)
 ==>
-var beat: beat_out_t;
 begin
-  undefine beat;
-  beat.answer := false;
-  beat.results := false;
-  if !isundefined(rob[rob_head].order) then beat.order := rob[rob_head].order; end;
   for l: lane_t do
     if rob[rob_head].entry[l].present != gives_result(rob[rob_head].code[l]) then
       error "result present for a code without one, or missing";
     end;
     if rob[rob_head].entry[l].present then
-      beat.results := true;
       if rob[rob_head].entry[l].payload != map_build(rob[rob_head].code[l]) + 1 then
         error "result carries another code's payload";
       end;
     end;
   end;
-  push_output(retire, beat);
-  output_credit := output_credit - 1;
+
+  if has_results(rob_head) then
+    if port.full then error "port register loaded while full"; end;
+    port.full := true;
+    if !isundefined(rob[rob_head].order) then port.order := rob[rob_head].order; end;
+  end;
+
   undefine rob[rob_head];
   rob[rob_head].used := false;
   rob_head := (rob_head + 1) % ROWS;
   rob_used := rob_used - 1;
 end;
 
--- output register and skid
+-- port register
 
-rule "retired row reaches the output stage"
-  retire.count > 0
+rule "answer enters the port register"
+  answer.full & !port.full & !(complete(rob_head) & has_results(rob_head))
 ==>
 begin
-  if retire.item[0].results then
-    push_output(output, retire.item[0]);
-  else
-    output_credit := output_credit + 1;
-  end;
-  pop_output(retire);
-end;
-
-rule "answer reaches the output stage"
-  answer.count > 0 & output_credit > 0
-==>
-begin
-  push_output(output, answer.item[0]);
-  output_credit := output_credit - 1;
-  pop_output(answer);
+  port := answer;
+  undefine answer;
+  answer.full := false;
   if input.kind != ANSWERING then error "answer without its read packet"; end;
   undefine input;
   input.full := false;
 end;
 
 rule "aggregator takes a beat"
-  output.count > 0
+  port.full
 ==>
 begin
-  if isundefined(output.item[0].order) then error "beat that no probe item asked for"; end;
-  if output.item[0].order != 0 then error "beat out of stream order"; end;
-  undefine output.item[0].order;
-  pop_output(output);
-  output_credit := output_credit + 1;
+  if isundefined(port.order) then error "beat that no probe item asked for"; end;
+  if port.order != 0 then error "beat out of stream order"; end;
+  undefine port;
+  port.full := false;
 
   beats_to_leave := beats_to_leave - 1;
   if input.full then step_down(input.order); end;
   for r: row_t do
     if rob[r].used then step_down(rob[r].order); end;
   end;
-  for i: 0..OUTPUT_SLOTS-1 do
-    if i < retire.count then step_down(retire.item[i].order); end;
-    if i < answer.count then step_down(answer.item[i].order); end;
-    if i < output.count then step_down(output.item[i].order); end;
-  end;
+  if answer.full then step_down(answer.order); end;
 end;
 
 startstate
@@ -489,6 +511,10 @@ begin
     credit_return[b] := 0;
     undefine payload_queue[b];
     payload_queue[b].count := 0;
+    undefine payload_read[b];
+    payload_read[b].valid := false;
+    undefine result_buffer[b];
+    result_buffer[b].count := 0;
   end;
   for r: row_t do
     undefine rob[r];
@@ -496,14 +522,8 @@ begin
   end;
   rob_head := 0;
   rob_used := 0;
-  undefine retire;
-  retire.count := 0;
   undefine answer;
-  answer.count := 0;
-  undefine output;
-  output.count := 0;
-  output_credit := OUTPUT_SLOTS;
+  answer.full := false;
+  undefine port;
+  port.full := false;
 end;
-
-invariant "output credits cover the output stage"
-  output_credit + output.count + retire.count = OUTPUT_SLOTS;

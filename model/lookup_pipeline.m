@@ -1,37 +1,17 @@
--- Troyes-MJE lookup pipeline, cycle by cycle (2 lanes, 2 banks, 2 reorder rows)
---
--- One firing of "clock edge" is one rising edge of clk. The rule reads the
--- registers as they were before the edge and updates the stages from the
--- output back to the input, so every stage sees its neighbours' old values.
--- The probe source offers a beat, a packet or nothing, and result_ready takes
--- either value, at every edge. Data are checked where a row is packed, order
--- where a beat leaves, and a deadlock shows up as a state that no input can
--- change (the source stops once the input register and skid are full).
---
--- Cut down to finish in minutes: lane 0 draws from a match and a no-match
--- code, and lane 1 from three matches over both payload banks, one of them
--- without its presence bit. Out-of-range codes are left out (they are done at
--- the lane stage and never reach a bank). The only register modelled is
--- JOIN_KIND, applied where a row is packed. The merge, BIST, the absent-map
--- drop and the gearbox are left out, and an answer's value is not modelled.
---
--- With two rows no more than four requests are in flight, which is too few
--- to overrun a map output buffer even without credits, so that hazard is
--- reached only in the message model.
---
--- A read packet holds the input register until the output stage has taken
--- its answer, because a beat behind it could otherwise reach the output stage
--- first while result_ready is low.
+-- Troyes-MJE lookup pipeline, one rule firing a clock edge
 
+-- One return bus a lane serves both rows. With slot mod 2 every entry would
+-- have a bus of its own and no two results would ever meet on one.
 const
   LANES: 2;
   BANKS: 2;
   ROWS: 2;
+  GROUPS: 1;
   QUEUE_DEPTH: 2;
   MAP_OUT_DEPTH: 3;
+  RESULT_DEPTH: 2;
   INPUT_SLOTS: 2;
-  OUTPUT_SLOTS: 2;
-  OUTPUTS: 8;
+  OUTPUTS: 5;
 
 type
   lane_t: 0..LANES-1;
@@ -42,6 +22,7 @@ type
   payload_t: 0..4;
   order_t: 0..OUTPUTS-1;
   offer_t: 0..8;
+  push_t: 1..BANKS;
 
   request_t: record
     row: row_t;
@@ -57,10 +38,16 @@ type
   end;
 
   payload_request_t: record
-    valid: boolean;
     row: row_t;
     lane: lane_t;
     build: build_t;
+  end;
+
+  result_t: record
+    row: row_t;
+    lane: lane_t;
+    present: boolean;
+    payload: payload_t;
   end;
 
   map_queue_t: record
@@ -81,6 +68,16 @@ type
   payload_queue_t: record
     count: 0..QUEUE_DEPTH;
     item: array [0..QUEUE_DEPTH-1] of payload_request_t;
+  end;
+
+  payload_macro_t: record
+    valid: boolean;
+    request: payload_request_t;
+  end;
+
+  result_buffer_t: record
+    count: 0..RESULT_DEPTH;
+    item: array [0..RESULT_DEPTH-1] of result_t;
   end;
 
   rob_entry_t: record
@@ -113,8 +110,8 @@ type
     code: array [lane_t] of code_t;
   end;
 
-  output_item_t: record
-    answer: boolean;
+  beat_t: record
+    full: boolean;
     order: order_t;
   end;
 
@@ -130,23 +127,17 @@ var
   map_macro: array [bank_t] of map_macro_t;
   map_out: array [bank_t] of map_out_t;
   payload_queue: array [bank_t] of payload_queue_t;
-  payload_macro: array [bank_t] of payload_request_t;
-  payload_result: array [bank_t] of payload_request_t;
+  payload_macro: array [bank_t] of payload_macro_t;
+  result_buffer: array [bank_t] of result_buffer_t;
 
   rob: array [row_t] of row_state_t;
   rob_head: row_t;
   rob_used: 0..ROWS;
-  retire: row_state_t;
 
-  answer: record
-    full: boolean;
-    order: order_t;
-  end;
-  output: record
-    count: 0..OUTPUT_SLOTS;
-    item: array [0..OUTPUT_SLOTS-1] of output_item_t;
-  end;
+  answer: beat_t;
+  port: beat_t;
   beats_to_leave: 0..OUTPUTS;
+  push_limit: push_t;
 
 -- code table
 
@@ -224,11 +215,7 @@ begin
   for r: row_t do
     if rob[r].full then step_down(rob[r].order); end;
   end;
-  if retire.full then step_down(retire.order); end;
   if answer.full then step_down(answer.order); end;
-  for i: 0..OUTPUT_SLOTS-1 do
-    if i < output.count then step_down(output.item[i].order); end;
-  end;
 end;
 
 -- small FIFO helpers
@@ -242,21 +229,11 @@ begin
   input.count := input.count - 1;
 end;
 
-procedure pop_output();
+procedure load_port(order: order_t);
 begin
-  for i: 0..OUTPUT_SLOTS-2 do
-    if i + 1 < output.count then output.item[i] := output.item[i + 1]; end;
-  end;
-  undefine output.item[output.count - 1];
-  output.count := output.count - 1;
-end;
-
-procedure push_output(is_answer: boolean; order: order_t);
-begin
-  if output.count = OUTPUT_SLOTS then error "output stage overrun"; end;
-  output.item[output.count].answer := is_answer;
-  output.item[output.count].order := order;
-  output.count := output.count + 1;
+  if port.full then error "port register loaded while full"; end;
+  port.full := true;
+  port.order := order;
 end;
 
 procedure pop_map_out(bank: bank_t);
@@ -266,6 +243,15 @@ begin
   end;
   undefine map_out[bank].item[map_out[bank].count - 1];
   map_out[bank].count := map_out[bank].count - 1;
+end;
+
+procedure pop_result(bank: bank_t);
+begin
+  for i: 0..RESULT_DEPTH-2 do
+    if i + 1 < result_buffer[bank].count then result_buffer[bank].item[i] := result_buffer[bank].item[i + 1]; end;
+  end;
+  undefine result_buffer[bank].item[result_buffer[bank].count - 1];
+  result_buffer[bank].count := result_buffer[bank].count - 1;
 end;
 
 procedure write_rob(row: row_t; lane: lane_t; has_payload: boolean; payload: payload_t);
@@ -279,21 +265,33 @@ end;
 
 function lookup_idle(): boolean;
 begin
-  return !lane_stage.full & rob_used = 0 & !retire.full;
+  return !lane_stage.full & rob_used = 0;
+end;
+
+function same_bus(first: result_t; second: result_t): boolean;
+begin
+  return first.lane = second.lane & first.row % GROUPS = second.row % GROUPS;
 end;
 
 -- one rising edge
+-- The stages update from the port back to the input, so each stage reads the
+-- one in front of it as it was before the edge. Room and ready signals going
+-- the other way are read from the values saved at the top of the rule.
 
 ruleset offer: offer_t; result_ready: boolean do
   rule "clock edge"
-    (offer = 0 | input.count < INPUT_SLOTS) & (!result_ready | output.count > 0)
+    (offer = 0 | input.count < INPUT_SLOTS) & (!result_ready | port.full)
   ==>
-  var output_room: boolean;
+  var port_free: boolean;
   var input_room: boolean;
   var rob_room: boolean;
   var idle: boolean;
   var head: row_t;
   var tail: row_t;
+  var head_complete: boolean;
+  var row_offered: boolean;
+  var taken: array [bank_t] of boolean;
+  var room: array [bank_t] of boolean;
   var credit_free: array [bank_t] of boolean;
   var map_queue_room: array [bank_t] of 0..QUEUE_DEPTH;
   var payload_queue_room: array [bank_t] of 0..QUEUE_DEPTH;
@@ -301,83 +299,114 @@ ruleset offer: offer_t; result_ready: boolean do
   var first: bank_t;
   var second: bank_t;
   var target: bank_t;
+  var accepts: 0..BANKS;
   var need: array [bank_t] of 0..LANES;
   var moves: boolean;
   var handed: boolean;
-  var results: boolean;
-  var payload: payload_t;
   var wanted: payload_t;
   begin
     -- registered state seen by this edge
-    output_room := output.count < OUTPUT_SLOTS;
+    port_free := !port.full | result_ready;
     input_room := input.count < INPUT_SLOTS;
     rob_room := rob_used < ROWS;
     idle := lookup_idle();
     head := rob_head;
     tail := (rob_head + rob_used) % ROWS;
+    head_complete := rob_used > 0 & forall l: lane_t do rob[head].entry[l].done end;
+    row_offered := head_complete & exists l: lane_t do rob[head].entry[l].present end;
     for b: bank_t do
       credit_free[b] := (map_macro[b].valid ? 1 : 0) + map_out[b].count < MAP_OUT_DEPTH;
       map_queue_room[b] := QUEUE_DEPTH - map_queue[b].count;
+      if map_queue[b].count > 0 & credit_free[b] then map_queue_room[b] := map_queue_room[b] + 1; end;
       payload_queue_room[b] := QUEUE_DEPTH - payload_queue[b].count;
     end;
 
+    -- return buses, oldest head first
+    -- Heads on one bus share the lane and differ in row, so two ages never tie.
+    for b: bank_t do
+      taken[b] := result_buffer[b].count > 0;
+      for other: bank_t do
+        if other != b & taken[b] & result_buffer[other].count > 0 then
+          if same_bus(result_buffer[other].item[0], result_buffer[b].item[0])
+             & (result_buffer[other].item[0].row + ROWS - head) % ROWS
+               < (result_buffer[b].item[0].row + ROWS - head) % ROWS then
+            taken[b] := false;
+          end;
+        end;
+      end;
+      if result_buffer[b].count > 0 & !taken[b] & result_buffer[b].item[0].row = head then
+        error "result of the oldest row held back";
+      end;
+    end;
+
     -- result port
-    if output.count > 0 & result_ready then
-      if output.item[0].order != 0 then error "beat out of stream order"; end;
-      undefine output.item[0].order;
-      pop_output();
+    if port.full & result_ready then
+      if port.order != 0 then error "beat out of stream order"; end;
+      undefine port;
+      port.full := false;
       beat_leaves();
     end;
 
-    -- answer and packed row into the output register or skid
-    if answer.full & output_room then
-      if retire.full then error "answer and a row race for the output stage"; end;
-      push_output(true, answer.order);
+    -- reorder head through the compactor, or an answer, into the port register
+    if head_complete & (!row_offered | port_free) then
+      for l: lane_t do
+        if rob[head].entry[l].present != gives_result(rob[head].code[l]) then
+          error "result present for a code without one, or missing";
+        end;
+        if rob[head].entry[l].present then
+          wanted := rob[head].semi ? 0 : map_build(rob[head].code[l]) + 1;
+          if rob[head].entry[l].payload != wanted then error "result carries the wrong payload"; end;
+        end;
+      end;
+      if row_offered then
+        if isundefined(rob[head].order) then error "beat that no probe item asked for"; end;
+        load_port(rob[head].order);
+      end;
+      undefine rob[head];
+      rob[head].full := false;
+      rob_head := (head + 1) % ROWS;
+      rob_used := rob_used - 1;
+    end;
+    if answer.full & row_offered then error "answer and a row race for the port register"; end;
+    if answer.full & port_free & !row_offered then
+      load_port(answer.order);
       undefine answer;
       answer.full := false;
       if input.count = 0 then error "answer without its read packet"; end;
       if input.item[0].kind != ANSWERING then error "answer without its read packet"; end;
       pop_input();
     end;
-    if retire.full then
-      results := false;
-      for l: lane_t do
-        if retire.entry[l].present != gives_result(retire.code[l]) then
-          error "result present for a code without one, or missing";
-        end;
-        if retire.entry[l].present then
-          results := true;
-          payload := semi_join ? 0 : retire.entry[l].payload;
-          wanted := retire.semi ? 0 : map_build(retire.code[l]) + 1;
-          if payload != wanted then error "result carries the wrong payload"; end;
-        end;
-      end;
-      if !results then
-        undefine retire;
-        retire.full := false;
-      elsif output_room then
-        push_output(false, retire.order);
-        undefine retire;
-        retire.full := false;
-      end;
-    end;
 
-    -- in-order retire
-    if rob_used > 0 & !retire.full & forall l: lane_t do rob[head].entry[l].done end then
-      retire := rob[head];
-      undefine rob[head];
-      rob[head].full := false;
-      rob_head := (head + 1) % ROWS;
-      rob_used := rob_used - 1;
-    end;
-
-    -- payload results into the reorder buffer
+    -- bus writes into the reorder buffer
     for b: bank_t do
-      if payload_result[b].valid then
-        write_rob(payload_result[b].row, payload_result[b].lane, present(payload_result[b].build),
-                  payload_result[b].build + 1);
+      for other: bank_t do
+        if other < b & taken[other] & taken[b] then
+          if same_bus(result_buffer[other].item[0], result_buffer[b].item[0]) then
+            error "two results on one return bus";
+          end;
+        end;
       end;
-      payload_result[b] := payload_macro[b];
+    end;
+    for b: bank_t do
+      if taken[b] then
+        write_rob(result_buffer[b].item[0].row, result_buffer[b].item[0].lane,
+                  result_buffer[b].item[0].present, result_buffer[b].item[0].payload);
+        pop_result(b);
+      end;
+    end;
+
+    -- payload reads land, and a bank grants only if count - taken + in_flight <= 1
+    for b: bank_t do
+      room[b] := result_buffer[b].count + (payload_macro[b].valid ? 1 : 0) <= 1;
+      if payload_macro[b].valid then
+        if result_buffer[b].count = RESULT_DEPTH then error "payload result buffer overrun"; end;
+        result_buffer[b].item[result_buffer[b].count].row := payload_macro[b].request.row;
+        result_buffer[b].item[result_buffer[b].count].lane := payload_macro[b].request.lane;
+        result_buffer[b].item[result_buffer[b].count].present := present(payload_macro[b].request.build);
+        result_buffer[b].item[result_buffer[b].count].payload :=
+          semi_join ? 0 : payload_macro[b].request.build + 1;
+        result_buffer[b].count := result_buffer[b].count + 1;
+      end;
       undefine payload_macro[b];
       payload_macro[b].valid := false;
     end;
@@ -411,30 +440,46 @@ ruleset offer: offer_t; result_ready: boolean do
         first := 1;
         second := 0;
       end;
-      if payload_queue[t].count > 0 then
-        payload_macro[t] := payload_queue[t].item[0];
-        for i: 0..QUEUE_DEPTH-2 do
-          if i + 1 < payload_queue[t].count then payload_queue[t].item[i] := payload_queue[t].item[i + 1]; end;
+
+      -- Only the oldest offers that fit the stored room and the push limit
+      -- are taken, and the others stay at the head of their map output buffers.
+      accepts := 0;
+      for pick: 0..1 do
+        target := pick = 0 ? first : second;
+        if offers[t][target] then
+          if accepts < payload_queue_room[t] & accepts < push_limit then
+            accepts := accepts + 1;
+          else
+            offers[t][target] := false;
+          end;
         end;
-        undefine payload_queue[t].item[payload_queue[t].count - 1];
-        payload_queue[t].count := payload_queue[t].count - 1;
-      elsif offers[t][first] then
-        payload_macro[t].valid := true;
-        payload_macro[t].row := map_out[first].item[0].row;
-        payload_macro[t].lane := map_out[first].item[0].lane;
-        payload_macro[t].build := map_out[first].item[0].build;
-        pop_map_out(first);
-        offers[t][first] := false;
+      end;
+
+      if room[t] then
+        if payload_queue[t].count > 0 then
+          payload_macro[t].valid := true;
+          payload_macro[t].request := payload_queue[t].item[0];
+          for i: 0..QUEUE_DEPTH-2 do
+            if i + 1 < payload_queue[t].count then payload_queue[t].item[i] := payload_queue[t].item[i + 1]; end;
+          end;
+          undefine payload_queue[t].item[payload_queue[t].count - 1];
+          payload_queue[t].count := payload_queue[t].count - 1;
+        elsif offers[t][first] then
+          payload_macro[t].valid := true;
+          payload_macro[t].request.row := map_out[first].item[0].row;
+          payload_macro[t].request.lane := map_out[first].item[0].lane;
+          payload_macro[t].request.build := map_out[first].item[0].build;
+          pop_map_out(first);
+          offers[t][first] := false;
+        end;
       end;
       for pick: 0..1 do
         target := pick = 0 ? first : second;
-        if offers[t][target] & payload_queue_room[t] > 0 then
-          payload_queue[t].item[payload_queue[t].count].valid := true;
+        if offers[t][target] then
           payload_queue[t].item[payload_queue[t].count].row := map_out[target].item[0].row;
           payload_queue[t].item[payload_queue[t].count].lane := map_out[target].item[0].lane;
           payload_queue[t].item[payload_queue[t].count].build := map_out[target].item[0].build;
           payload_queue[t].count := payload_queue[t].count + 1;
-          payload_queue_room[t] := payload_queue_room[t] - 1;
           pop_map_out(target);
         end;
       end;
@@ -464,11 +509,7 @@ ruleset offer: offer_t; result_ready: boolean do
         for l: lane_t do
           if in_range(lane_stage.code[l]) & map_bank(lane_stage.code[l]) = b then need[b] := need[b] + 1; end;
         end;
-        if need[b] > 0 & map_queue[b].count = 0 & credit_free[b] then
-          if need[b] - 1 > map_queue_room[b] then moves := false; end;
-        elsif need[b] > map_queue_room[b] then
-          moves := false;
-        end;
+        if need[b] > map_queue_room[b] then moves := false; end;
       end;
     end;
     for b: bank_t do
@@ -533,8 +574,12 @@ ruleset offer: offer_t; result_ready: boolean do
     end;
 
     -- configuration barrier
+    -- The read keeps its input slot until the answer is in the port
+    -- register, because a beat behind it could otherwise retire while
+    -- result_ready is low and take the port first.
     if input.count > 0 & idle & !handed then
       if input.item[0].kind = READ then
+        if answer.full then error "second answer while one waits"; end;
         answer.full := true;
         answer.order := input.item[0].order;
         input.item[0].kind := ANSWERING;
@@ -545,7 +590,7 @@ ruleset offer: offer_t; result_ready: boolean do
       end;
     end;
 
-    -- probe port; probe_ready comes from the input register count
+    -- probe port, ready while the input register has room
     if input_room & offer > 0 then
       if offer <= 6 then
         input.item[input.count].kind := PROBE;
@@ -565,38 +610,42 @@ ruleset offer: offer_t; result_ready: boolean do
   end;
 end;
 
-startstate
-begin
-  undefine input;
-  input.count := 0;
-  semi_join := false;
-  undefine lane_stage;
-  lane_stage.full := false;
-  for b: bank_t do
-    undefine map_queue[b];
-    map_queue[b].count := 0;
-    undefine map_macro[b];
-    map_macro[b].valid := false;
-    undefine map_out[b];
-    map_out[b].count := 0;
-    undefine payload_queue[b];
-    payload_queue[b].count := 0;
-    undefine payload_macro[b];
-    payload_macro[b].valid := false;
-    undefine payload_result[b];
-    payload_result[b].valid := false;
+-- The push limit is fixed at reset. One push a cycle binds the way three of
+-- eight do in the block, and two let a payload queue store an entry, which at
+-- this size happens only when two offers meet in one cycle.
+ruleset pushes: push_t do
+  startstate "reset"
+  begin
+    push_limit := pushes;
+    undefine input;
+    input.count := 0;
+    semi_join := false;
+    undefine lane_stage;
+    lane_stage.full := false;
+    for b: bank_t do
+      undefine map_queue[b];
+      map_queue[b].count := 0;
+      undefine map_macro[b];
+      map_macro[b].valid := false;
+      undefine map_out[b];
+      map_out[b].count := 0;
+      undefine payload_queue[b];
+      payload_queue[b].count := 0;
+      undefine payload_macro[b];
+      payload_macro[b].valid := false;
+      undefine result_buffer[b];
+      result_buffer[b].count := 0;
+    end;
+    for r: row_t do
+      undefine rob[r];
+      rob[r].full := false;
+    end;
+    rob_head := 0;
+    rob_used := 0;
+    undefine answer;
+    answer.full := false;
+    undefine port;
+    port.full := false;
+    beats_to_leave := 0;
   end;
-  for r: row_t do
-    undefine rob[r];
-    rob[r].full := false;
-  end;
-  rob_head := 0;
-  rob_used := 0;
-  undefine retire;
-  retire.full := false;
-  undefine answer;
-  answer.full := false;
-  undefine output;
-  output.count := 0;
-  beats_to_leave := 0;
 end;
