@@ -16,31 +16,30 @@ Release 1.0
 Commit 8e50ed2 (RTL unchanged since the RTL freeze). The flat synthesis of
 this commit gives 69,526 logic cells.
 
-==================================================  ===========  =======  ============  =======
+==================================================  ===========  =======  =============  =======
 unit                                                logic cells    flops  cell area um2    share
-==================================================  ===========  =======  ============  =======
-reset tree                                                    9        6           1.9     0.0%
-configuration decoder                                     2,324      653         352.6     3.3%
-merge unit: dictionary inputs                               534      329         116.3     0.8%
-merge unit: staging collars                                 701       12          62.4     1.0%
-merge unit: chunk fetch, both sides                       3,956    1,980         770.0     5.7%
-merge unit: map builder                                   2,294      636         335.8     3.3%
-merge unit: decision and counters                         1,703       45         192.7     2.5%
-lookup: lane stage                                        1,006      230         162.2     1.4%
-lookup: map bank queues (crossbar 1)                      6,579    1,168         990.9     9.5%
-lookup: map collars                                       1,174       24         137.2     1.7%
-lookup: map output buffers                                2,838      592         402.5     4.1%
-lookup: payload bank queues (crossbar 2)                  7,669    1,104       1,108.7    11.0%
-lookup: payload collars                                   1,184       24         139.6     1.7%
-lookup: payload result registers                          1,647      392         266.9     2.4%
-lookup: reorder buffer                                   27,505    5,054       4,418.5    39.6%
-lookup: output stage                                      4,079    1,036         613.1     5.9%
-lookup: crossbar 2 requests and order, compactor          3,149        0         309.0     4.5%
-MBIST controller                                            135       31          18.7     0.2%
-top level                                                 1,014        0          56.0     1.5%
-==================================================  ===========  =======  ============  =======
-total                                                    69,500   13,316      10,454.8   100.0%
-==================================================  ===========  =======  ============  =======
+==================================================  ===========  =======  =============  =======
+reset tree                                                    9        6            1.9     0.0%
+configuration decoder                                     2,324      653          352.6     3.3%
+merge unit: dictionary inputs                               534      329          116.3     0.8%
+merge unit: staging collars                                 701       12           62.4     1.0%
+merge unit: chunk fetch, both sides                       3,956    1,980          770.0     5.7%
+merge unit: map builder                                   2,294      636          335.8     3.3%
+merge unit: decision and counters                         1,703       45          192.7     2.5%
+lookup: lane stage                                        1,006      230          162.2     1.4%
+lookup: map bank queues (crossbar 1)                      6,579    1,168          990.9     9.5%
+lookup: map collars                                       1,174       24          137.2     1.7%
+lookup: map output buffers                                2,838      592          402.5     4.1%
+lookup: payload bank queues (crossbar 2)                  7,669    1,104        1,108.7    11.0%
+lookup: payload collars                                   1,184       24          139.6     1.7%
+lookup: payload result registers                          1,647      392          266.9     2.4%
+lookup: reorder buffer                                   27,505    5,054        4,418.5    39.6%
+lookup: output stage                                      4,079    1,036          613.1     5.9%
+lookup: crossbar 2 requests and order, compactor          3,149        0          309.0     4.5%
+MBIST controller                                            135       31           18.7     0.2%
+top level                                                 1,014        0           56.0     1.5%
+total                                                    69,500   13,316       10,454.8   100.0%
+==================================================  ===========  =======  =============  =======
 
 Buffers and ties left out: 203. Macros: 20.
 
@@ -58,31 +57,30 @@ Release 1.1
 Commit 572526f, the last RTL change of Release 1.1. The flat synthesis of
 this commit gives 54,279 logic cells.
 
-==================================================  ===========  =======  ============  =======
+==================================================  ===========  =======  =============  =======
 unit                                                logic cells    flops  cell area um2    share
-==================================================  ===========  =======  ============  =======
-reset tree                                                    9        6           1.9     0.0%
-configuration decoder                                     2,277      653         349.7     4.2%
-merge unit: dictionary inputs                               538      329         117.0     1.0%
-merge unit: staging collars                                 690       12          62.2     1.3%
-merge unit: chunk fetch, both sides                       4,054    1,980         771.0     7.5%
-merge unit: map builder                                   2,307      636         336.0     4.3%
-merge unit: decision and counters                         1,654       45         195.3     3.0%
-lookup: lane stage                                          999      230         161.4     1.8%
-lookup: map bank queues (crossbar 1)                      6,645    1,168         989.6    12.2%
-lookup: map collars                                       1,213       24         141.8     2.2%
-lookup: map output buffers                                2,759      592         395.5     5.1%
-lookup: payload bank queues (crossbar 2)                  5,205    1,104         802.2     9.6%
-lookup: payload collars                                     949       24         107.8     1.7%
-lookup: payload result registers                          2,698      712         412.4     5.0%
-lookup: reorder buffer                                   11,719    4,765       2,248.1    21.6%
-lookup: output stage                                      4,515      518         644.3     8.3%
-lookup: crossbar 2 requests and order, compactor          4,690        0         461.0     8.6%
-MBIST controller                                            141       31          19.2     0.3%
-top level                                                 1,211        0          81.5     2.2%
-==================================================  ===========  =======  ============  =======
-total                                                    54,273   12,829       8,298.1   100.0%
-==================================================  ===========  =======  ============  =======
+==================================================  ===========  =======  =============  =======
+reset tree                                                    9        6            1.9     0.0%
+configuration decoder                                     2,277      653          349.7     4.2%
+merge unit: dictionary inputs                               538      329          117.0     1.0%
+merge unit: staging collars                                 690       12           62.2     1.3%
+merge unit: chunk fetch, both sides                       4,054    1,980          771.0     7.5%
+merge unit: map builder                                   2,307      636          336.0     4.3%
+merge unit: decision and counters                         1,654       45          195.3     3.0%
+lookup: lane stage                                          999      230          161.4     1.8%
+lookup: map bank queues (crossbar 1)                      6,645    1,168          989.6    12.2%
+lookup: map collars                                       1,213       24          141.8     2.2%
+lookup: map output buffers                                2,759      592          395.5     5.1%
+lookup: payload bank queues (crossbar 2)                  5,205    1,104          802.2     9.6%
+lookup: payload collars                                     949       24          107.8     1.7%
+lookup: payload result registers                          2,698      712          412.4     5.0%
+lookup: reorder buffer                                   11,719    4,765        2,248.1    21.6%
+lookup: output stage                                      4,515      518          644.3     8.3%
+lookup: crossbar 2 requests and order, compactor          4,690        0          461.0     8.6%
+MBIST controller                                            141       31           19.2     0.3%
+top level                                                 1,211        0           81.5     2.2%
+total                                                    54,273   12,829        8,298.1   100.0%
+==================================================  ===========  =======  =============  =======
 
 Buffers and ties left out: 173. Macros: 20.
 
@@ -114,7 +112,6 @@ lookup: output stage                                    4,079      4,515      +4
 lookup: crossbar 2 requests and order, compactor        3,149      4,690    +1,541          0          0
 MBIST controller                                          135        141        +6         31         31
 top level                                               1,014      1,211      +197          0          0
-==================================================  =========  =========  ========  =========  =========
 total                                                  69,500     54,273   -15,227     13,316     12,829
 ==================================================  =========  =========  ========  =========  =========
 

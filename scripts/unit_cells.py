@@ -153,16 +153,15 @@ def main():
         totals["area"] += area
 
     width = max(len(label) for label, _ in UNITS) + 2
-    rule = "=" * width + "  " + "  ".join(["=" * 11, "=" * 7, "=" * 12, "=" * 7])
+    rule = "=" * width + "  " + "  ".join(["=" * 11, "=" * 7, "=" * 13, "=" * 7])
     print(rule)
-    print(f"{'unit':<{width}}  {'logic cells':>11}  {'flops':>7}  {'cell area um2':>12}  {'share':>7}")
+    print(f"{'unit':<{width}}  {'logic cells':>11}  {'flops':>7}  {'cell area um2':>13}  {'share':>7}")
     print(rule)
     for label, _ in UNITS:
         row = rows[label]
         share = 100.0 * row["logic"] / totals["logic"]
-        print(f"{label:<{width}}  {row['logic']:>11,}  {row['flops']:>7,}  {row['area']:>12,.1f}  {share:>6.1f}%")
-    print(rule)
-    print(f"{'total':<{width}}  {totals['logic']:>11,}  {totals['flops']:>7,}  {totals['area']:>12,.1f}  {100.0:>6.1f}%")
+        print(f"{label:<{width}}  {row['logic']:>11,}  {row['flops']:>7,}  {row['area']:>13,.1f}  {share:>6.1f}%")
+    print(f"{'total':<{width}}  {totals['logic']:>11,}  {totals['flops']:>7,}  {totals['area']:>13,.1f}  {100.0:>6.1f}%")
     print(rule)
     print()
     print(f"Buffers and ties left out: {totals['buffers']:,}. Macros: {totals['macros']}.")
