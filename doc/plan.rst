@@ -421,6 +421,28 @@ payload queues take three a cycle          54,279
 That is under the 56,000 that this release must reach. ``LANES``,
 ``ROB_ROWS`` and ``QUEUE_DEPTH`` stay at 8, 16 and 8.
 
+Several other changes were weighed and not taken:
+
+* Two slot groups instead of four would save about 2,200 cells, but the
+  cycle model gives 6.13 codes a cycle, too close to 6.0.
+* Twelve reorder rows would save about 3,000 cells, but the testbench's
+  workload fell to 6.67 codes a cycle in a trial, near the 6.6 that this
+  release keeps.
+* A limit of three pushes on the map queues would need a lane stage that
+  moves rows in parts, because a row with more than three codes on one bank
+  could never leave.
+* One small queue for each pair of map and payload bank, instead of one
+  payload queue a bank, needs two entries a pair to keep the rate (5.93
+  codes a cycle with one), and so would save only about 2,000 cells.
+* Letting a payload macro hold its read data while the return bus is busy
+  would save the second result-buffer entry, but the macro's output is not
+  defined after a cycle without a read, and the macro models make it
+  unknown.
+
+What is left is mostly the sixteen bank queues (11,850 cells), the merge
+unit's chunk registers, which the one-cycle decision needs, and the flops
+of the reorder buffer.
+
 Memory test
 -----------
 
