@@ -58,27 +58,33 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every output holds its value 30 ps past the mean arrival, so that the
+# chip's capture register has its hold time. A DFFHQNx1 behind 20 um of wire
+# needs about 17 ps at FF and 26 ps at SS, and with a minimum output delay
+# of 0 ps the integration test left +2.0 ps at FF.
+set output_hold 30
+
 # Build and probe dictionary streams, west edge
 set dictionary_inputs [get_ports -filter "direction == input" {bdict_* pdict_*}]
 set dictionary_outputs [get_ports {bdict_ready pdict_ready}]
 set_input_delay {*}$outside -max 500 $dictionary_inputs
 set_input_delay {*}$outside -min 0 $dictionary_inputs
 set_output_delay {*}$outside -max 500 $dictionary_outputs
-set_output_delay {*}$outside -min 0 $dictionary_outputs
+set_output_delay {*}$outside -min -$output_hold $dictionary_outputs
 
 # Probe stream, west edge
 set probe_inputs [get_ports -filter "direction == input" {probe_*}]
 set_input_delay {*}$outside -max 550 $probe_inputs
 set_input_delay {*}$outside -min 0 $probe_inputs
 set_output_delay {*}$outside -max 550 [get_ports probe_ready]
-set_output_delay {*}$outside -min 0 [get_ports probe_ready]
+set_output_delay {*}$outside -min -$output_hold [get_ports probe_ready]
 
 # Result stream, east edge
 set result_outputs [get_ports -filter "direction == output" {result_*}]
 set_input_delay {*}$outside -max 625 [get_ports result_ready]
 set_input_delay {*}$outside -min 0 [get_ports result_ready]
 set_output_delay {*}$outside -max 625 $result_outputs
-set_output_delay {*}$outside -min 0 $result_outputs
+set_output_delay {*}$outside -min -$output_hold $result_outputs
 
 # Reset and scan, west edge
 # These come from the chip's reset and test control, which we give 40% of
@@ -88,4 +94,4 @@ set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $control_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max $control_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -$output_hold [get_ports scan_out*]

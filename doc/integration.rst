@@ -270,7 +270,10 @@ ports               edge   position (um)       pins   outside the block
 ``result_*``        east   41.23 to 109.51     519    625 ps
 ==================  =====  ==================  =====  ======================
 
-The minimum external delay is 0 ps on every port. In the shift mode the
+The minimum external delay is 0 ps on every input. Every output holds its
+value for at least 30 ps past the mean arrival (a minimum output delay of
+-30 ps), which covers the hold time of a chip register such as
+``DFFHQNx1_ASAP7_75t_L``. In the shift mode the
 streams keep their budgets, which bind nothing at 10 ns. The budgets of
 ``rst_n`` and the scan ports are 40% of the period and are our own choice,
 so they must be confirmed by the chip. The block was signed off with a

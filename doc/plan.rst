@@ -845,10 +845,15 @@ clock and reset                    west                                         
 Every ready and ``result_valid`` comes straight from a register, so each
 outgoing crossing has one register and no logic on the inside.
 ``result_ready`` reaches the output register's enable, the reorder buffer's
-retire decision and ``answer_ready``, a few gates each. The minimum external delay is 0 ps, so the
-first register behind an input needs a data delay of at least its hold
-time, its clock skew from the mean arrival (from which the budgets count) and
-the 10 ps uncertainty. The west end keeps room for those hold buffers.
+retire decision and ``answer_ready``, a few gates each.
+
+The minimum external delay of an input is 0 ps, so the first register
+behind an input needs a data delay of at least its hold time, its clock skew
+from the mean arrival (from which the budgets count) and the 10 ps
+uncertainty. The west end keeps room for those hold buffers. Every output
+holds its value for 30 ps past the mean arrival (a minimum output delay of
+-30 ps), which gives the chip's capture register its hold time. A
+``DFFHQNx1`` behind 20 um of wire needs about 17 ps at FF and 26 ps at SS.
 
 ``rst_n`` reaches the ready registers through ``port_enable`` and is
 therefore a timed input. The requirements give it no budget, so the
