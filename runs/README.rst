@@ -83,6 +83,60 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 0
      - 0
      - core 45,291 um2, 55.5%
+   * - `units`_
+     - 8e50ed2, 572526f
+     - synthesis with kept hierarchy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,500 and 54,273 logic cells by unit
+   * - `closing_1_1`_ (hold margin 5 and 15 ps)
+     - e310741
+     - routed, the flow's own timing
+     - +121.8 and +122.6 (func)
+     - 0
+     - +6.4 and +12.9 at FF
+     - 0
+     - not run
+     - core 45,291 um2, 50.6% and 51.2%
+   * - `closing_1_1`_ (first closing)
+     - 5c4af28
+     - GDS and views, SIGNOFF PASS from a clean checkout, release run PASS
+     - +113.9 / +113.9
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 50.7%
+   * - `closing_1_1`_ (outputs hold 30 ps)
+     - 68199b1
+     - GDS, SIGNOFF FAIL on ``rebuilt`` alone (chain map not yet committed)
+     - +110.6 / +110.6
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 50.7%
+   * - `closing_1_1`_
+     - 2e14288
+     - GDS and views, SIGNOFF PASS from a clean checkout
+     - +110.6 / +110.6
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 50.7%
+   * - `closing_1_1`_ (release run)
+     - 2e14288
+     - release run on the closing build, SIGNOFF PASS
+     - +110.6 / +110.6
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - core 45,291 um2, 50.7%
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -90,3 +144,5 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _signoff_pass: signoff_pass.rst
 .. _closing: closing.rst
 .. _release: release.rst
+.. _units: units.rst
+.. _closing_1_1: closing_1_1.rst

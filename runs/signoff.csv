@@ -2,19 +2,19 @@ name,figure,value
 troyes_mje,bench_mbist_cycles,2566
 troyes_mje,bench_merge_entries_per_cycle,0.9993
 troyes_mje,bench_peak_codes_per_cycle,8
-troyes_mje,bench_probe_latency_cycles,9
-troyes_mje,bench_sustained_codes_per_cycle,6.797
-troyes_mje,bench_workload_window_end_ns,12300.6
+troyes_mje,bench_probe_latency_cycles,8
+troyes_mje,bench_sustained_codes_per_cycle,6.794
+troyes_mje,bench_workload_window_end_ns,12301.9
 troyes_mje,bench_workload_window_start_ns,9358.1
-troyes_mje,cell_area_um2,12589.9
+troyes_mje,cell_area_um2,10427.3
 troyes_mje,core_area_um2,45291.4
 troyes_mje,die_area_um2,45291.4
 troyes_mje,excepted_endpoints,0
 troyes_mje,exceptions,3
-troyes_mje,hold_slack_ns,0.005851
+troyes_mje,hold_slack_ns,0.013602
 troyes_mje,period_ns,1.25
-troyes_mje,power_mw,143.839
-troyes_mje,setup_slack_ns,0.103695
-troyes_mje,synth_cells,69723
-troyes_mje,timed_endpoints,86881
-troyes_mje,wire_length_um,828956
+troyes_mje,power_mw,142.912
+troyes_mje,setup_slack_ns,0.110588
+troyes_mje,synth_cells,54417
+troyes_mje,timed_endpoints,83953
+troyes_mje,wire_length_um,616970
