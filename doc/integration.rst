@@ -13,9 +13,8 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 1.0, the final layout of the closing run in the
-frozen outline (commit 8e50ed2), whose layout equals that of the first
-run that signed off in this outline.
+this note belong to Release 1.1, the final layout of its closing run in the
+frozen outline (commit 2e14288, run ``closing_1_1``).
 
 
 Views
@@ -97,20 +96,20 @@ arrival, which the model does not carry.
 ======  =============  ===========  ==========================
 corner  earliest (ps)  latest (ps)  mean register arrival (ps)
 ======  =============  ===========  ==========================
-SS      123            317          282
-TT      97             246          218
-FF      82             208          183
+SS      177            305          274
+TT      140            233          212
+FF      120            194          178
 ======  =============  ===========  ==========================
 
 The figures are at 20 ps of slew on ``clk``. The mean register arrival is
 the mid arrival of the rising edge, averaged over the registers in a flat
 session of each corner with the views' parasitics. The final layout's
-clock report gives 298 and 189 ps, because it counts the sign-off driver on
+clock report gives 275 and 177 ps, because it counts the sign-off driver on
 ``clk`` in. The top's clock tree should reach ``clk`` so that the block's
 registers line up with its own. A tree that took the midpoint of the
 earliest and latest arrival as the block's insertion delay would clock the
-block's registers 62 ps late at SS. The block closed hold at FF with
-+5.9 ps, so there is little room for a clock that reaches the block's
+block's registers 33 ps late at SS. The block closed hold at FF with
++13.6 ps, so there is little room for a clock that reaches the block's
 registers later than the registers that drive its inputs.
 
 ``make model-check`` compares every port of each model with flat timing of
@@ -129,24 +128,27 @@ clock-to-output tables have load points at 2.88 fF and at 11.52 or
 23.04 fF, so the 5 fF falls between two points. The error of linear
 interpolation there is at most half the product of the distances to those
 points times the table's second derivative. With the largest second
-derivative that the table shows on either side, the check finds this bound
-at 3.1 ps at SS. With 0 ps of slew and 0.04 fF of load, where the bound is
-zero, the model still differed from flat timing by up to 1.0 ps at SS. The
-tolerance is the sum, rounded up to 4 ps.
+derivative that the table shows on either side, the check found this bound
+at 3.1 ps at SS for Release 1.0. With 0 ps of slew and 0.04 fF of load,
+where the bound is zero, that model still differed from flat timing by up
+to 1.0 ps at SS. The tolerance is the sum, rounded up to 4 ps. For Release
+1.1 the bound is 3.2 ps at SS, so the sum comes to about 4.2 ps, a little
+over the tolerance. The zero-load difference was not measured again, and
+the largest difference found is 0.50 ps.
 
 =======  ========================  ========================
 corner   largest difference (ps)   interpolation bound (ps)
 =======  ========================  ========================
-SS       0.69                      3.08
-TT       0.51                      1.95
-FF       0.49                      1.76
+SS       0.50                      3.24
+TT       0.39                      1.81
+FF       0.28                      1.33
 =======  ========================  ========================
 
 Both modes gave the same differences. ``make model-check-cases`` runs the
 check on edited copies of the SS model and requires it to fail with the
 messages that each case names. One case asks for the data at ``bdict_valid``
 25 ps earlier in its setup arc, which the check finds as a difference of
--24.99 ps. The other leaves out the hold arc of ``result_ready``.
+-25.09 ps. The other leaves out the hold arc of ``result_ready``.
 
 
 Integration test
@@ -175,29 +177,31 @@ the wire at an output. The test also fails where a slack is negative.
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +501.6 at ``pdict_last``                  +31.6 at ``result_data[380]``
-               (block +90.9, unused 410.7)               (block +58.3, unused -26.4)
-SS      shift  +9251.6 at ``pdict_last``                 +31.6 at ``result_data[380]``
-               (block +8840.9, unused 410.7)             (block +58.3, unused -26.4)
-FF      func   +837.7 at ``pdict_last``                  +5.6 at ``result_data[62]``
-               (block +384.4, unused 453.3)              (block +25.8, unused -20.1)
-FF      shift  +9587.6 at ``scan_en``                    +5.6 at ``result_data[62]``
-               (block +5635.0, unused 3952.6)            (block +25.8, unused -20.1)
+SS      func   +499.1 at ``pdict_valid``                 +66.2 at ``result_data[86]``
+               (block +89.8, unused 409.2)               (block +71.9, unused -5.1)
+SS      shift  +9249.1 at ``pdict_valid``                +66.2 at ``result_data[86]``
+               (block +8839.8, unused 409.2)             (block +71.9, unused -5.1)
+FF      func   +832.1 at ``pdict_valid``                 +25.5 at ``result_data[86]``
+               (block +380.1, unused 452.0)              (block +18.6, unused 7.1)
+FF      shift  +9582.1 at ``pdict_valid``                +25.5 at ``result_data[86]``
+               (block +9130.1, unused 452.0)             (block +18.6, unused 7.1)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 0.85 ps at SS and 0.56 ps at FF. The minimum
-output delay of 0 ps in the budgets leaves nothing for the hold time of the
-chip's register. The wrapper's register took 26 ps of it at SS and 20 ps at
-FF, which left ``result_data[62]`` with +5.6 ps of hold at FF. A chip
-register with a longer hold time, or with a clock later than the block's
-reference register, needs hold buffers on those outputs.
+Every port agreed within 0.92 ps at SS and 0.45 ps at FF. The minimum
+output delay of -30 ps in the budgets leaves 30 ps for the hold time of the
+chip's register. The wrapper's register and wire took 35 ps of it at SS and
+23 ps at FF, which left ``result_data[86]`` with +25.5 ps of hold at FF.
+With a minimum output delay of 0 ps, the first closing run of Release 1.1
+had left +2.0 ps there. A chip register that needs more than about 48 ps
+of hold and wire delay at FF, or that is clocked much later than the
+block's reference register, needs hold buffers on those outputs.
 
 
 Clock
 -----
 
 ``clk`` enters on the west edge and drives one tree of SLVT buffers and
-clock gates to the 13,316 registers. The functional and BIST modes run it
+clock gates to the 12,829 registers. The functional and BIST modes run it
 at 1.25 ns and the shift mode at 10 ns. The chip must time the block with a
 propagated clock, as the section Timing models explains, and should
 balance its own registers against the mean arrival at the block's
@@ -208,15 +212,15 @@ little later than the model's figures at 20 ps of slew.
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      300                       26.2
-TT      230                       20.9
-FF      192                       18.4
+SS      277                       20.8
+TT      215                       14.6
+FF      180                       11.9
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,117 registers on port paths, against a limit of 62.5 ps (5% of
+of the 1,145 registers on port paths, against a limit of 62.5 ps (5% of
 the period). Over all registers the final layout's clock report gives
-271.8 to 327.0 ps at SS and 170.8 to 210.0 ps at FF, and sign-off gives a
+250.5 to 300.7 ps at SS and 159.2 to 190.4 ps at FF, and sign-off gives a
 clock slew of 30 ps at the registers at TT.
 
 The macros are not on the register tree. The clock pins of each channel's
@@ -226,8 +230,8 @@ the channel's mouth, on a net named after the channel, such as
 input to the tree net that puts the macros at least 25 ps ahead of every
 register that drives their inputs at FF. Clocking the macros early gives
 their inputs the hold time they need without a wall of hold buffers in
-the channels. In the final layout the macros lead those registers by 29.4
-to 90.2 ps at FF and by 48.5 to 137.6 ps at SS. The taps are internal, and
+the channels. In the final layout the macros lead those registers by 31.9
+to 57.1 ps at FF and by 45.2 to 94.3 ps at SS. The taps are internal, and
 the chip sees only ``clk``.
 
 
@@ -261,13 +265,13 @@ in um from the south die edge, and the abstract gives each pin exactly.
 ==================  =====  ==================  =====  ======================
 ports               edge   position (um)       pins   outside the block
 ==================  =====  ==================  =====  ======================
-``bdict_*``         west   98.16 to 114.98     136    500 ps
-``probe_*``         west   70.42 to 85.42      131    550 ps
-``clk``             west   82.03               1
-``rst_n``           west   81.46               1      500 ps, 4 ns in shift
+``bdict_*``         west   100.85 to 114.98    136    500 ps
+``clk``             west   80.11               1
+``probe_*``         west   67.15 to 80.04      131    550 ps
+``rst_n``           west   75.79               1      500 ps, 4 ns in shift
 ``scan_*``          west   58.03 to 65.93      33     500 ps, 4 ns in shift
-``pdict_*``         west   37.01 to 56.04      136    500 ps
-``result_*``        east   41.23 to 109.51     519    625 ps
+``pdict_*``         west   37.01 to 54.69      136    500 ps
+``result_*``        east   49.30 to 99.05      519    625 ps
 ==================  =====  ==================  =====  ======================
 
 The minimum external delay is 0 ps on every input. Every output holds its
@@ -294,7 +298,7 @@ signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
 and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
-144 mW in the workload run at TT, about 205 mA, of which 130 mW are the
+143 mW in the workload run at TT, about 204 mA, of which 130 mW are the
 SRAM macros as their Liberty states them.
 
 The block was analysed for static drop on an assumed array of copper
@@ -307,8 +311,8 @@ net along the chord that it covers.
 =======  ===============  ==================================================
 net      static drop      worst place
 =======  ===============  ==================================================
-``VDD``  1.64%, 11.5 mV   ``u_merge.staging_build[0]`` macro, north-west
-``VSS``  1.47%, 10.3 mV   ``u_merge.staging_probe[0]`` macro, south-west
+``VDD``  1.64%, 11.4 mV   ``u_merge.staging_build[0]`` macro, north-west
+``VSS``  1.46%, 10.2 mV   ``u_merge.staging_probe[0]`` macro, south-west
 =======  ===============  ==================================================
 
 The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
