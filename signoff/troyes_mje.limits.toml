@@ -3,9 +3,9 @@ kind = "block"
 kit = "asap7"
 
 # planned size: the specification's estimate of about 50,000 standard cells,
-# corrected at trial synthesis to about 70,000 logic cells at eight lanes;
+# corrected to the 54,279 logic cells of Release 1.1 at eight lanes;
 # the size check allows 1.5 times this
-cells = 70000
+cells = 54000
 
 [limits]
 ir_drop_pct = 3.0
@@ -74,7 +74,11 @@ min = 0.99
 figure = "bench_mbist_cycles"
 max = 29999
 
-# outline fixed at RTL freeze: 285.282 x 158.76 um at 56% utilization, 1.8:1; it never grows
+# outline of the derivative: Release 1.1's final placed area (10,608 um2 of
+# standard and tap cells, 12,359 um2 of macros) at 56% utilization gives
+# about 41,014 um2, 271.7 x 150.9 um at 1.8:1; whole rows and sites may round
+# it up by at most one column of sites (8 um2). Releases 1.0 and 1.1 were
+# signed off at 45,292 um2. It never grows.
 [[goal]]
 figure = "die_area_um2"
-max = 45292
+max = 41022
