@@ -750,6 +750,182 @@ the west corners, which draw the most current for their area and have
 bumps on one side only.
 
 
+Derivative floorplan
+--------------------
+
+Release 1.2 lays the RTL of Release 1.1 out in the outline that Release
+1.1's measured area gives at 56%, so the die shrinks by 9.4%. The walls,
+channels, pin sides, power grid and clock structure stay as in section
+Floorplan. This section gives what moves and why the smaller band still
+routes.
+
+Outline
+~~~~~~~
+
+The Release 1.1 layout (commit 2e14288) holds 10,427.3 um2 of standard
+cells, 180.6 um2 of tap cells and 12,359.4 um2 of macros. The row count is
+kept 4 more than a multiple of 8, as the walls' pins need.
+
+==========================================  ========================================  =============
+item                                        arithmetic                                result
+==========================================  ========================================  =============
+core at 56%                                 (10,607.9 + 12,359.4) / 0.56              41,013 um2
+height at 1.8:1                             sqrt(41,013 / 1.8)                        150.95 um
+rows, 4 more than a multiple of 8           8 x round((559.1 - 4) / 8) + 4            556
+core height                                 556 x 0.27                                150.12 um
+sites                                       ceil(41,013 / 150.12 / 0.054)             5,060
+core width                                  5,060 x 0.054                             273.24 um
+die and core                                273.24 x 150.12                           41,018.8 um2
+==========================================  ========================================  =============
+
+The die is 5.8 um2 over 41,013, less than one column of sites (8.1 um2),
+and under the limit of 41,022 um2.
+
+At 56% the core holds 22,970.5 um2 of cells, taps and macros. The shorter
+rows and fewer rows need about 5,860 taps (171 um2) against 6,193, so the
+standard cells may take 10,440 um2, 13 um2 more than at Release 1.1.
+Anything that closure adds on top must be won back in the layout. The
+candidates, in the order we expect them to pay:
+
+* Hold delay cells. Release 1.1 has 7,998 of them (502 um2), and 6,063 of
+  their chains sit on scan links from a flop's ``QN`` to the next flop's
+  ``SI``. The chain order sets which flops meet there.
+* Setup repair. Setup at SS has about 110 ps to spare, so cells that repair
+  sized up, and buffers that it added, can be sized down again.
+* Buffer trees of repair, the fanout limit's included.
+
+Macro walls and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walls are unchanged, 231.48 um long from the west edge, with the same
+channels of 16.2 um and the same orientations. Only the north wall moves
+down, with the north edge.
+
+==========================================  ========================  ==========  ==========
+item                                        arithmetic                1.1         1.2
+==========================================  ========================  ==========  ==========
+south edge of the north wall                core height - 42.0        116.76 um   108.12 um
+band between the walls                      core height - 2 x 42.0    74.76 um    66.12 um
+band between the staging macros             core height - 2 x 33.6    91.56 um    82.92 um
+room east of the walls                      core width - 231.48       53.80 um    41.76 um
+rows east of the walls                      room x core height        8,541 um2   6,269 um2
+==========================================  ========================  ==========  ==========
+
+The reorder buffer, the compactor and the output stage took 3,353 um2 after
+synthesis, about 4,200 um2 with the block's average growth of 26% from
+synthesis to layout, in the east
+room and the east end of the band. In the east room of Release 1.2 they
+fill 67% of the rows, so they again reach into the band west to about the
+last payload channel (x = 198.6 to 214.8 um), where the return buses come
+from. The room east of the walls north and south of the band, which
+Release 1.1 left almost empty, now holds their outer entries. The channel
+members (collars, map output buffers, payload result registers) and the
+channel net limit stay as they are.
+
+Pins
+~~~~
+
+The west pins lie between the staging macros, whose edges are now 33.6 and
+116.52 um from the south edge. The ranges move 1 um south so that they stay
+centred on the band and keep clear of the north macro's halo. The result
+pins end 2 um lower with the shorter east edge.
+
+====  ============================  ======================  ======  ==========
+edge  pins                          um from the south edge  count   M4 tracks
+====  ============================  ======================  ======  ==========
+west  ``bdict_*``                   92 to 114               136     458
+west  ``probe_*``, ``clk``,         65 to 92                133     562
+      ``rst_n``
+west  ``scan_*``                    57 to 65                33      166
+west  ``pdict_*``                   36 to 57                136     437
+east  ``result_*``                  8 to 142                519     2,791
+====  ============================  ======================  ======  ==========
+
+Every range still has at least three M4 tracks a pin.
+
+Routing demand in the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buses run west to east along the band. Crossbar 1 carries 8 lane
+requests of 18 bits (an 8-bit word, a 2-bit entry, a 7-bit tag and a valid)
+from the lane stage at the west end to every map queue, crossbar 2 carries
+8 requests of 17 bits from the map output buffers to every payload queue,
+and the 32 return buses carry 35 bits each (a valid, two slot bits, the
+presence bit and the 31-bit payload) from the payload result buffers to
+the reorder buffer, 1,120 wires. We counted the routed wires of the Release
+1.1 layout that cross a north-south line in the band, on the horizontal
+layers (M2, M4, M6). The vertical layers (M3, M5, M7) carry the pin escapes
+out of the channels and the bus taps, and are not counted.
+
+=====================================  ============  =====  =====  =====  ======
+line (x, um)                           over          M2     M4     M6     nets
+=====================================  ============  =====  =====  =====  ======
+74                                     map bank 1    353    499    218    924
+157                                    payload        475    486    283    1,078
+                                       channel 0/1
+223                                    payload bank   390    859    574    1,677
+                                       3
+240                                    east room      409    854    549    1,568
+=====================================  ============  =====  =====  =====  ======
+
+The band's horizontal tracks follow from the pitches (M2 six free tracks a
+0.27 um row, M4 0.048 um, M6 0.064 um less about 12% under the supply
+straps), and the router keeps a quarter of each layer back.
+
+================  ===============  ===============  ==============================
+layer             tracks, 1.1      tracks, 1.2      worst line at 1.2, share of
+                  (74.76 um)       (66.12 um)       the three quarters the router uses
+================  ===============  ===============  ==============================
+M2                1,661            1,469            43% (x = 157)
+M4                1,557            1,377            83% (x = 223)
+M6                1,028            909              84% (x = 223)
+all three         4,246            3,755            65% (x = 223)
+================  ===============  ===============  ==============================
+
+M4 and M6 are the layers to watch at the reorder buffer's west end, where
+the return buses end. The router moves wires from there to M2, which stays
+under half used, and the reorder buffer's spread into the room north and south
+of the band at the east end adds paths around the line. At Release 1.1 the
+global route ended with 47 gcell edges over the adjusted capacity, all of
+them with free tracks, and detailed routing was clean. We judge the
+derivative at global route by the same overflow figures and the congestion
+map before detailed routing.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches, so the straps only get
+fewer: about 50 M9 straps a net where the larger outline had 52 and 53.
+The assumed 40 um micro-bump array stays centred on the die. Both outlines
+cover the same 7 x 5 bump positions, so the block still has 17 VDD and 18
+VSS bumps, but the outer bumps overhang the die more. The west column of
+bumps is now 16.6 um from the west edge (22.6 um before), closer to the
+staging macros, which set the drop. We expect about the same static drop
+as Release 1.1 (1.64% and 1.46%), since the macros' current is the same
+and the bumps are as many. ``make power-sources`` writes the feed points
+again from the routed DEF.
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` stays on the west edge inside the probe range, with the root
+buffer next to it. The register tree, the early macro taps at every
+channel mouth (25 ps ahead at FF) and the skew bound of 25 ps are as
+before. The tree is about 9 um shorter east to west and 9 um shorter north
+to south, so we expect a slightly smaller insertion delay and the same
+number of leaves, since their size is set by the number of flops.
+
+Scan and hold
+~~~~~~~~~~~~~
+
+Scan keeps 16 chains of at most 1,250 flops, stitched by location after
+the first global placement and reordered by clock leaf after the tree. A
+new layout gives a new order, so the chain and collar map must be
+committed again from the build. The hold repair margin (15 ps) and the
+minimum output delay (-30 ps) stay, so the outputs and the chip's registers
+keep their hold.
+
+
 Sizing
 ------
 
