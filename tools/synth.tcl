@@ -46,6 +46,12 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_rtl -top troyes_mje {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Fanout
+# The constraints' limit of 32 is left to the layout, whose repair places
+# each buffer tree near its loads. Here it split nets with inverter pairs,
+# which count as logic (547 more logic cells).
+set_max_fanout 100000 [current_design]
+
 # Clock gates
 # An instantiated gate whose enable turns out constant would otherwise go.
 set_dont_touch [get_cells -hierarchical *.u_icg]
