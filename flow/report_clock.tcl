@@ -1,4 +1,4 @@
-# Clock latency and skew by corner and sink group, and the macro tap offsets
+# Clock latency and skew by corner and sink group, the macro tap offsets, and the tree's cells, wire and capacitance
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -61,6 +61,135 @@ foreach net [$block getNets] {
       lappend short [$net getName]
     }
   }
+}
+
+# Clock tree figures
+# The walk starts at the port and goes on through buffers, inverters, delay
+# cells and clock gates. Any other load on a tree net is listed, so that a
+# clock used as data shows up here. Registers behind a clock gate are kept
+# apart, because only the free-running part of the tree toggles every cycle.
+set units [$block getDbUnitsPerMicron]
+set tree_nets {}
+set cell_counts {}
+set gate_count 0
+set register_sinks 0
+set gated_sinks 0
+set macro_sinks 0
+set leaf_counts {free 0 gated 0}
+set other_loads {}
+set front [list [list [[$block findBTerm $clock_port] getNet] free]]
+while {[llength $front]} {
+  set front [lassign $front entry]
+  lassign $entry net domain
+  lappend tree_nets $net
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      dict incr cell_counts $master
+      lappend front [list [[$inst findITerm Y] getNet] $domain]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      dict incr cell_counts $master
+      incr gate_count
+      lappend front [list [[$inst findITerm GCLK] getNet] gated]
+    } elseif {[string match SDFH* $master] && $pin eq "CLK"} {
+      incr registers
+    } elseif {[dict exists $macro_clock_pin_names $master] && $pin in [dict get $macro_clock_pin_names $master]} {
+      incr macro_sinks
+    } else {
+      lappend other_loads "[plain_name $inst]/$pin"
+    }
+  }
+  set front [lsearch -all -inline -not -index 0 $front NULL]
+  incr register_sinks $registers
+  if {$registers} {
+    dict incr leaf_counts $domain
+    if {$domain eq "gated"} {
+      incr gated_sinks $registers
+    }
+  }
+}
+
+# Routed nets have their wires in the database. Others are taken at the
+# half-perimeter of their pins.
+set routed_length 0
+set estimated_length 0
+set estimated_nets 0
+foreach net $tree_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$wire getLength] > 0} {
+    set routed_length [expr {$routed_length + [$wire getLength]}]
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 1} {
+    set estimated_length [expr {$estimated_length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  incr estimated_nets
+}
+if {$estimated_nets == 0} {
+  set length_source routed
+} elseif {$estimated_nets == [llength $tree_nets]} {
+  set length_source "placed, half-perimeter"
+} else {
+  set length_source "routed but $estimated_nets nets by half-perimeter"
+}
+
+puts $out ""
+puts $out "clock tree of $clock_port after $stage: wire length $length_source, capacitance $parasitics (max)"
+puts $out ""
+puts $out [format "%-40s %10s" item value]
+puts $out [format "%-40s %10d" nets [llength $tree_nets]]
+foreach master [lsort [dict keys $cell_counts]] {
+  puts $out [format "%-40s %10d" $master [dict get $cell_counts $master]]
+}
+puts $out [format "%-40s %10d" "clock gates" $gate_count]
+puts $out [format "%-40s %10d" "register clock pins" $register_sinks]
+puts $out [format "%-40s %10d" "register clock pins behind gates" $gated_sinks]
+puts $out [format "%-40s %10d" "leaf cells, free-running" [dict get $leaf_counts free]]
+puts $out [format "%-40s %10d" "leaf cells, behind gates" [dict get $leaf_counts gated]]
+puts $out [format "%-40s %10d" "macro clock pins" $macro_sinks]
+puts $out [format "%-40s %10d" "other loads" [llength $other_loads]]
+puts $out [format "%-40s %10.1f" "wire length (um)" [expr {double($routed_length + $estimated_length) / $units}]]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set wire_cap 0.0
+  set pin_cap 0.0
+  foreach net $tree_nets {
+    set sta_net [get_nets -quiet [plain_name $net]]
+    if {[llength $sta_net] != 1} {
+      stage_failed "the timer finds [llength $sta_net] nets named [plain_name $net]"
+    }
+    set wire_cap [expr {$wire_cap + [$sta_net wire_capacitance $scene max]}]
+    set pin_cap [expr {$pin_cap + [$sta_net pin_capacitance $scene max]}]
+  }
+  puts $out [format "%-40s %10.1f" "$corner wire capacitance (fF)" [expr {$wire_cap * 1e15}]]
+  puts $out [format "%-40s %10.1f" "$corner pin capacitance (fF)" [expr {$pin_cap * 1e15}]]
+}
+if {[llength $other_loads]} {
+  puts $out ""
+  puts $out "other loads on the tree: [lrange $other_loads 0 9]"
 }
 close $out
 puts [exec cat $report]
