@@ -54,6 +54,14 @@ if {$port_drivers} {
 }
 set_load 5 [all_outputs]
 
+# Fanout
+# A pin takes about 0.6 fF and its wire about 0.35 fF (2 um at 0.17 fF/um),
+# so 32 loads come to about 30 fF. That is two thirds of the 46 fF that the
+# weakest cells repair may use (x1) can drive at SS, and a sixth of a BUFx4's
+# 184 fF, so wider nets are split into buffer trees near their loads. The
+# limit binds the clock tree's leaves too.
+set_max_fanout 32 [current_design]
+
 # Port budgets count from the registers' mean clock arrival once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

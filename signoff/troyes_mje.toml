@@ -28,6 +28,12 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# Fanout
+# The constraints limit every net to 32 loads, and sign-off must find that
+# limit in them.
+[timing]
+max_fanout = 32
+
 # Timing modes
 # Each mode file sets the mode and reads the shared constraints.
 [[mode]]
