@@ -91,6 +91,24 @@ proc clock_path {flop} {
   return $nets
 }
 
+# Scan link reach
+# Into a light load, a scan flop's QN switches so fast at FF that a link to
+# an abutting flop misses the hold margin by a few ps, and hold repair then
+# spends a delay cell of 0.06 um2 on it. A few um of wire on QN give the same
+# delay, so a flop that drives little else reaches further for the next
+# flop. The reach is in DEF units, like the centres.
+proc link_reach {flop} {
+  global scan_link_load scan_pin_load scan_wire_load block
+  set loads 0
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      incr loads
+    }
+  }
+  set wire [expr {($scan_link_load - $scan_pin_load * ($loads + 1)) / $scan_wire_load}]
+  expr {max(0.0, $wire) * [$block getDbUnitsPerMicron]}
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -164,29 +182,42 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       dict lappend leaves $key $flop
     }
 
-    # Within a leaf, the chain goes on to the nearest flop left.
+    # Within a leaf, the chain goes on to the nearest flop left that lies at
+    # least the launching flop's link reach away, or else to the farthest.
     foreach key [lsort [dict keys $leaves]] {
       set left [dict get $leaves $key]
       if {[llength $order]} {
         lassign [center [lindex $order end]] x y
+        set reach [link_reach [lindex $order end]]
       } else {
         lassign [center [lindex [[$block findBTerm $scan_in_port\[$index\]] getBPins] 0]] x y
+        set reach 0
       }
       while {[llength $left]} {
-        set nearest 0
-        set nearest_distance ""
+        set nearest ""
+        set nearest_distance 0
+        set farthest 0
+        set farthest_distance -1
         for {set position 0} {$position < [llength $left]} {incr position} {
           lassign [center [lindex $left $position]] flop_x flop_y
           set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-          if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          if {$distance >= $reach && ($nearest eq "" || $distance < $nearest_distance)} {
             set nearest $position
             set nearest_distance $distance
           }
+          if {$distance > $farthest_distance} {
+            set farthest $position
+            set farthest_distance $distance
+          }
+        }
+        if {$nearest eq ""} {
+          set nearest $farthest
         }
         set flop [lindex $left $nearest]
         set left [lreplace $left $nearest $nearest]
         lappend order $flop
         lassign [center $flop] x y
+        set reach [link_reach $flop]
       }
     }
   }
@@ -324,6 +355,25 @@ foreach {wall pairs} $walls {
     puts [format "%s on %s: %.1f ps ahead at FF" $name [$candidate getName] $offset]
   }
 }
+
+# Late clock for the reorder buffer's row count
+# The count takes the retire decision from result_ready at the east edge to
+# the lane stage, 130 um west, on the block's longest path, while the paths
+# that it launches have 500 ps to spare. Its flops get a clock buffer of
+# their own behind their leaf, so that they capture later.
+set late_pins {}
+foreach inst [$block getInsts] {
+  if {[string match $late_clock_registers [$inst getName]]} {
+    dict lappend late_pins [[$inst findITerm CLK] getNet] [plain_name $inst]/CLK
+  }
+}
+if {[dict size $late_pins] == 0} {
+  stage_failed "no register matches $late_clock_registers"
+}
+dict for {leaf pins} $late_pins {
+  insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pins] -buffer_name late_clock -net_name late_clock
+}
+puts "late clock: [llength [concat {*}[dict values $late_pins]]] registers on [dict size $late_pins] leaves"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_hold
 global_connect
 detailed_placement

@@ -44,12 +44,13 @@ if {[info exists ::env(SLOW_LIBERTY)]} {
 }
 
 # Floorplan: outline
-# Fixed at RTL freeze from the first full pass (run first_pass): 13,002 um2
-# of standard cells with the scan flops, clock tree and repair in, and
-# 12,359 um2 of macros, at 56%, 1.8 times as long east to west as it is
-# tall. The outline never grows from here.
+# Sized from the Release 1.1 layout (commit 2e14288): 10,427.3 um2 of
+# standard cells and 180.6 um2 of taps with the scan flops, clock tree and
+# repair in, and 12,359.4 um2 of macros, at 56%, 1.8 times as long east to
+# west as it is tall. Releases 1.0 and 1.1 were laid out from the first full
+# pass (13,002.4 um2 of cells). The outline never grows from here.
 set macro_area 12359.4
-set cell_area 13002.4
+set cell_area 10607.9
 set target_utilization 0.56
 set aspect_ratio 1.8
 set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
@@ -116,11 +117,11 @@ set channel_net_limit 4
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5 M7}
 set pin_regions {
-  {left 37 58 pdict_*}
-  {left 58 66 scan_*}
-  {left 66 93 probe_* clk rst_n}
-  {left 93 115 bdict_*}
-  {right 8 144 result_*}
+  {left 36 57 pdict_*}
+  {left 57 65 scan_*}
+  {left 65 92 probe_* clk rst_n}
+  {left 92 114 bdict_*}
+  {right 8 142 result_*}
 }
 set pin_sides {
   west {bdict_* pdict_* probe_* clk rst_n scan_*}
@@ -234,6 +235,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25
 
+# Registers with a late clock of their own, and its buffer
+set late_clock_registers {u_lookup.u_rob.rows*}
+set late_clock_buffer BUFx4_ASAP7_75t_SL
+
 # Macro clock taps
 # Each channel's macros hang on one buffer at the channel's mouth, fed from
 # the tree net that puts them at least macro_tap_offset (ps, FF) ahead of
@@ -242,6 +247,15 @@ set clock_max_skew 25
 set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 set macro_tap_offset 25
 set macro_tap_spare 3
+
+# Scan links
+# A scan flop's QN needs about 1.5 fF at FF before its fall meets the next
+# flop's SI hold with the margin. A load pin brings about 0.6 fF and the
+# wire 0.17 fF/um, so each link gets the wire that its flop's other loads
+# leave short.
+set scan_link_load 2.2
+set scan_pin_load 0.6
+set scan_wire_load 0.17
 
 # The port drives only the root of the scan_en buffer tree.
 set scan_enable_port_loads 4
@@ -258,6 +272,11 @@ set hold_margin 15
 set hold_cells [lmap size {1 2 3 4} {format HB%dxp67_ASAP7_75t_%s $size [lindex $vt_flavours 0]}]
 
 # Routing
+# On global routes setup is repaired further, because sign-off must find at
+# least the 103.7 ps of Release 1.0 and read 5 to 12 ps more than these
+# estimates on the worst paths.
+set route_setup_margin 60
+
 # Detailed routing starts only within these slacks (ps) on global routes.
 set route_setup_tolerance 20
 set route_hold_tolerance 5
