@@ -310,6 +310,7 @@ views: $(FLOW_DIR)/views_ff.stamp $(VIEWS_DIR)/troyes_mje.v $(VIEWS_DIR)/troyes_
 	( $(ABSTRACT_CHECK) --lef $(VIEWS_DIR)/troyes_mje.lef > $(FLOW_DIR)/abstract_check.log 2>&1; \
 	  $(call check_passed,abstract,$(FLOW_DIR)/abstract_check.log) ) || failed="$$failed abstract"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory model-zero || failed="$$failed model-zero"; \
 	$(MAKE) --no-print-directory integration || failed="$$failed integration"; \
 	ls -l $(VIEWS_FILES); \
 	if [ -n "$$failed" ]; then echo "make views failed:$$failed"; exit 1; fi

@@ -1,7 +1,7 @@
 # Timing model against flat timing, and the integration test on the views,
 # included by the top Makefile after the hand-off views
 
-.PHONY: model-check model-check-cases integration
+.PHONY: model-check model-zero model-check-cases integration
 
 MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
 INTEGRATION_DIR = $(FLOW_DIR)/integration
@@ -77,6 +77,23 @@ model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model-check failed:$$failed"; exit 1; fi
+
+# Zero-load difference
+# At 0 ps of slew and 0.04 fF of load the model's tables are read at their
+# first points, where interpolation adds nothing, so what is left is the
+# model's own difference from flat timing. With the interpolation bound that
+# the model check prints, it sets MODEL_TOLERANCE.
+MODEL_ZERO_DIR = $(FLOW_DIR)/model_zero
+model-zero: MODEL_CHECK_SLEW = 0
+model-zero: MODEL_CHECK_LOAD = 0.04
+model-zero: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
+	@mkdir -p $(MODEL_ZERO_DIR)
+	@failed=""; \
+	for corner in $(MODEL_CHECK_CORNERS); do \
+	  { $(call model_check,$$corner,func,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_ZERO_DIR)/$$corner); } \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-zero failed:$$failed"; exit 1; fi
 
 # Each case edits a copy of the slow model, and the check must fail on it in
 # the functional mode with the messages that the case names.
