@@ -345,3 +345,92 @@ minor faults below, R4-1 to R4-5.
      - minor
      - It now gives the flat synthesis count of each commit.
      - run record Logic cells by unit
+
+A review of the plan's section Derivative floorplan read it against the
+specification, this review, the layout record of Release 1.1 and the layout
+scripts. It recomputed every table of the section and ran the layout on the
+derivative outline twice, with and without the fanout limit. It found the two
+serious and six minor faults below, R5-1 to R5-8. The trial runs named in the
+last column are listed in the run record of Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The area budget fails the utilization check. The layout as it stood
+       gave 10,467.3 um2 of cells, 165.4 um2 of taps and 12,359.4 um2 of
+       macros, 56.05% of the core, and the check stops at 56%. The cells
+       were 21.6 um2 over what the outline allows.
+     - serious
+     - Scan links now take the wire that their launching flop's other
+       loads leave short (plan, section Derivative floorplan, Area
+       budget). The hold cells fell from about 7,000 to about 4,500 and
+       utilization to 55.6%.
+     - utilization check of ``make signoff``, trial runs 1 and 3
+   * - R5-2
+     - The section counted the fanout limit among the savings. It is new
+       and costs area: the same outline with and without it gave 10,467.3
+       and 10,430.3 um2 of cells (120 buffers and 158 hold cells more).
+       Ordering the chains by clock leaf, as Release 1.1 does, did not cut
+       the hold cells, and the flow has no step that sizes cells down.
+     - serious
+     - The plan books the limit as a cost, and synthesis no longer sees
+       it (547 logic cells). The saving that the plan names is the scan
+       link reach, measured in trial runs.
+     - trial runs 0 to 3, the size check
+   * - R5-3
+     - The M6 track count left out the pads of the via stacks under the M8
+       straps, which block 28% of the band's M6 tracks over any 5.4 um.
+       The line at x = 223 then needs 103% of the three quarters that the
+       router uses.
+     - minor
+     - The plan counts the pads. The router moves the excess to M2 and
+       M4, and the layout is judged by the global route's overflow.
+     - global route of every trial run, detailed routing without a
+       violation
+   * - R5-4
+     - The worst line was not in the table. At Release 1.1, 28 of the 34
+       congested gcells lay at x = 232 to 233, the east end of the walls,
+       where the band carried 1,926 wires on M2, M4 and M6.
+     - minor
+     - The plan adds the line at x = 231 and judges the congestion map
+       there.
+     - congestion report of the routed layout
+   * - R5-5
+     - The outline gives 5,673 taps (165.4 um2), not about 5,860, and the
+       room east of the walls is 40.66 um wide once the macros' halo is
+       taken off, 6,104 um2 of rows, which the reorder buffer fills to 69%.
+     - minor
+     - The plan gives the measured figures.
+     - utilization check
+   * - R5-6
+     - The clock expectations were wrong. The insertion delay rose (FF
+       mean 177.4 to 184.3 ps), the leaves fell from 913 to 802 because
+       the fanout limit binds them too, and the smallest macro tap offset
+       fell from 31.9 to 26.3 ps at FF, close to the 25 ps that the clock
+       stage requires.
+     - minor
+     - The plan gives the measured figures. The clock stage still stops
+       on an offset under 25 ps.
+     - clock report of the routed layout
+   * - R5-7
+     - The drop was expected to stay as at Release 1.1. The bumps are as
+       many, but their feed points fall from 448 to 386 on VDD and from
+       440 to 351 on VSS, and a drop run on the grid with the macros' power
+       alone rose by 17% on VSS.
+     - minor
+     - The plan expects about 1.7% on VSS, still under 3%.
+     - ``ir`` check of sign-off
+   * - R5-8
+     - The section named only the chain and collar map as stale. The
+       sign-off record, the supply feed points and the integration notes'
+       pin positions and clock arrivals also change with the outline.
+     - minor
+     - All four are written again from the closing build.
+     - ``rebuilt`` and ``record`` checks, ``make power-sources``

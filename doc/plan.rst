@@ -781,18 +781,46 @@ die and core                                273.24 x 150.12                     
 The die is 5.8 um2 over 41,013, less than one column of sites (8.1 um2),
 and under the limit of 41,022 um2.
 
-At 56% the core holds 22,970.5 um2 of cells, taps and macros. The shorter
-rows and fewer rows need about 5,860 taps (171 um2) against 6,193, so the
-standard cells may take 10,440 um2, 13 um2 more than at Release 1.1.
-Anything that closure adds on top must be won back in the layout. The
-candidates, in the order we expect them to pay:
+Area budget
+~~~~~~~~~~~
 
-* Hold delay cells. Release 1.1 has 7,998 of them (502 um2), and 6,063 of
-  their chains sit on scan links from a flop's ``QN`` to the next flop's
-  ``SI``. The chain order sets which flops meet there.
-* Setup repair. Setup at SS has about 110 ps to spare, so cells that repair
-  sized up, and buffers that it added, can be sized down again.
-* Buffer trees of repair, the fanout limit's included.
+At 56% the core holds 22,970.5 um2 of cells, taps and macros. The outline
+takes 5,673 taps and end caps (165.4 um2) against 6,193, so the standard
+cells may take 10,445.7 um2, 18 um2 more than at Release 1.1. The first
+routed trial took 10,467.3 um2, 56.05% of the core, so closure had to win
+area back. Two things cost area that Release 1.1 did not pay:
+
+* The fanout limit of 32 loads (section Clock, reset and modes) adds about
+  120 buffers and 160 hold cells, 37 um2. Synthesis does not see the
+  limit, because there it split nets with pairs of inverters, 547 more
+  logic cells.
+* The shorter rows put the reorder buffer and the crossbars closer, which
+  changes little, but the tree's leaves are smaller under the fanout limit.
+
+Most of the hold delay cells sit on scan links, from one flop's ``QN`` to
+the next flop's ``SI``. At FF a scan flop's ``QN`` falls fast into a light
+load, about 28 ps into 0.7 fF, and a link between two abutting flops on one
+clock leaf then meets the 15 ps hold margin with 13 to 16 ps. Every link
+under it gets a delay cell of 12 ps or more and 0.06 um2. The fall delay
+grows by about 4 ps for each fF at that load, so a few um of wire do the
+same job. After the clock tree, when the chains are taken leaf by leaf,
+each flop's link now goes to the nearest flop of its leaf that lies at
+least as far away as the flop needs to reach 2.2 fF on ``QN``, counting
+0.6 fF for each other load pin and 0.17 fF for each um of wire. A flop with
+one other load reaches 5.9 um, one with two 2.4 um, and one with three or
+more takes the nearest flop. The trial runs gave:
+
+==============================================  ===========  ============  ===========
+scan link                                       hold cells   cell area     utilization
+==============================================  ===========  ============  ===========
+nearest flop of the leaf (as Release 1.1)       8,045        10,467.3 um2  56.05%
+reach to 1.5 fF                                 7,156        10,434.1 um2  55.97%
+reach to 2.2 fF                                 4,527        10,290.0 um2  55.62%
+==============================================  ===========  ============  ===========
+
+The longer links add about 32 mm to the 617 mm of wire of Release 1.1.
+Setup repair on global routes then aims at 60 ps where the clock tree stage
+aims at 10 ps (section Setup at SS below), which adds about 25 um2.
 
 Macro walls and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,14 +836,14 @@ south edge of the north wall                core height - 42.0        116.76 um 
 band between the walls                      core height - 2 x 42.0    74.76 um    66.12 um
 band between the staging macros             core height - 2 x 33.6    91.56 um    82.92 um
 room east of the walls                      core width - 231.48       53.80 um    41.76 um
-rows east of the walls                      room x core height        8,541 um2   6,269 um2
+rows east of the walls, halo off            (room - 1.08) x height    8,370 um2   6,104 um2
 ==========================================  ========================  ==========  ==========
 
 The reorder buffer, the compactor and the output stage took 3,353 um2 after
 synthesis, about 4,200 um2 with the block's average growth of 26% from
 synthesis to layout, in the east
 room and the east end of the band. In the east room of Release 1.2 they
-fill 67% of the rows, so they again reach into the band west to about the
+would fill 69% of the rows, so they again reach into the band west to about the
 last payload channel (x = 198.6 to 214.8 um), where the return buses come
 from. The room east of the walls north and south of the band, which
 Release 1.1 left almost empty, now holds their outer entries. The channel
@@ -854,42 +882,43 @@ and the 32 return buses carry 35 bits each (a valid, two slot bits, the
 presence bit and the 31-bit payload) from the payload result buffers to
 the reorder buffer, 1,120 wires. We counted the routed wires of the Release
 1.1 layout that cross a north-south line in the band, on the horizontal
-layers (M2, M4, M6). The vertical layers (M3, M5, M7) carry the pin escapes
-out of the channels and the bus taps, and are not counted.
+layers (M2, M4, M6), and the same lines of the derivative once it was
+routed. The vertical layers (M3, M5, M7) carry the pin escapes out of the
+channels and the bus taps, and are not counted.
 
-=====================================  ============  =====  =====  =====  ======
-line (x, um)                           over          M2     M4     M6     nets
-=====================================  ============  =====  =====  =====  ======
-74                                     map bank 1    353    499    218    924
-157                                    payload        475    486    283    1,078
-                                       channel 0/1
-223                                    payload bank   390    859    574    1,677
-                                       3
-240                                    east room      409    854    549    1,568
-=====================================  ============  =====  =====  =====  ======
+=============  ===================  =================  =================
+line (x, um)   over                 1.1: M2, M4, M6    1.2: M2, M4, M6
+=============  ===================  =================  =================
+74             map bank 1           353, 499, 218      367, 534, 275
+157            payload channel 0/1  475, 486, 283      484, 502, 316
+223            payload bank 3       390, 859, 574      404, 777, 537
+231            east end of walls    425, 884, 617      485, 871, 559
+240            east room            409, 854, 549      356, 815, 525
+=============  ===================  =================  =================
 
 The band's horizontal tracks follow from the pitches (M2 six free tracks a
-0.27 um row, M4 0.048 um, M6 0.064 um less about 12% under the supply
-straps), and the router keeps a quarter of each layer back.
+0.27 um row, M4 0.048 um, M6 0.064 um). On M6 the supply straps and the pads
+of the via stacks under the M8 straps block 28% of the tracks over any
+5.4 um, and the router keeps a quarter of each layer back.
 
 ================  ===============  ===============  ==============================
-layer             tracks, 1.1      tracks, 1.2      worst line at 1.2, share of
-                  (74.76 um)       (66.12 um)       the three quarters the router uses
+layer             tracks, 1.1      tracks, 1.2      worst line of 1.1 at 1.2,
+                  (74.76 um)       (66.12 um)       share of the three quarters
 ================  ===============  ===============  ==============================
 M2                1,661            1,469            43% (x = 157)
-M4                1,557            1,377            83% (x = 223)
-M6                1,028            909              84% (x = 223)
-all three         4,246            3,755            65% (x = 223)
+M4                1,557            1,377            86% (x = 231)
+M6                841              744              111% (x = 231)
+all three         4,059            3,590            72% (x = 231)
 ================  ===============  ===============  ==============================
 
-M4 and M6 are the layers to watch at the reorder buffer's west end, where
-the return buses end. The router moves wires from there to M2, which stays
-under half used, and the reorder buffer's spread into the room north and south
-of the band at the east end adds paths around the line. At Release 1.1 the
-global route ended with 47 gcell edges over the adjusted capacity, all of
-them with free tracks, and detailed routing was clean. We judge the
-derivative at global route by the same overflow figures and the congestion
-map before detailed routing.
+M4 and M6 are the layers to watch at the east end of the walls, where the
+return buses meet the reorder buffer. The router moves wires from there to
+M2, which stays under half used, and the reorder buffer's spread into the
+room north and south of the band adds paths around the line: at x = 240,
+where Release 1.1 had 239 wires outside the band, the derivative has 880.
+At Release 1.1 the global route ended with 47 gcell edges over the adjusted
+capacity, all of them with free tracks. The derivative ended with 72, all
+with free tracks, and detailed routing had no violation.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -900,9 +929,11 @@ The assumed 40 um micro-bump array stays centred on the die. Both outlines
 cover the same 7 x 5 bump positions, so the block still has 17 VDD and 18
 VSS bumps, but the outer bumps overhang the die more. The west column of
 bumps is now 16.6 um from the west edge (22.6 um before), closer to the
-staging macros, which set the drop. We expect about the same static drop
-as Release 1.1 (1.64% and 1.46%), since the macros' current is the same
-and the bumps are as many. ``make power-sources`` writes the feed points
+staging macros, which set the drop. The bumps are as many, but the
+outer rows overlap the die by only 5.06 um, so their pads feed fewer
+points: 386 on VDD and 351 on VSS, against 448 and 440. A drop run on the
+grid with the macros' power alone rose by 17% on VSS, so we expect about
+1.7% there, still under 3%. ``make power-sources`` writes the feed points
 again from the routed DEF.
 
 Clock entry
@@ -911,19 +942,45 @@ Clock entry
 ``clk`` stays on the west edge inside the probe range, with the root
 buffer next to it. The register tree, the early macro taps at every
 channel mouth (25 ps ahead at FF) and the skew bound of 25 ps are as
-before. The tree is about 9 um shorter east to west and 9 um shorter north
-to south, so we expect a slightly smaller insertion delay and the same
-number of leaves, since their size is set by the number of flops.
+before. The tree is 12 um shorter east to west and 9 um shorter north to
+south, but the fanout limit now binds its leaves to 32 registers, where
+Release 1.1 had up to 49. Section Clock tree of the run record of Release
+1.2 gives the figures of both releases. The smallest macro tap offset at FF
+came down to about 26 ps in the trials, and the clock stage stops on one
+under 25 ps.
 
 Scan and hold
 ~~~~~~~~~~~~~
 
 Scan keeps 16 chains of at most 1,250 flops, stitched by location after
-the first global placement and reordered by clock leaf after the tree. A
-new layout gives a new order, so the chain and collar map must be
-committed again from the build. The hold repair margin (15 ps) and the
-minimum output delay (-30 ps) stay, so the outputs and the chip's registers
-keep their hold.
+the first global placement and reordered by clock leaf after the tree, now
+with the link reach of section Area budget. A new layout gives a new order,
+so the chain and collar map must be committed again from the build, and
+so must the sign-off record, the supply feed points and the pin positions
+and clock arrivals of the integration notes. The hold repair margin
+(15 ps) and the minimum output delay (-30 ps) stay, so the outputs and the
+chip's registers keep their hold.
+
+Setup at SS
+~~~~~~~~~~~
+
+Release 1.0 signed off with 103.7 ps of setup at SS, and the derivative
+must not have less. With the repair aiming at 10 ps, the trials read 100.6
+and 98.5 ps in sign-off, on two paths that the smaller die made longer.
+
+* The reorder buffer's row count (``rows``) sits with the lane stage, which
+  reads it, and takes the retire decision from ``result_ready`` at the east
+  edge, 130 um away. The paths that the count launches have over 500 ps to
+  spare, so its five flops get a clock buffer of their own behind their
+  leaf (``late_clock_registers`` in the settings). They capture about 20 ps
+  later at SS, and the port path from ``result_ready`` left the list of
+  the worst.
+* The remaining worst paths (``bdict_valid`` into the build side's entry
+  count, the bank queues' occupancy) vary by 10 to 15 ps from one
+  placement to the next. Setup repair on global routes therefore aims at
+  60 ps instead of 10 ps. Sign-off reads 5 to 12 ps more than the router's
+  estimates on them. The repair at the clock tree, on placement estimates
+  that are far too pessimistic at the macro pins, keeps aiming at 10 ps.
 
 
 Sizing
