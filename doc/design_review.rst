@@ -392,8 +392,8 @@ last column are listed in the run record of Release 1.2.
      - minor
      - The plan counts the pads. The router moves the excess to M2 and
        M4, and the layout is judged by the global route's overflow.
-     - global route of every trial run, detailed routing without a
-       violation
+     - global route of trials 3 and 5 and of the closing run, detailed
+       routing without a violation
    * - R5-4
      - The worst line was not in the table. At Release 1.1, 28 of the 34
        congested gcells lay at x = 232 to 233, the east end of the walls,

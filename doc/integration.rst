@@ -1,8 +1,8 @@
 Troyes-MJE integration
 ======================
 
-Troyes-MJE is handed to the chip as a hardened ASAP7 block of 285.282 x
-158.76 um with one clock, ``clk`` at 800 MHz (1.25 ns). Its ports are listed
+Troyes-MJE is handed to the chip as a hardened ASAP7 block of 273.24 x
+150.12 um with one clock, ``clk`` at 800 MHz (1.25 ns). Its ports are listed
 in the interface specification, section Ports. All signal pins are on M4,
 the streams, clock, reset and scan on the west edge and the results on the
 east edge, and the supplies come in from above on M9.
@@ -13,8 +13,8 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 1.1, the final layout of its closing run in the
-frozen outline (commit 2e14288, run ``closing_1_1``).
+this note belong to Release 1.2, the final layout of its closing run in the
+derivative outline (commit 34b0cc0, run ``closing_1_2``).
 
 
 Views
@@ -96,20 +96,21 @@ arrival, which the model does not carry.
 ======  =============  ===========  ==========================
 corner  earliest (ps)  latest (ps)  mean register arrival (ps)
 ======  =============  ===========  ==========================
-SS      177            305          274
-TT      140            233          212
-FF      120            194          178
+SS      125            295          273
+TT      97             226          211
+FF      82             190          178
 ======  =============  ===========  ==========================
 
 The figures are at 20 ps of slew on ``clk``. The mean register arrival is
 the mid arrival of the rising edge, averaged over the registers in a flat
 session of each corner with the views' parasitics. The final layout's
-clock report gives 275 and 177 ps, because it counts the sign-off driver on
-``clk`` in. The top's clock tree should reach ``clk`` so that the block's
+clock report gives 292 and 184 ps at SS and FF, because it counts the
+sign-off driver on ``clk`` in. The top's clock tree should reach ``clk`` so that the block's
 registers line up with its own. A tree that took the midpoint of the
 earliest and latest arrival as the block's insertion delay would clock the
-block's registers 33 ps late at SS. The block closed hold at FF with
-+13.6 ps, so there is little room for a clock that reaches the block's
+block's registers 63 ps late at SS, because the earliest sinks are the
+macros' clock pins, which hang on early taps. The block
+closed hold at FF with +12.0 ps, so there is little room for a clock that reaches the block's
 registers later than the registers that drive its inputs.
 
 ``make model-check`` compares every port of each model with flat timing of
@@ -131,18 +132,19 @@ points times the table's second derivative. With the largest second
 derivative that the table shows on either side, the check found this bound
 at 3.1 ps at SS for Release 1.0. With 0 ps of slew and 0.04 fF of load,
 where the bound is zero, that model still differed from flat timing by up
-to 1.0 ps at SS. The tolerance is the sum, rounded up to 4 ps. For Release
-1.1 the bound is 3.2 ps at SS, so the sum comes to about 4.2 ps, a little
-over the tolerance. The zero-load difference was not measured again, and
-the largest difference found is 0.50 ps.
+to 1.0 ps at SS. ``make model-zero``, which ``make views`` runs after the
+model check, repeats that measurement on every layout. On the Release 1.2
+layout the bound is 2.68 ps and the zero-load difference 1.13 ps at SS, so
+the sum is 3.81 ps and the tolerance of 4 ps covers it. Both figures are
+measured on the final layout, at every corner, as below.
 
-=======  ========================  ========================
-corner   largest difference (ps)   interpolation bound (ps)
-=======  ========================  ========================
-SS       0.50                      3.24
-TT       0.39                      1.81
-FF       0.28                      1.33
-=======  ========================  ========================
+=======  ========================  ========================  ========================
+corner   largest difference (ps)   interpolation bound (ps)  zero-load difference (ps)
+=======  ========================  ========================  ========================
+SS       0.74                      2.68                      1.13
+TT       0.47                      1.80                      0.53
+FF       0.45                      1.30                      0.48
+=======  ========================  ========================  ========================
 
 Both modes gave the same differences. ``make model-check-cases`` runs the
 check on edited copies of the SS model and requires it to fail with the
@@ -177,20 +179,21 @@ the wire at an output. The test also fails where a slack is negative.
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +499.1 at ``pdict_valid``                 +66.2 at ``result_data[86]``
-               (block +89.8, unused 409.2)               (block +71.9, unused -5.1)
-SS      shift  +9249.1 at ``pdict_valid``                +66.2 at ``result_data[86]``
-               (block +8839.8, unused 409.2)             (block +71.9, unused -5.1)
-FF      func   +832.1 at ``pdict_valid``                 +25.5 at ``result_data[86]``
-               (block +380.1, unused 452.0)              (block +18.6, unused 7.1)
-FF      shift  +9582.1 at ``pdict_valid``                +25.5 at ``result_data[86]``
-               (block +9130.1, unused 452.0)             (block +18.6, unused 7.1)
+SS      func   +525.8 at ``pdict_valid``                 +55.6 at ``scan_out[5]``
+               (block +116.8, unused 409.0)              (block +58.6, unused -2.6)
+SS      shift  +9275.8 at ``pdict_valid``                +55.6 at ``scan_out[5]``
+               (block +8866.8, unused 409.0)             (block +58.6, unused -2.6)
+FF      func   +838.2 at ``pdict_valid``                 +22.1 at ``scan_out[5]``
+               (block +386.3, unused 451.9)              (block +9.5, unused 12.9)
+FF      shift  +9588.2 at ``pdict_valid``                +22.1 at ``scan_out[5]``
+               (block +9136.3, unused 451.9)             (block +9.5, unused 12.9)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 0.92 ps at SS and 0.45 ps at FF. The minimum
+Every port agreed within 0.89 ps at SS and 0.44 ps at FF. The minimum
 output delay of -30 ps in the budgets leaves 30 ps for the hold time of the
 chip's register. The wrapper's register and wire took 35 ps of it at SS and
-23 ps at FF, which left ``result_data[86]`` with +25.5 ps of hold at FF.
+23 ps at FF, which left ``scan_out[5]`` with +22.1 ps of hold at FF
+(Release 1.1: +25.5 ps at ``result_data[86]``).
 With a minimum output delay of 0 ps, the first closing run of Release 1.1
 had left +2.0 ps there. A chip register that needs more than about 48 ps
 of hold and wire delay at FF, or that is clocked much later than the
@@ -212,15 +215,15 @@ little later than the model's figures at 20 ps of slew.
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      277                       20.8
-TT      215                       14.6
-FF      180                       11.9
+SS      295                       20.9
+TT      225                       15.7
+FF      187                       12.8
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,145 registers on port paths, against a limit of 62.5 ps (5% of
+of the 1,146 registers on port paths, against a limit of 62.5 ps (5% of
 the period). Over all registers the final layout's clock report gives
-250.5 to 300.7 ps at SS and 159.2 to 190.4 ps at FF, and sign-off gives a
+271.4 to 308.7 ps at SS and 171.5 to 193.8 ps at FF, and sign-off gives a
 clock slew of 30 ps at the registers at TT.
 
 The macros are not on the register tree. The clock pins of each channel's
@@ -230,8 +233,8 @@ the channel's mouth, on a net named after the channel, such as
 input to the tree net that puts the macros at least 25 ps ahead of every
 register that drives their inputs at FF. Clocking the macros early gives
 their inputs the hold time they need without a wall of hold buffers in
-the channels. In the final layout the macros lead those registers by 31.9
-to 57.1 ps at FF and by 45.2 to 94.3 ps at SS. The taps are internal, and
+the channels. In the final layout the macros lead those registers by 26.3
+to 85.5 ps at FF and by 41.5 to 127.5 ps at SS. The taps are internal, and
 the chip sees only ``clk``.
 
 
@@ -265,13 +268,13 @@ in um from the south die edge, and the abstract gives each pin exactly.
 ==================  =====  ==================  =====  ======================
 ports               edge   position (um)       pins   outside the block
 ==================  =====  ==================  =====  ======================
-``bdict_*``         west   100.85 to 114.98    136    500 ps
-``clk``             west   80.11               1
-``probe_*``         west   67.15 to 80.04      131    550 ps
-``rst_n``           west   75.79               1      500 ps, 4 ns in shift
-``scan_*``          west   58.03 to 65.93      33     500 ps, 4 ns in shift
-``pdict_*``         west   37.01 to 54.69      136    500 ps
-``result_*``        east   49.30 to 99.05      519    625 ps
+``bdict_*``         west   95.39 to 113.92     136    500 ps
+``clk``             west   84.44               1
+``probe_*``         west   65.05 to 77.92      131    550 ps
+``rst_n``           west   75.13               1      500 ps, 4 ns in shift
+``scan_*``          west   57.08 to 64.96      33     500 ps, 4 ns in shift
+``pdict_*``         west   36.06 to 54.20      136    500 ps
+``result_*``        east   41.34 to 92.22      519    625 ps
 ==================  =====  ==================  =====  ======================
 
 The minimum external delay is 0 ps on every input. Every output holds its
@@ -292,13 +295,13 @@ Power
 ``VDD`` and ``VSS`` are pins on M9, in 1.6 um straps that run north to
 south over the whole die at 5.4 um per net, the two nets alternating. The
 first ``VSS`` strap starts 1.2 um and the first ``VDD`` strap 3.9 um from
-the west edge, which gives 52 ``VDD`` and 53 ``VSS`` straps. M8 carries
+the west edge, which gives 50 ``VDD`` and 51 ``VSS`` straps. M8 carries
 straps of the same width and pitch across them, and neither layer holds
 signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
 and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
-143 mW in the workload run at TT, about 204 mA, of which 130 mW are the
+142.7 mW in the workload run at TT, about 204 mA, of which 130 mW are the
 SRAM macros as their Liberty states them.
 
 The block was analysed for static drop on an assumed array of copper
@@ -311,14 +314,15 @@ net along the chord that it covers.
 =======  ===============  ==================================================
 net      static drop      worst place
 =======  ===============  ==================================================
-``VDD``  1.64%, 11.4 mV   ``u_merge.staging_build[0]`` macro, north-west
-``VSS``  1.46%, 10.2 mV   ``u_merge.staging_probe[0]`` macro, south-west
+``VDD``  1.17%, 8.2 mV    ``u_merge.staging_probe[0]`` macro, south-west
+``VSS``  1.38%, 9.7 mV    ``u_merge.staging_build[0]`` macro, north-west
 =======  ===============  ==================================================
 
 The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
 assumed array, on the workload run's activity and on the macros' power,
 which is an estimate. The phase of the real array against the block is not
-known, and a shift of half a pitch in x, y or both gave 1.14% to 2.54%. A
+known, and on the Release 1.0 layout a shift of half a pitch in x, y or
+both gave 1.14% to 2.54%. A
 chip whose bumps differ from this array, or that puts signal bumps over
 the block, must analyse the drop again. No dynamic drop was analysed.
 
@@ -338,9 +342,9 @@ port             width  use
 ``scan_out``     16     chain outputs, not reset
 ===============  =====  ==========================================
 
-Twelve chains hold 832 flops and four hold 833, 13,316 in all. Every scan
-flop has only an inverting output, so each stage inverts what it shifts,
-and the four chains of odd length invert overall. The test program must
+Thirteen chains hold 802 flops and three hold 801, 12,829 in all. Every
+scan flop has only an inverting output, so each stage inverts what it
+shifts, and the three chains of odd length invert overall. The test program must
 follow the chain and collar map ``views/troyes_mje.scan_chains.map``, which
 matches the final layout. It has three kinds of line:
 
@@ -354,9 +358,9 @@ matches the final layout. It has three kinds of line:
 A collar line ties a bit of ``BIST_FAIL`` to its macro and to the chain
 position of its fail flag, so a failing memory can be found from a scan
 dump as well as from a register read. For example, the line
-``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 11 628`` says that
-payload bank 0 reports in bit 8 and that its fail flag is flop 628 of
-chain 11.
+``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 96`` says that
+payload bank 0 reports in bit 8 and that its fail flag is flop 96 of
+chain 3.
 
 
 
@@ -387,8 +391,8 @@ obstructions on every routing layer up to M9. It is then held to the final
 DEF by ``scripts/check_abstract.py``. The outline must equal the die, and
 every signal pin must have exactly the rectangles, layer and direction of
 the DEF's pin and lie on the die edge. Each supply pin must have exactly
-the straps of its net on the top layer of the DEF's special wiring (the 52
-and 53 M9 straps), because that is where the chip's grid meets the block.
+the straps of its net on the top layer of the DEF's special wiring (the 50
+and 51 M9 straps), because that is where the chip's grid meets the block.
 Every routing layer that holds a wire, a pin or a cell shape of the block
 must be blocked over the whole die.
 

@@ -543,7 +543,21 @@ of Release 1.1 the core has room for the delay cells. Most of them sit on
 scan links, where a flop's output drives the next flop's scan input
 directly. On the Release 1.1 netlist the margin of 15 ps took about 8,600
 delay cells against 2,200 at 5 ps, 0.6 points of utilization, and left setup
-unchanged.
+unchanged. In the derivative outline of Release 1.2 the scan links reach
+further instead (section Derivative floorplan, Area budget), which kept the
+margin at about 4,500 delay cells.
+
+Fanout
+~~~~~~
+
+Every net drives at most 32 loads, set in the constraints and judged by
+sign-off. A load pin takes about 0.6 fF and its wire about 0.35 fF, so 32
+loads come to about 30 fF, two thirds of the 46 fF that the x1 cells, the
+weakest that repair may use, can drive at SS, and a sixth of a BUFx4's
+184 fF. Wider nets become buffer trees with their buffers near their loads.
+The limit binds the clock tree's leaves too. Synthesis is not given the
+limit, because it split wide nets with pairs of inverters, which count as
+logic (547 cells). The layout's repair builds the trees instead.
 
 Reset
 ~~~~~
@@ -616,8 +630,10 @@ The outline is fixed at RTL freeze from the measured area of the first full
 pass (scan flops, clock tree and repair included) and is never enlarged.
 That pass gave 13,002 um2 of cells, and at 56% utilization with the
 macros the outline came to 285.282 x 158.76 um, or 45,291 um2 with the die
-equal to the core. The limits now hold the die area to at most 45,292 um2
-as a goal of every sign-off run, so the block can never grow past it.
+equal to the core. The limits held the die area to at most 45,292 um2 as
+a goal of every sign-off run of Releases 1.0 and 1.1. Release 1.2 takes a
+smaller outline from the final area of Release 1.1 (section Derivative
+floorplan), and the limits now hold it to at most 41,022 um2.
 
 Macro walls
 ~~~~~~~~~~~
@@ -794,8 +810,8 @@ area back. Two things cost area that Release 1.1 did not pay:
   120 buffers and 160 hold cells, 37 um2. Synthesis does not see the
   limit, because there it split nets with pairs of inverters, 547 more
   logic cells.
-* The shorter rows put the reorder buffer and the crossbars closer, which
-  changes little, but the tree's leaves are smaller under the fanout limit.
+* The higher setup target on global routes (section Setup at SS below)
+  adds about 25 um2.
 
 Most of the hold delay cells sit on scan links, from one flop's ``QN`` to
 the next flop's ``SI``. At FF a scan flop's ``QN`` falls fast into a light
@@ -818,9 +834,10 @@ reach to 1.5 fF                                 7,156        10,434.1 um2  55.97
 reach to 2.2 fF                                 4,527        10,290.0 um2  55.62%
 ==============================================  ===========  ============  ===========
 
-The longer links add about 32 mm to the 617 mm of wire of Release 1.1.
-Setup repair on global routes then aims at 60 ps where the clock tree stage
-aims at 10 ps (section Setup at SS below), which adds about 25 um2.
+The longer links add about 32 mm to the 617 mm of wire of Release 1.1. The
+final layout holds 10,265.0 um2 of cells, 55.6% of the core, 162 um2 less
+than Release 1.1 although it pays for the fanout limit and the setup
+target (run record of Release 1.2).
 
 Macro walls and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1006,8 +1023,9 @@ total                                                 12,700     56,000
 The block thus comes to about 56,000 to 58,000 cells, above the stated
 50,000. The count that sign-off compares is the synthesized logic without
 buffers and ties. The first synthesis measured 68,797 such cells (69,526 at
-RTL freeze), so the limits now plan 70,000 cells, and the sign-off size
-check allows 1.5 times that.
+RTL freeze), so the limits planned 70,000 cells, and the sign-off size
+check allows 1.5 times the plan. Since Release 1.1 (54,279 cells) they
+plan 54,000.
 
 The requirements let ``LANES`` move between 6 and 8 after trial synthesis, and
 the count alone would point to 7. The specification's limits, however, hold

@@ -137,6 +137,78 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 0
      - 0
      - core 45,291 um2, 50.7%
+   * - `closing_1_2`_ (trial 0)
+     - uncommitted
+     - detailed placement
+     - +24.8 / +24.8
+     - 0
+     - not timed
+     - 1
+     - not run
+     - 54,826 logic cells (fanout limit in synthesis)
+   * - `closing_1_2`_ (trial 1)
+     - uncommitted
+     - routed, the flow's own timing
+     - +94.8 (func)
+     - 0
+     - +11.2 at FF
+     - not read
+     - not run
+     - core 41,019 um2, 56.05%
+   * - `closing_1_2`_ (trial 2)
+     - uncommitted
+     - routed, the flow's own timing
+     - +98.5 (func)
+     - 0
+     - +11.8 at FF
+     - not read
+     - not run
+     - core 41,019 um2, 55.97%
+   * - `closing_1_2`_ (trial 3)
+     - uncommitted
+     - routed, sign-off slack and electrical
+     - +100.6 / +100.6
+     - 0
+     - +11.0 at FF
+     - 83
+     - not run
+     - core 41,019 um2, 55.62%
+   * - `closing_1_2`_ (trial 4)
+     - uncommitted
+     - routed, sign-off slack and electrical
+     - +98.5 / +98.5
+     - 0
+     - +11.6 at FF
+     - not read
+     - not run
+     - core 41,019 um2, 55.50%
+   * - `closing_1_2`_ (trial 5)
+     - eaa30f9
+     - GDS and views in the working build, SIGNOFF FAIL on ``record`` alone (figures not yet renewed)
+     - +120.7 / +120.7
+     - 0
+     - +12.0 at FF
+     - 72
+     - 0
+     - core 41,019 um2, 55.6%
+   * - `closing_1_2`_
+     - 34b0cc0
+     - GDS and views, SIGNOFF PASS from a clean checkout
+     - +120.7 / +120.7
+     - 0
+     - +12.0 at FF
+     - 72
+     - 0
+     - core 41,019 um2, 55.6%
+   * - `closing_1_2`_ (release run)
+     - 34b0cc0
+     - release run on the closing build, SIGNOFF PASS
+     - +120.7 / +120.7
+     - 0
+     - +12.0 at FF
+     - 72
+     - 0
+     - core 41,019 um2, 55.6%
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -146,3 +218,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _release: release.rst
 .. _units: units.rst
 .. _closing_1_1: closing_1_1.rst
+.. _closing_1_2: closing_1_2.rst

@@ -6,15 +6,15 @@ troyes_mje,bench_probe_latency_cycles,8
 troyes_mje,bench_sustained_codes_per_cycle,6.794
 troyes_mje,bench_workload_window_end_ns,12301.9
 troyes_mje,bench_workload_window_start_ns,9358.1
-troyes_mje,cell_area_um2,10427.3
-troyes_mje,core_area_um2,45291.4
-troyes_mje,die_area_um2,45291.4
+troyes_mje,cell_area_um2,10265
+troyes_mje,core_area_um2,41018.8
+troyes_mje,die_area_um2,41018.8
 troyes_mje,excepted_endpoints,0
 troyes_mje,exceptions,3
-troyes_mje,hold_slack_ns,0.013602
+troyes_mje,hold_slack_ns,0.011988
 troyes_mje,period_ns,1.25
-troyes_mje,power_mw,142.912
-troyes_mje,setup_slack_ns,0.110588
+troyes_mje,power_mw,142.702
+troyes_mje,setup_slack_ns,0.120651
 troyes_mje,synth_cells,54417
 troyes_mje,timed_endpoints,83953
-troyes_mje,wire_length_um,616970
+troyes_mje,wire_length_um,649619
