@@ -208,8 +208,11 @@ tree builder made 148 free-running leaves of 27 registers on average, on
 BUFx8, where Release 1.1 had 359 of 11 on BUFx4, and it kept every leaf
 within the fanout limit of 32. Larger leaves drive longer leaf wires, and
 the tree's wire grew by 8% and its wire capacitance by 10%, which fits the
-later arrival. We did not find out why the builder chose so much larger
-leaves this time. The skew fell from 50 to 37 ps at SS.
+later arrival. The larger leaves come with the fanout limit: the review's run
+of the same outline and netlist without the limit (design review, R5-2)
+built 254 free-running leaves, 567 BUFx4 and 293 BUFx8, against 146, 262
+and 502 with it, so the tree builder fills its clusters up to the limit
+once one is set. The skew fell from 50 to 37 ps at SS.
 
 Release 1.1 had raised the clock tree's power by 0.13 mW over Release 1.0
 with 487 fewer flops. We traced it with the same report on both releases.
