@@ -307,7 +307,6 @@ Own checks and views
   PASS outline (273.24 x 150.12 um)
   PASS chains (16 chains of 801 to 802, limit 1250)
   14 passed, 0 failed
-  eqcheck exit 0 (0 is equivalent)
   scan-sim: PASS, 16 chains shift as the map states
   reset-xcheck: PASS, build/flow/final.v: bdict_ready, pdict_ready, probe_ready, result_valid known from reset on
   vt share: PASS, SLVT is 4.9% of the cells (limit 28%)
