@@ -338,3 +338,6 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 
 # Timing model check and integration test on the views
 include scripts/views.mk
+
+# ECO 1 on Release 1.2's routed database
+include eco/eco1.mk
