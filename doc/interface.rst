@@ -442,12 +442,29 @@ reset value.
      - RO
      - 0
      - refused packets since reset
+   * - 0x10
+     - ``PROBE_STALL_COUNT``
+     - RO
+     - 0
+     - edges at which the probe stream was held back since reset (from
+       Release 1.3)
 
 Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes one cycle
 after their beat is transferred, so a read can miss up to two result beats:
 one still waiting in the output stage and one transferred in the cycle
 before the read acts. The other counters count when the event happens, so a
 read behind a probe beat always includes that beat.
+
+``PROBE_STALL_COUNT`` is present from Release 1.3; earlier releases refuse a
+read of 0x10 with ``BAD_PACKET``. It counts every rising edge of ``clk`` at
+which ``probe_valid`` is high and ``probe_ready`` low, whatever holds the
+stream back: bank conflicts, a packet waiting for the rows in flight,
+back-pressure from the result stream, BIST or a merge in progress. Like the
+other event counters it counts at the edge itself, so a read includes every
+stalled edge before the packet acts. Reset holds it at 0 up to the third
+edge after the last low sample of ``rst_n``. The fourth edge counts if
+``probe_valid`` is high, because ``probe_ready`` only rises there (section
+Reset).
 
 .. list-table::
    :header-rows: 1

@@ -1000,6 +1000,177 @@ and 98.5 ps in sign-off, on two paths that the smaller die made longer.
   that are far too pessimistic at the macro pins, keeps aiming at 10 ps.
 
 
+ECO 1: probe stall counter
+--------------------------
+
+Release 1.3 adds one register to Release 1.2, ``PROBE_STALL_COUNT`` at
+address 0x10 (interface specification, section Registers), as a functional
+ECO on Release 1.2's routed database. The counter goes up at every edge at
+which ``probe_valid`` is high and ``probe_ready`` low, and a read of 0x10 is
+no longer refused. Outline, pins, placed cells, clock tree and the M8 and M9
+grid stay as Release 1.2 left them. Only new cells are placed, into free
+sites, and only nets whose pins change are routed again.
+
+The patch
+~~~~~~~~~
+
+``eco/eco1.patch`` holds the change of the RTL (``mje_pkg``: the address;
+``mje_config``: the counter, its read and the readable address), of the
+reference model and a testbench file of its own. ``make eco1-source``
+applies it to a copy of ``rtl/``, ``model/``, ``tb/`` and ``constraints/``
+in ``build/eco1/src``, so the sources of Release 1.2 and its build stay as
+they are. The patched copy is synthesized with the release script
+(``make eco1-synth``). It gives 54,532 logic cells, 253 more than Release
+1.2's 54,279, and 12,861 flops.
+
+Which registers change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both synthesis runs optimise the whole block, so the gates of the two
+netlists differ far beyond the change, and the changed registers are taken
+from the RTL instead (``eco/registers.txt``). A read of 0x10 used to be
+refused, which set ``BAD_PACKET``, counted in ``REFUSED_COUNT`` and answered
+0. The refusal of a read reaches nothing else, since every other use of the
+accept term is qualified by another opcode. So the ECO changes
+``answer_data[31:0]``, ``errors[4]`` and ``refused_count[31:0]`` (65 flops)
+and adds the 32 flops of ``probe_stall_count``. An equivalence run of
+Release 1.2's netlist against the patched RTL found ``errors[4]`` and the 32
+refusal count bits different and left the answer bits undecided, and the
+final netlist must prove equal to the patched RTL, which would show any
+register missed here.
+
+The cone
+~~~~~~~~
+
+``scripts/eco_cone.py`` follows each changed and new register's data input
+back through the patched netlist to register, clock gate and macro outputs
+and ports, whose names both netlists share. The cones hold 517 gates, and
+the old cones that they replace 382:
+
+==================================  =====  =======
+kind                                cone   removed
+==================================  =====  =======
+inverters                           111    105
+buffers                             2      21
+AO and OA complex gates             193    152
+AOI and OAI                         20     9
+AND, OR, NAND, NOR (2 to 5 inputs)  188    94
+XOR2                                3      1
+total                               517    382
+==================================  =====  =======
+
+They read 387 existing nets: 32 bits each of the six counters and
+``answer_data``, 44 bits of the probe head register, the sizes, code base,
+error flags, fail flags, ``probe_ready``, ``probe_valid`` (after its input
+buffer) and a few status registers. ``eco/cone.tcl`` creates the gates and
+the 32 flops (as ``SDFHx1``, the scan twin of the synthesized ``DFFHQNx1``),
+connects them and moves the 65 changed registers' data pins onto the new
+cones. It then removes every gate whose outputs no longer drive anything,
+starting from the 65 data nets that were let go. That takes out the old read
+multiplexer of the answer, the old refusal decode and the old increment of
+``REFUSED_COUNT``, 382 cells (last column above; the buffers were left by
+the layout's repair). Registers, clock gates and macros are never removed.
+
+Placement
+~~~~~~~~~
+
+``eco/place.tcl`` takes the fill out, sets every start cell ``LOCKED`` and
+seeds each new cell at the mean of the centres of its nets, repeated 40
+times so that a chain of new gates spreads evenly between its fixed ends.
+A net counts once whatever its size, so a gate settles along its path and
+not among the loads of a wide input. The legalizer then moves only the new
+cells, at most ``eco_max_displacement`` (20 um) each. The counters and the
+answer register sit in the band between the macro walls from x = 120 to 260
+um, where the start uses 46% of the area between x = 100 and 260 um and y =
+40 and 80 um, so free sites are near. In the trials no new cell moved more
+than 6.8 um.
+
+Scan, clock and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop is hung on the nearest clock leaf that is free-running (only
+buffers between it and ``clk``, and only scan flops on it) and has fewer
+than 32 sinks, so the fanout limit holds and no clock buffer is added. The
+counter runs free like its neighbours. ``scan_en`` comes from the nearest
+net of the scan-enable tree with room. The flop then goes into its chain
+just ahead of the nearest flop on the same leaf, so its links stay inside
+the leaf as the chain order of Release 1.2 intends. In the trials the flops
+joined 13 leaves in the band, and the chains grew from 801 to 802 flops to
+801 to 810, under the limit of 1,250. ``eco/scan.tcl`` traces all 16 chains
+again from ``scan_in`` and writes the chain and collar map
+(``views/troyes_mje_eco1.scan_chains.map``).
+
+Timing repair
+~~~~~~~~~~~~~
+
+``eco/repair.tcl`` reads the start's sign-off parasitics for every net whose
+pins are as at the start (``scripts/eco_spef.py`` drops the others from the
+SPEF) and estimates the changed and new nets from global routes, as the
+start's route stage did. Start cells and unchanged nets are marked
+``dont_touch``, so the repair may only size the new cells and buffer the
+changed nets. The synthesized cones come sized for the synthesis estimate
+of the wires: the trial read -118 ps at SS before repair, on the
+``REFUSED_COUNT`` increment (16 levels) and the decode of the packet head,
+which run from x = 90 um to x = 258 um.
+
+The hold margin (15 ps) and the minimum output delay (-30 ps) are Release
+1.2's. The setup target is not: the ECO must keep Release 1.0's +103.7 ps
+at SS, and a repair that stops at Release 1.2's 60 ps cannot give that.
+Sign-off reads about 12 ps more than the flow's own extraction (Release
+1.2: +120.7 against +108.8 ps), and on the new cones the global-route
+estimates read 25 ps better than the routed wires (trial: +54 against
++28.6 ps). So the target must be at least 103.7 - 12 + 25, about 117 ps,
+and is set to 130 ps (``eco_setup_margin``). ``eco/fix.tcl`` then repeats
+the repair once on the extracted wires of the rerouted layout, with the same
+targets, and routes the nets that it changed.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+``eco/reroute.tcl`` fills the rows again, removes the wires of every net
+whose pins differ from the start's (new nets, nets with new or lost loads,
+the 13 clock leaves and the chain links) and routes them, with M2 to M7 as
+in the flow. The fix round routes its own changed nets the same way. The
+flow's final step (``flow/final.tcl``) checks the rules and writes the final
+files, and the flow's rules write the GDS, pictures, views and own checks
+from the ECO's folder.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+``signoff/troyes_mje_eco1_frozen.toml`` is written by
+``scripts/eco_frozen.py`` from the start and final DEFs, which it compares
+first: it fails if a start cell moved or is gone without the cone step
+having removed it. The table keeps the ports, pin shapes, pin order,
+outline, placement and clock tree, and the wires and vias on V7, M8, V8 and
+M9, the power grid above the signal layers. It does not keep the netlist or
+logic (the change is functional) or the base layers (new cells and fill sit
+in them). Its exceptions are the 382 removed gates, which the placement item
+counts, and the 32 new flops, which the clock tree item counts as new sinks.
+Fill is not counted by the check.
+
+Targets
+~~~~~~~
+
+==========================  ===========================================================  ========
+figure                      derivation                                                   bound
+==========================  ===========================================================  ========
+``cells_added``             549 cone cells, and half as many again for repair and hold   825
+``cells_removed``           the dead gates of the old cones                              382
+``cells_moved``             start cells are locked                                       0
+``nets_rerouted``           1,422 nets routed by the ECO steps, and the router's          3,000
+                            rip-up of about one neighbour each
+setup at SS                 Release 1.0                                                  103.7 ps
+hold at FF                  as Release 1.2                                               10 ps
+utilization                 the own check                                                56%
+==========================  ===========================================================  ========
+
+In the trial the repair and the fix round added 182 cells (a third of the
+cone), and sign-off counted 2,464 rerouted nets. Every other limit, goal
+and own check of Release 1.2 stands for the ECO's layout, and the logic
+count of the ECO's netlist (54,532) is stated beside Release 1.2's.
+
+
 Sizing
 ------
 
