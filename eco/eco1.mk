@@ -14,7 +14,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/troyes_mje.v
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-function eco1-signoff
+.PHONY: eco1-source eco1-synth eco1-layout eco1-model-test eco1-function eco1-signoff
 
 # Patched copy of the sources
 # The copy holds everything that the patch may touch, and the constraints
@@ -119,10 +119,28 @@ $(ECO_FLOW_DIR)/frozen.toml: $(ECO_FLOW_DIR)/final.stamp scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --start $(FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def \
 	  --cells $(ECO_FLOW_DIR)/cone_cells.txt --out $@
 
-eco1-layout: $(ECO_FLOW_DIR)/final.stamp $(ECO_FLOW_DIR)/frozen.toml
-	$(ECO_MAKE) gds $(ECO_FLOW_DIR)/clock_final.stamp
+# Pictures of the ECO's cells: new gates red, new flops green, the removed
+# gates' places framed in blue, on the whole die and on the band between
+# the macro walls where the changed registers sit
+ECO_PICTURE = PICTURE_START=$(FLOW_DIR)/final.def PICTURE_DEF=$(ECO_FLOW_DIR)/final.def QT_QPA_PLATFORM=offscreen \
+  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))"
+ECO_WINDOW = 15 20 270 112
+
+$(ECO_FLOW_DIR)/eco_layout.png: $(ECO_FLOW_DIR)/final.stamp scripts/eco_picture.py
+	$(ECO_PICTURE) PICTURE_OUT=$@ $(KLAYOUT) -zz -r scripts/eco_picture.py > $(ECO_FLOW_DIR)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/eco_picture.log; rm -f $@; exit 1; }
+
+$(ECO_FLOW_DIR)/eco_area.png: $(ECO_FLOW_DIR)/final.stamp scripts/eco_picture.py
+	$(ECO_PICTURE) PICTURE_OUT=$@ PICTURE_WINDOW="$(ECO_WINDOW)" $(KLAYOUT) -zz -r scripts/eco_picture.py \
+	  > $(ECO_FLOW_DIR)/eco_area_picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_area_picture.log; rm -f $@; exit 1; }
+
+eco1-layout: $(ECO_FLOW_DIR)/final.stamp $(ECO_FLOW_DIR)/frozen.toml $(ECO_FLOW_DIR)/eco_layout.png $(ECO_FLOW_DIR)/eco_area.png
+	@$(ECO_MAKE) gds $(ECO_FLOW_DIR)/clock_final.stamp
 
 # Function checks of the patched design
+eco1-model-test: $(ECO_SOURCE_STAMP)
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model
+
 eco1-function: $(ECO_SOURCE_STAMP)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 

@@ -118,3 +118,33 @@ plusargs = ["+test=latency"]
 top = "troyes_mje_tb_stall"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "build/eco1/src/tb/troyes_mje_tb_stall.sv"]
 plusargs = ["+test=stall_count"]
+
+# ECO bounds
+# Derived in the plan, section ECO 1, Targets: the cone's cells and half as
+# many again for repair, exactly the old cones' dead gates, no start cell
+# moved, and the nets routed by the ECO steps with about one neighbour each.
+[[goal]]
+figure = "cells_added"
+max = 825
+
+[[goal]]
+figure = "cells_removed"
+max = 382
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+# Margins that the ECO keeps: setup at SS at least Release 1.0's, hold at
+# least 10 ps in every corner and mode
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1037
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
