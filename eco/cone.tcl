@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
 read_db $eco_start
@@ -9,6 +10,16 @@ source $eco_edits
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Start cells, which the later steps keep as they are
+set start_list [open $build_dir/start_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $start_list [$inst getName]
+  }
+}
+close $start_list
+write_connections $build_dir/start_connections.txt
 
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name

@@ -52,7 +52,7 @@ $(ECO_PARASITICS)/FF.spef: $(ECO_PARASITICS)/SS.spef
 # with the same inputs as in the flow, so that the flow's rules for GDS,
 # pictures, views and checks serve the ECO's folder too.
 ECO_STAGES = cone place scan repair reroute route final
-ECO_COMMON = eco/settings.tcl $(FLOW_CORNERS)
+ECO_COMMON = eco/settings.tcl eco/common.tcl $(FLOW_CORNERS)
 
 eco_cone_inputs = eco/cone.tcl $(ECO_COMMON) $(FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/cone_edits.tcl
 eco_place_inputs = eco/place.tcl $(ECO_COMMON) $(ECO_FLOW_DIR)/cone.odb
@@ -70,12 +70,12 @@ eco_reroute_after = $(ECO_FLOW_DIR)/repair.stamp
 eco_route_after = $(ECO_FLOW_DIR)/reroute.stamp
 eco_final_after = $(ECO_FLOW_DIR)/route.stamp
 
-eco_cone_outputs = $(ECO_FLOW_DIR)/cone.odb $(ECO_FLOW_DIR)/cone_cells.txt
+eco_cone_outputs = $(ECO_FLOW_DIR)/cone.odb $(ECO_FLOW_DIR)/cone_cells.txt $(ECO_FLOW_DIR)/start_cells.txt $(ECO_FLOW_DIR)/start_connections.txt
 eco_place_outputs = $(ECO_FLOW_DIR)/place.odb
-eco_scan_outputs = $(ECO_FLOW_DIR)/scan.odb $(ECO_FLOW_DIR)/scan_chains_final.map
+eco_scan_outputs = $(ECO_FLOW_DIR)/scan.odb $(ECO_FLOW_DIR)/scan_chains.map
 eco_repair_outputs = $(ECO_FLOW_DIR)/repair.odb $(ECO_FLOW_DIR)/kept_nets.txt
 eco_reroute_outputs = $(ECO_FLOW_DIR)/reroute.odb
-eco_route_outputs = $(ECO_FLOW_DIR)/route.odb
+eco_route_outputs = $(ECO_FLOW_DIR)/route.odb $(ECO_FLOW_DIR)/scan_chains_final.map
 eco_final_outputs = $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/timing_final.txt
 
 eco_cone_script = eco/cone.tcl

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners reroute
 set ::clock_tree_built 1
@@ -34,11 +35,9 @@ set kept {}
 foreach name [split [string trim [read [open $build_dir/kept_nets.txt]]] \n] {
   dict set kept $name 1
 }
-set new_cells {}
-foreach line [split [read [open $build_dir/cone_cells.txt]] \n] {
-  if {[lindex $line 0] eq "added"} {
-    dict set new_cells [lindex $line 1] 1
-  }
+set start_names {}
+foreach name [split [string trim [read [open $build_dir/start_cells.txt]]] \n] {
+  dict set start_names $name 1
 }
 proc pins_of {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -56,33 +55,35 @@ foreach net [$block getNets] {
 }
 set start_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $new_cells [plain_name $inst]] &&
-      ![string match *eco* [$inst getName]]} {
+  if {[dict exists $start_names [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend start_cells $inst
   }
 }
 
 # Repair
+# The place and master of every cell are noted, since the ECO's own cells
+# may be resized and moved, and their nets then need new wires.
 set placed_before {}
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] 1
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_fix_margin
 repair_hold
 report_slack "repaired"
 
 # Room for the repair's cells
-# Fill comes out, every cell placed so far stays, and the rows are filled
-# again after legalizing.
+# Fill comes out and the start cells stay where they are. The ECO's cells may
+# move within the displacement limit, and the rows are filled again after
+# legalizing.
 remove_fillers
 set status {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {NONE UNPLACED} && [dict exists $placed_before [$inst getName]]} {
-    dict set status $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
+foreach inst $start_cells {
+  dict set status $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement -max_displacement $eco_max_displacement
 set_placement_padding -global -left 0 -right 0
@@ -101,7 +102,15 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [pins_of $net]} {
+  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [pins_of $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set place [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $placed_before [$inst getName]] || [dict get $placed_before [$inst getName]] ne $place} {
+      set touched 1
+    }
+  }
+  if {$touched} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -124,6 +133,10 @@ foreach inst $start_cells {
 
 detailed_route -output_drc $build_dir/fix_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# Chain and collar map of the finished layout
+set chain_map $build_dir/scan_chains_final.map
+write_eco_chain_map "eco/fix.tcl from $build_dir/reroute.odb"
 
 check_supply_pins
 check_macros

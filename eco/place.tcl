@@ -110,6 +110,50 @@ dict for {inst seed} $seeds {
   $inst setPlacementStatus PLACED
 }
 
+# Isolation of the start's nets
+# A net of the start that the new cones read gets a buffer beside its
+# driver, which then drives the new loads. The start's paths on that net
+# see one buffer input more and none of the new wire, which in the trials
+# cost the counters' own increments up to 85 ps where a start flop drove
+# the answer multiplexer across the band.
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set shared {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && ![dict exists $new_names [[$driver getInst] getName]]} {
+      dict set shared [$net getName] $net
+    }
+  }
+}
+set isolation_master [[ord::get_db] findMaster $eco_isolation_buffer]
+set index 0
+dict for {name net} $shared {
+  set buffer [odb::dbInst_create $block $isolation_master ${eco_prefix}isolation_$index]
+  set branch [odb::dbNet_create $block ${eco_prefix}isolation_net_$index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation {*}[center [[driver_of $net] getInst]]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr index
+}
+global_connect
+puts "eco place: $index start nets isolated"
+
 # Legalization
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $eco_max_displacement
@@ -123,7 +167,6 @@ foreach {name status} $start_status {
   [$block findInst $name] setPlacementStatus $status
 }
 
-set moved 0.0
 set units [$block getDbUnitsPerMicron]
 foreach inst $new_cells {
   puts "placed [plain_name $inst] [[$inst getMaster] getName] [lmap value [center $inst] {format %.3f [expr {double($value) / $units}]}]"

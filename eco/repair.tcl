@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners scan
 set ::clock_tree_built 1
@@ -12,24 +13,11 @@ set_layout_rules
 set block [ord::get_db_block]
 
 # Pins of every net, for the parasitics filter
-set dump [open $build_dir/connections.txt w]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  puts $dump "[$net getName]\t[join $pins " "]"
-}
-close $dump
+write_connections $build_dir/connections.txt
 
 # Parasitics
-# Nets whose pins are as at the start keep the sign-off extraction. The
+# Nets whose pins are as at the start keep the sign-off extraction and their
+# wires, and no step may touch them. The
 # others are estimated from global routes, as in the start's route stage,
 # and so are those that the repair makes. Estimates from the placement read
 # 60 ps better than the extracted wires on the incrementer chains.
@@ -39,7 +27,7 @@ estimate_parasitics -global_routing
 foreach {scene corner} $eco_parasitics {
   set spef $build_dir/start_$corner.spef
   if {[catch {exec python3 scripts/eco_spef.py --spef $eco_parasitics_dir/$corner.spef \
-      --connections $build_dir/connections.txt --out $spef --kept $build_dir/kept_nets.txt} message]} {
+      --start $build_dir/start_connections.txt --connections $build_dir/connections.txt --out $spef --kept $build_dir/kept_nets.txt} message]} {
     stage_failed "parasitics of $corner: $message"
   }
   puts $message
@@ -51,18 +39,18 @@ set kept {}
 foreach name [split [string trim [read [open $build_dir/kept_nets.txt]]] \n] {
   dict set kept $name 1
 }
-set start_cells {}
-foreach line [split [read [open $build_dir/cone_cells.txt]] \n] {
-  if {[lindex $line 0] eq "added"} {
-    dict set new_cells [lindex $line 1] 1
-  }
+set start_names {}
+foreach name [split [string trim [read [open $build_dir/start_cells.txt]]] \n] {
+  dict set start_names $name 1
 }
+set start_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [plain_name $inst]]} {
+  if {[dict exists $start_names [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend start_cells $inst
   }
 }
+
 foreach net [$block getNets] {
   if {[dict exists $kept [string map {\\ {}} [$net getName]]]} {
     $net setDoNotTouch 1
@@ -88,6 +76,7 @@ repair_hold
 report_slack "after repair"
 
 # Legalization of what the repair added
+# Start cells stay, and the ECO's own cells may move within the limit.
 set start_status {}
 foreach inst $start_cells {
   dict set start_status $inst [$inst getPlacementStatus]

@@ -2,13 +2,10 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 load_stage place
 set block [ord::get_db_block]
-
-proc is_repeater {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
 
 proc sinks {net} {
   set count 0
@@ -97,23 +94,6 @@ proc nearest_net {inst nets} {
   return $best
 }
 
-# SI pins on a net, seen through buffers
-proc scan_loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $iterm
-    } elseif {[is_repeater $inst]} {
-      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
 # Hook-up
 # Each new flop goes into its chain just ahead of the nearest flop on its
 # clock leaf, so that the link stays inside the leaf.
@@ -145,37 +125,10 @@ foreach flop $new_flops {
   lappend joined [list [plain_name $flop] [$clock getName] [$enable getName] [plain_name $next]]
 }
 
-# Chains traced again from the scan inputs
-set chains {}
-set traced 0
-for {set index 0} {$index < $scan_chains} {incr index} {
-  set members {}
-  set net [[$block findBTerm $scan_in_port\[$index\]] getNet]
-  while {[llength [set loads [scan_loads $net]]] == 1} {
-    set flop [[lindex $loads 0] getInst]
-    if {$flop in $members} {
-      stage_failed "chain $index loops at [plain_name $flop]"
-    }
-    lappend members $flop
-    set net [[$flop findITerm QN] getNet]
-  }
-  if {[llength $loads] > 1 || [llength $members] == 0} {
-    stage_failed "chain $index can not be traced from $scan_in_port\[$index\]"
-  }
-  lappend chains [list $index $members]
-  incr traced [llength $members]
-}
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
-  }
-}
-if {$traced != $flops} {
-  stage_failed "the chains hold $traced of $flops scan flops"
-}
-set chain_map $build_dir/scan_chains_final.map
-write_chain_map $chains "eco/scan.tcl from $build_dir/place.odb"
+# Chains traced again from the scan inputs. The map is written once more
+# after the last legalization of the ECO.
+set chain_map $build_dir/scan_chains.map
+set traced [write_eco_chain_map "eco/scan.tcl from $build_dir/place.odb"]
 
 set report [open $build_dir/scan_joined.txt w]
 puts $report "# flop clock_leaf scan_enable_net ahead_of; written by eco/scan.tcl"

@@ -205,6 +205,10 @@ def main():
             if len(found) != 1:
                 fail(f"{len(found)} registers of the layout match {base}[{bit}]")
             changed.append(found[0])
+    old_signature = cone_signatures(old, classes, lef_pins)
+    for name in changed:
+        if old_signature(old.cells[name][1]["CLK"]) != signature(new.cells[name][1]["CLK"]):
+            fail(f"{name} has another clock in the new netlist")
     added = sorted(new_registers - old_registers)
     for name in added:
         if signature(new.cells[name][1]["CLK"]) != "port:clk":

@@ -73,6 +73,8 @@ def main():
     if moved:
         fail(f"{len(moved)} start cells moved, such as {moved[0]}")
     resized = [name for name in start if name in final and start[name][0] != final[name][0]]
+    if resized:
+        fail(f"{len(resized)} start cells changed their master, such as {resized[0]}")
     flops = [name for name in added if final[name][0].startswith(("SDF", "DFF"))]
     if not flops:
         fail("no flop was added")
@@ -80,7 +82,7 @@ def main():
     with open(args.out, "w") as out:
         out.write("# Frozen layout of ECO 1. Written by scripts/eco_frozen.py from the\n")
         out.write(f"# start and final DEFs and {args.cells}; do not edit.\n")
-        out.write(f"# {len(added)} cells added, {len(removed)} removed, {len(resized)} resized, 0 moved.\n")
+        out.write(f"# {len(added)} cells added, {len(removed)} removed, none resized or moved.\n")
         out.write("[frozen]\n")
         out.write(f"start = {toml_string(args.start)}\n")
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
@@ -98,7 +100,7 @@ def main():
             out.write(f"  {toml_string(name)},\n")
         out.write("]\n")
     print(f"eco_frozen: {len(added)} cells added ({len(flops)} flops), {len(removed)} removed, "
-          f"{len(resized)} resized, none moved")
+          "none resized or moved")
 
 
 if __name__ == "__main__":

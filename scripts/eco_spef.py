@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Keep the parasitics of the nets that an ECO left alone.
 
-Reads a SPEF file and a list of every net's pins in the changed database
-(NET, a tab, then INSTANCE:PIN and PORT names), and writes the SPEF without
-the nets whose pins differ or that are gone. The timing tool then estimates
-those nets from the placement.
+Reads a SPEF file and lists of every net's pins in the start's and in the
+changed database (NET, a tab, then INSTANCE:PIN and PORT names). A net is
+kept when its pins are those of the start. The script writes the names of
+the kept nets, and the SPEF without the others, which the timing tool then
+estimates. Kept nets that the SPEF lacks (nets without loads) are kept all
+the same.
 """
 
 import argparse
@@ -22,19 +24,26 @@ def plain(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--connections", required=True)
+    parser.add_argument("--start", required=True, help="pins of every net of the start")
+    parser.add_argument("--connections", required=True, help="pins of every net now")
     parser.add_argument("--out", required=True)
     parser.add_argument("--kept", required=True, help="file for the names of the kept nets")
     args = parser.parse_args()
 
-    wanted = {}
-    for line in open(args.connections):
-        if not line.strip() or line.startswith("#"):
-            continue
-        net, _, pins = line.rstrip("\n").partition("\t")
-        wanted[plain(net)] = frozenset(plain(pin) for pin in pins.split())
-    if not wanted:
-        fail(f"no nets in {args.connections}")
+    def read_connections(path):
+        nets = {}
+        for line in open(path):
+            if not line.strip() or line.startswith("#"):
+                continue
+            net, _, pins = line.rstrip("\n").partition("\t")
+            nets[plain(net)] = frozenset(plain(pin) for pin in pins.split())
+        if not nets:
+            fail(f"no nets in {path}")
+        return nets
+
+    start = read_connections(args.start)
+    wanted = read_connections(args.connections)
+    unchanged = {net for net, pins in wanted.items() if start.get(net) == pins}
 
     names = {}
     kept = []
@@ -74,7 +83,7 @@ def main():
                         else:
                             pin = plain(names.get(pin, pin))
                         pins.add(pin)
-                if wanted.get(net) == pins:
+                if net in unchanged and wanted[net] == pins:
                     out.writelines(block)
                     kept.append(net)
                 else:
@@ -84,9 +93,11 @@ def main():
             out.write(line)
     if not kept:
         fail(f"no net of {args.spef} is left as it was")
+    missing = sorted(unchanged - set(kept) - set(dropped))
     with open(args.kept, "w") as out:
-        out.writelines(name + "\n" for name in sorted(kept))
-    print(f"eco_spef: {args.spef}: {len(kept)} nets kept, {len(dropped)} dropped")
+        out.writelines(name + "\n" for name in sorted(kept + missing))
+    print(f"eco_spef: {args.spef}: {len(kept)} nets kept, {len(dropped)} dropped, "
+          f"{len(missing)} unchanged nets without parasitics kept")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # Frozen layout of ECO 1. Written by scripts/eco_frozen.py from the
 # start and final DEFs and build/eco1/flow/cone_cells.txt; do not edit.
-# 731 cells added, 382 removed, 0 resized, 0 moved.
+# 1025 cells added, 382 removed, none resized or moved.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
