@@ -1016,7 +1016,11 @@ The patch
 
 ``eco/eco1.patch`` holds the change of the RTL (``mje_pkg``: the address;
 ``mje_config``: the counter, its read and the readable address), of the
-reference model and a testbench file of its own. ``make eco1-source``
+reference model (the register, with the stalled edges added by the caller,
+since the model has no clock) and a testbench file of its own,
+``tb/troyes_mje_tb_stall.sv``. The testbench runs on the main harness from
+a top of its own and keeps its own count of stalled edges at the ports
+(run ``stall_count``). ``make eco1-source``
 applies it to a copy of ``rtl/``, ``model/``, ``tb/`` and ``constraints/``
 in ``build/eco1/src``, so the sources of Release 1.2 and its build stay as
 they are. The patched copy is synthesized with the release script
@@ -1059,8 +1063,9 @@ XOR2                                3      1
 total                               517    382
 ==================================  =====  =======
 
-They read 387 existing nets: 32 bits each of the six counters and
-``answer_data``, 44 bits of the probe head register, the sizes, code base,
+They read 355 nets of the start, and the 32 outputs of the new counter:
+32 bits each of the six counters and ``answer_data``, 44 bits of the probe
+head register, the sizes, code base,
 error flags, fail flags, ``probe_ready``, ``probe_valid`` (after its input
 buffer) and a few status registers. ``eco/cone.tcl`` creates the gates and
 the 32 flops (as ``SDFHx1``, the scan twin of the synthesized ``DFFHQNx1``),
@@ -1080,10 +1085,18 @@ times so that a chain of new gates spreads evenly between its fixed ends.
 A net counts once whatever its size, so a gate settles along its path and
 not among the loads of a wide input. The legalizer then moves only the new
 cells, at most ``eco_max_displacement`` (20 um) each. The counters and the
-answer register sit in the band between the macro walls from x = 120 to 260
-um, where the start uses 46% of the area between x = 100 and 260 um and y =
-40 and 80 um, so free sites are near. In the trials no new cell moved more
-than 6.8 um.
+answer register sit in the band between the macro walls and east of their
+end at x = 231.5 um, from x = 120 to 260 um. The start uses 46% of the area
+between x = 100 and 260 um and y = 40 and 80 um, so free sites are near.
+
+Each of the 355 start nets that the new cones read gets a buffer
+(``BUFx2``) beside its driver, which then drives the new loads. Without
+them the new gates hung their wire on the start's flops: a trial without
+isolation read ``DICT_ERROR_COUNT``'s own increment at +75 ps after
+routing (+160 ps in Release 1.2), because ``dict_error_count[0]``, an
+``SDFHx1`` that the ECO may not resize, drove the new answer multiplexer
+130 um away. With the buffers the start's paths see one buffer input more
+and none of the new wire. The legalizer moved no cell more than 22 um.
 
 Scan, clock and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1107,30 +1120,46 @@ Timing repair
 pins are as at the start (``scripts/eco_spef.py`` drops the others from the
 SPEF) and estimates the changed and new nets from global routes, as the
 start's route stage did. Start cells and unchanged nets are marked
-``dont_touch``, so the repair may only size the new cells and buffer the
+``dont_touch``, so the repair may only size the ECO's cells and buffer the
 changed nets. The synthesized cones come sized for the synthesis estimate
-of the wires: the trial read -118 ps at SS before repair, on the
-``REFUSED_COUNT`` increment (16 levels) and the decode of the packet head,
-which run from x = 90 um to x = 258 um.
+of the wires: the trials read -118 ps at SS before repair without the
+isolation buffers and -147 ps with them, on the ``REFUSED_COUNT`` increment
+(16 levels) and the decode of the packet head, which run from x = 90 um to
+x = 258 um.
 
 The hold margin (15 ps) and the minimum output delay (-30 ps) are Release
-1.2's. The setup target is not: the ECO must keep Release 1.0's +103.7 ps
-at SS, and a repair that stops at Release 1.2's 60 ps cannot give that.
-Sign-off reads about 12 ps more than the flow's own extraction (Release
-1.2: +120.7 against +108.8 ps), and on the new cones the global-route
-estimates read 25 ps better than the routed wires (trial: +54 against
-+28.6 ps). So the target must be at least 103.7 - 12 + 25, about 117 ps,
-and is set to 130 ps (``eco_setup_margin``). ``eco/fix.tcl`` then repeats
-the repair once on the extracted wires of the rerouted layout, with the same
-targets, and routes the nets that it changed.
+1.2's. The setup targets are not, because the ECO must keep Release 1.0's
++103.7 ps at SS, and a repair that stops at Release 1.2's 60 ps on global
+routes leaves the new cones near 60 ps. The targets follow from two steps:
+
+* ``eco/fix.tcl`` repeats the repair once on the flow's extraction of the
+  rerouted layout and routes the nets that it changed. On that extraction
+  the target is 105 ps (``eco_fix_margin``), Release 1.0's figure and a
+  little more. Sign-off read 12 ps more than the flow's extraction on the
+  worst path of Release 1.2 (+120.7 against +108.8 ps) and of the ECO's
+  first signed-off trial (+120.4 against +108.4 ps), and the target takes
+  none of that as credit. The start's own worst path, which the ECO cannot
+  touch, reads 108.2 ps there and so stays above the target.
+* The repair before routing aims at 130 ps (``eco_setup_margin``), the fix
+  round's target and the 25 ps that routing took from the new cones in a
+  trial (+54.0 ps on global routes, +28.6 ps extracted), so that the fix
+  round has little left to do.
+
+In the trial with these settings the repair before routing stopped at
++115.7 ps on global routes, as its own price of area said that further
+steps cost more than they gained. After routing the worst path was the
+start's (+108.2 ps), so the fix round repaired hold only (46 delay cells
+where the new scan links and the changed registers' data paths came under
+the 15 ps margin).
 
 Routing and fill
 ~~~~~~~~~~~~~~~~
 
 ``eco/reroute.tcl`` fills the rows again, removes the wires of every net
 whose pins differ from the start's (new nets, nets with new or lost loads,
-the 13 clock leaves and the chain links) and routes them, with M2 to M7 as
-in the flow. The fix round routes its own changed nets the same way. The
+the clock leaves and the chain links) and routes them, with M2 to M7 as
+in the flow. The fix round routes its own changed nets, and those of ECO
+cells that it resized or moved, the same way. The
 flow's final step (``flow/final.tcl``) checks the rules and writes the final
 files, and the flow's rules write the GDS, pictures, views and own checks
 from the ECO's folder.
@@ -1149,27 +1178,43 @@ in them). Its exceptions are the 382 removed gates, which the placement item
 counts, and the 32 new flops, which the clock tree item counts as new sinks.
 Fill is not counted by the check.
 
+The start is Release 1.2's final database as ``make`` builds it, not an
+archived copy. The flow repeats exactly at its fixed thread count, so the
+committed frozen table and chain map hold; a start that came out otherwise
+would fail them in the ``rebuilt`` check.
+
 Targets
 ~~~~~~~
 
-==========================  ===========================================================  ========
-figure                      derivation                                                   bound
-==========================  ===========================================================  ========
-``cells_added``             549 cone cells, and half as many again for repair and hold   825
-``cells_removed``           the dead gates of the old cones                              382
-``cells_moved``             start cells are locked                                       0
-``nets_rerouted``           1,422 nets routed by the ECO steps, and the router's          3,000
-                            rip-up of about one neighbour each
-setup at SS                 Release 1.0                                                  103.7 ps
-hold at FF                  as Release 1.2                                               10 ps
-utilization                 the own check                                                56%
-==========================  ===========================================================  ========
+==========================  ====================================================  ========
+figure                      derivation                                            bound
+==========================  ====================================================  ========
+``cells_added``             549 cone cells, 355 isolation buffers, a hold cell    1,120
+                            for each of the 161 endpoints whose data path the
+                            ECO changes (65 changed and 32 new data inputs, 64
+                            scan links into and out of the new flops), and one
+                            repair buffer for each ten cone gates (52)
+``cells_removed``           the dead gates of the old cones                       382
+``cells_moved``             start cells are locked                                0
+``nets_rerouted``           the nets whose pins change (1,514 in the trial), and  3,030
+                            at most one neighbour each that the router moves
+setup at SS                 Release 1.0                                           103.7 ps
+hold at FF                  as Release 1.2                                        10 ps
+hold at a chip register     integration test, as Release 1.2                      20 ps
+utilization                 the own check                                         56%
+==========================  ====================================================  ========
 
-In the trial the repair and the fix round added 182 cells (a third of the
-cone), and sign-off counted 2,464 rerouted nets. Every other limit, goal
-and own check of Release 1.2 stands for the ECO's layout, and the logic
-count of the ECO's netlist (54,532) is stated beside Release 1.2's.
-
+The bounds on cells and nets are goals of the ECO's sign-off configuration,
+and so are the setup and hold figures. In the signed-off trial the repair
+and the fix round added 121 cells (105 hold cells, 16 repair buffers) to
+the cone and the isolation buffers, 1,025 in all, and sign-off counted
+2,317 rerouted nets, 803 more than those whose pins changed. Hold at SS
+read +21.1 ps (Release 1.2: +20.4 ps). Every other limit, goal and own
+check of Release 1.2 stands for the ECO's layout, and the logic count of
+the ECO's netlist (54,532) is stated beside Release 1.2's. Testbenches
+listed as extra do not count at a release, so a release run judges the
+new register's logic through equivalence and timing, and coverage and
+mutants see it only in the full run.
 
 Sizing
 ------

@@ -120,12 +120,12 @@ files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "build/eco1/src/tb/troyes_mje
 plusargs = ["+test=stall_count"]
 
 # ECO bounds
-# Derived in the plan, section ECO 1, Targets: the cone's cells and half as
-# many again for repair, exactly the old cones' dead gates, no start cell
-# moved, and the nets routed by the ECO steps with about one neighbour each.
+# Derived in the plan, section ECO 1, Targets: the cone's cells, isolation
+# buffers and repair, exactly the old cones' dead gates, no start cell
+# moved, and the nets whose pins change with one neighbour each.
 [[goal]]
 figure = "cells_added"
-max = 825
+max = 1120
 
 [[goal]]
 figure = "cells_removed"
@@ -137,7 +137,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 3030
 
 # Margins that the ECO keeps: setup at SS at least Release 1.0's, hold at
 # least 10 ps in every corner and mode
