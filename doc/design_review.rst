@@ -434,3 +434,115 @@ last column are listed in the run record of Release 1.2.
      - minor
      - All four are written again from the closing build.
      - ``rebuilt`` and ``record`` checks, ``make power-sources``
+
+Review of ECO 1
+---------------
+
+A review of the plan's section ECO 1 read it against the specification of
+``PROBE_STALL_COUNT``, the main testbench's register tests and the layout
+record of Release 1.2, and against the ECO's scripts and a trial build of
+it. It applied the patch to a fresh copy, ran the patched RTL in the main
+testbench's twelve runs and in the stall testbench (also with the counter's
+reset held one edge longer), and timed the trial layout. It stopped at five
+serious faults, R6-1 to R6-5, and found the minor ones R6-6 to R6-10. The
+trials named in the last column are listed in the run record of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The committed patch held only the RTL. Applied to a fresh copy it
+       left the model unchanged and created no stall testbench, which the
+       sign-off configuration names, so a clean checkout failed its bench
+       check.
+     - serious
+     - The patch now holds the model, its tests and the testbench.
+     - ``make eco1-model-test eco1-function`` in CI
+   * - R6-2
+     - Sign-off listed only the run ``stall_count``, and the reviewed
+       version of the testbench checked the reset timing in a second run
+       (``stall_reset``) that no configuration listed. A counter held in
+       reset one edge longer passed the listed run.
+     - serious
+     - The testbench's single run now reads the count right after a reset
+       with a beat or a read offered through it (1 expected), and fails
+       on a counter released one edge late, among ten broken copies of the
+       RTL.
+     - bench check, run ``stall_count``; mutant check
+   * - R6-3
+     - The setup target of 130 ps was not derived: the 12 ps sign-off
+       offset is the favourable end of the range, and the fix round's 130
+       ps lies above the start's own worst path (about 108 ps on the
+       flow's extraction), so it could not be met and padded 154 buffers.
+     - serious
+     - Each step has its own target: 105 ps on extracted wires for the fix
+       round, taking no credit for the sign-off offset, and 130 ps before
+       routing, the fix target and the 25 ps that routing took in a trial.
+     - trials 5 to 7; ``slack`` check and the goal on ``setup_slack_ns``
+   * - R6-4
+     - The new gates load 355 start nets, and start paths on them fell
+       below 103.7 ps before the fix round: ``dict_error_count[31]`` read
+       +75.3 ps after routing (+160 ps in Release 1.2). Only the fix round
+       recovered them, and with a 105 ps target it left that path at
+       +100.8 ps.
+     - serious
+     - A buffer beside the driver of each of the 355 nets drives the new
+       loads (plan, section ECO 1, Placement). The worst path after
+       routing is again the start's own, +108.2 ps on the flow's
+       extraction.
+     - trial 7; ``slack`` check
+   * - R6-5
+     - The bounds on added cells (825) and rerouted nets (3,000) had no
+       derivation: 1.5 times the cone, and 1,422 nets that counted 140
+       twice and 62 nets only missing from the sign-off parasitics.
+     - serious
+     - The bounds are built from the cone, the isolation buffers, one hold
+       cell for each changed endpoint and repair buffers (1,120), and from
+       the nets whose pins change (1,514) with one neighbour each (3,030).
+       Nets are now kept by their pins against the start, not by their
+       presence in the parasitics.
+     - goals of the ECO's sign-off configuration
+   * - R6-6
+     - The fix round took every cell with ``eco`` in its name for an ECO
+       cell, which a start flop of the BIST controller matches, and the
+       frozen table's generator counted resized start cells without
+       failing.
+     - minor
+     - Start cells are known by name from the start database, and the
+       generator fails on a resized or moved start cell.
+     - ``frozen`` check, ``scripts/eco_frozen.py``
+   * - R6-7
+     - The chain map was written before the repair's legalization, which
+       could move a new flop.
+     - minor
+     - The map is written again after the last legalization.
+     - ``rebuilt`` check, scan shift check
+   * - R6-8
+     - The cone script checked the clock of the added registers only.
+     - minor
+     - It checks the changed registers' clocks too.
+     - ``make eco1-layout``
+   * - R6-9
+     - Several statements were off: 387 existing nets (355), the walls'
+       east end (x = 231.5 um, not 260), the settings' comment on the
+       setup margin, an unused variable.
+     - minor
+     - Corrected.
+     - this review
+   * - R6-10
+     - The integration notes still give Release 1.2's chains, the
+       integration hold (+20 ps) was not among the ECO's targets, and the
+       fall of hold at SS was not mentioned. Extra testbenches do not
+       count at a release, so a release run sees nothing of 0x10 in
+       coverage or mutants.
+     - minor
+     - The integration notes give the ECO's chains, the targets list the
+       integration hold, and the plan and run record state the hold at SS
+       and the release run's limit.
+     - integration test of ``make signoff``; run record of ECO 1
