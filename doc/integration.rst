@@ -16,6 +16,19 @@ both fail when a view is missing, empty or fails its checks. The figures in
 this note belong to Release 1.2, the final layout of its closing run in the
 derivative outline (commit 34b0cc0, run ``closing_1_2``).
 
+Release 1.3 (commit 324a44a, run ``eco1``) is Release 1.2 with the probe
+stall counter added as an ECO in the same layout. ``make signoff`` writes
+its views into ``build/eco1/views`` and checks them the same way. Outline,
+pins, pin order, supply straps and clock tree are those of Release 1.2, so
+the abstract keeps its pins, and the timing models differ only where the
+new logic touches the ports: ``probe_valid`` now also reaches the counter's
+32 flops (1,178 port registers in place of 1,146), and the largest model
+difference at SS is -0.74 ps (``probe_ready`` setup). The zero-load
+difference at SS is 1.16 ps, which with the interpolation bound of 2.68 ps
+stays under the 4 ps tolerance. The integration test reads +22.4 ps of hold at a chip register
+at FF (at ``scan_out[5]``). The chains change as section Scan says. Other
+figures below are within a few tenths of a picosecond of Release 1.2's.
+
 
 Views
 -----
@@ -361,6 +374,12 @@ dump as well as from a register read. For example, the line
 ``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 96`` says that
 payload bank 0 reports in bit 8 and that its fail flag is flop 96 of
 chain 3.
+
+Release 1.3 adds the 32 flops of ``PROBE_STALL_COUNT`` to chains 4, 5, 8,
+9, 10 and 11, which then hold 807, 803, 809, 810, 809 and 804 flops (12,861
+in all, 801 to 810 a chain). Chains 4 and 10 now invert overall, and 5, 8
+and 14 still do. Its map is ``views/troyes_mje_eco1.scan_chains.map``,
+which the test program of Release 1.3 must follow instead.
 
 
 

@@ -210,6 +210,43 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 0
      - core 41,019 um2, 55.6%
 
+   * - `eco1`_ (trial 5)
+     - 9c1699b
+     - ECO layout in the working build; sign-off's slack, electrical, frozen, rebuilt, equiv and rtl pass
+     - +120.4 / +120.4
+     - 0
+     - +12.0 at FF
+     - not read
+     - not run
+     - core 41,019 um2
+   * - `eco1`_ (trial 7)
+     - 70108fa
+     - ECO layout in the working build; sign-off's layout, logic and timing checks pass, DRC included
+     - +121.4 / +121.4
+     - 0
+     - +12.0 at FF
+     - 34 tracks, left from the start
+     - 0
+     - core 41,019 um2, 55.70%
+   * - `eco1`_
+     - 324a44a
+     - Release 1.2 and ECO 1, GDS and views, SIGNOFF PASS for both from a clean checkout
+     - +121.4 / +121.4
+     - 0
+     - +12.0 at FF
+     - 34 tracks, left from the start
+     - 0
+     - core 41,019 um2, 55.7%
+   * - `eco1`_ (release run)
+     - 324a44a
+     - release run of the ECO's configuration on the closing build, SIGNOFF PASS
+     - +121.4 / +121.4
+     - 0
+     - +12.0 at FF
+     - 34 tracks, left from the start
+     - 0
+     - core 41,019 um2, 55.7%
+
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
 .. _first_pass: first_pass.rst
@@ -219,3 +256,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _units: units.rst
 .. _closing_1_1: closing_1_1.rst
 .. _closing_1_2: closing_1_2.rst
+.. _eco1: eco1.rst

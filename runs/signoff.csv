@@ -18,3 +18,22 @@ troyes_mje,setup_slack_ns,0.120651
 troyes_mje,synth_cells,54417
 troyes_mje,timed_endpoints,83953
 troyes_mje,wire_length_um,649619
+troyes_mje_eco1,bench_mbist_cycles,2566
+troyes_mje_eco1,bench_merge_entries_per_cycle,0.9993
+troyes_mje_eco1,bench_peak_codes_per_cycle,8
+troyes_mje_eco1,bench_probe_latency_cycles,8
+troyes_mje_eco1,bench_sustained_codes_per_cycle,6.794
+troyes_mje_eco1,bench_workload_window_end_ns,12301.9
+troyes_mje_eco1,bench_workload_window_start_ns,9358.1
+troyes_mje_eco1,cell_area_um2,10323.8
+troyes_mje_eco1,core_area_um2,41018.8
+troyes_mje_eco1,die_area_um2,41018.8
+troyes_mje_eco1,excepted_endpoints,0
+troyes_mje_eco1,exceptions,3
+troyes_mje_eco1,hold_slack_ns,0.011974
+troyes_mje_eco1,period_ns,1.25
+troyes_mje_eco1,power_mw,142.784
+troyes_mje_eco1,setup_slack_ns,0.12139
+troyes_mje_eco1,synth_cells,54691
+troyes_mje_eco1,timed_endpoints,84145
+troyes_mje_eco1,wire_length_um,668132
