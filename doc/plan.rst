@@ -1084,7 +1084,8 @@ seeds each new cell at the mean of the centres of its nets, repeated 40
 times so that a chain of new gates spreads evenly between its fixed ends.
 A net counts once whatever its size, so a gate settles along its path and
 not among the loads of a wide input. The legalizer then moves only the new
-cells, at most ``eco_max_displacement`` (20 um) each. The counters and the
+cells, and is asked to keep each within ``eco_max_displacement`` (20 um)
+of its seed. The counters and the
 answer register sit in the band between the macro walls and east of their
 end at x = 231.5 um, from x = 120 to 260 um. The start uses 46% of the area
 between x = 100 and 260 um and y = 40 and 80 um, so free sites are near.
@@ -1096,7 +1097,7 @@ isolation read ``DICT_ERROR_COUNT``'s own increment at +75 ps after
 routing (+160 ps in Release 1.2), because ``dict_error_count[0]``, an
 ``SDFHx1`` that the ECO may not resize, drove the new answer multiplexer
 130 um away. With the buffers the start's paths see one buffer input more
-and none of the new wire. The legalizer moved no cell more than 22 um.
+and none of the new wire. In the closing run the legalizer moved no cell more than 21.7 um, a little over the limit it was given.
 
 Scan, clock and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
