@@ -218,9 +218,8 @@ $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 # Whole sign-off of the routed block, then our own checks on it: the
 # floorplan and scan targets, the macro tap offsets, equivalence of the
 # final netlist, and the hand-off views written from the same layout with
-# their checks and those checks' bad-input cases. Then ECO 1 is built on
-# that layout and signed off the same way (eco/eco1.mk). Each runs even
-# where an earlier one failed.
+# their checks and those checks' bad-input cases. Each runs even where an
+# earlier one failed.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -231,7 +230,6 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	  UTILIZATION_LIMIT=56 || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
-	$(MAKE) --no-print-directory eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Reference and cycle models
@@ -245,9 +243,8 @@ model:
 
 # Continuous integration: function checks, the flow through detailed
 # placement with its target check, equivalence of the placed netlist, the
-# early sign-off run on the placed layout, and the patched copy's model
-# tests, lock, design and bench.
-ci: model-test function place flow-check flow-check-cases checks checks-cases eco1-model-test eco1-function
+# early sign-off run on the placed layout.
+ci: model-test function place flow-check flow-check-cases checks checks-cases
 	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/placed.v
 	$(MAKE) early
 
@@ -341,6 +338,3 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 
 # Timing model check and integration test on the views
 include scripts/views.mk
-
-# ECO 1 on Release 1.2's routed database
-include eco/eco1.mk

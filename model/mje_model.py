@@ -30,6 +30,7 @@ RANGE_MISS_COUNT = 0x0A
 NO_MAP_COUNT = 0x0B
 DICT_ERROR_COUNT = 0x0C
 REFUSED_COUNT = 0x0D
+PROBE_STALL_COUNT = 0x10
 
 REGISTER_NAMES = {
     CODE_BASE: "CODE_BASE",
@@ -45,6 +46,7 @@ REGISTER_NAMES = {
     NO_MAP_COUNT: "NO_MAP_COUNT",
     DICT_ERROR_COUNT: "DICT_ERROR_COUNT",
     REFUSED_COUNT: "REFUSED_COUNT",
+    PROBE_STALL_COUNT: "PROBE_STALL_COUNT",
 }
 WRITABLE = {CODE_BASE, PROBE_SIZE, BUILD_SIZE, JOIN_KIND, ERRORS}
 FIELD_MASK = {CODE_BASE: 0xFFFF, PROBE_SIZE: 0x3FFF, BUILD_SIZE: 0x1FFF, JOIN_KIND: 0x1}
@@ -88,6 +90,12 @@ class Packet:
 @dataclass(frozen=True)
 class Wait:
     """The host leaves the probe stream idle until a running merge or BIST is done."""
+
+
+@dataclass(frozen=True)
+class Stall:
+    """The item at the head of the probe stream waits for this many edges."""
+    edges: int
 
 
 @dataclass(frozen=True)
@@ -287,6 +295,7 @@ class MergeJoinEngine:
         self.no_map_count = 0
         self.dict_error_count = 0
         self.refused_count = 0
+        self.probe_stall_count = 0
         self.map_valid = False
         self.merge = None
         self.bist_running = False
@@ -294,6 +303,12 @@ class MergeJoinEngine:
         self.group = []
 
     # probe stream
+
+    def add_stalls(self, edges):
+        """Counts edges with probe_valid high and probe_ready low, which the model has no clock to see."""
+        if edges < 0:
+            raise ValueError("stalled edges cannot be negative")
+        self.probe_stall_count = (self.probe_stall_count + edges) & MASK32
 
     def run(self, items):
         for item in items:
@@ -308,6 +323,8 @@ class MergeJoinEngine:
                 self.flush_group()
                 self.finish_merge()
                 self.finish_bist()
+            elif isinstance(item, Stall):
+                self.add_stalls(item.edges)
             elif isinstance(item, Reset):
                 self.reset()
             else:
@@ -438,6 +455,7 @@ class MergeJoinEngine:
             NO_MAP_COUNT: self.no_map_count,
             DICT_ERROR_COUNT: self.dict_error_count,
             REFUSED_COUNT: self.refused_count,
+            PROBE_STALL_COUNT: self.probe_stall_count,
         }[address]
 
     def status(self):

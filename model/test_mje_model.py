@@ -5,8 +5,8 @@ import pytest
 from mje_model import (
     BAD_PACKET, BIST_DONE, BIST_FAIL, BIST_RUNNING, BUILD_SIZE, BUSY, CODE_BASE, DICT_ERROR_COUNT,
     DICT_FORMAT, ERRORS, JOIN_KIND, MAP_VALID, MERGE_ACTIVE, NO_MAP, NO_MAP_COUNT, PAYLOAD_LOST,
-    PROBE_SIZE, RANGE_MISS_COUNT, REFUSED_COUNT, RESULT_COUNT, ROW_COUNT, SIZE_RANGE, STATUS,
-    Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Wait, bist_start,
+    PROBE_SIZE, PROBE_STALL_COUNT, RANGE_MISS_COUNT, REFUSED_COUNT, RESULT_COUNT, ROW_COUNT, SIZE_RANGE,
+    STATUS, Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Stall, Wait, bist_start,
     dictionary_beats, merge_start, payload_entry, payload_write, probe_beat, read_entry,
     reg_read, reg_write, result_lane, string_beats,
 )
@@ -318,6 +318,49 @@ def test_status_read_during_merge_accepts_either_state():
     engine.run(configure(0, 1) + [merge_start(), reg_read(STATUS)])
     answer = engine.outputs[-1]
     assert answer.value == MERGE_ACTIVE and answer.accepts(MAP_VALID)
+
+
+# probe stall counter
+
+def test_stall_count_is_zero_after_reset():
+    engine = MergeJoinEngine()
+    engine.run([reg_read(PROBE_STALL_COUNT)])
+    assert engine.outputs == [Answer(PROBE_STALL_COUNT, 0)]
+    engine.add_stalls(12)
+    engine.run([Reset(), reg_read(PROBE_STALL_COUNT)])
+    assert engine.outputs[-1].value == 0
+
+
+def test_added_stalls_read_back():
+    engine = MergeJoinEngine()
+    engine.add_stalls(5)
+    engine.run([Stall(3), reg_read(PROBE_STALL_COUNT), probe_beat([0] * 8), Stall(0), Stall(40),
+                reg_read(PROBE_STALL_COUNT)])
+    assert [answer.value for answer in engine.outputs] == [8, 48]
+    assert engine.read(REFUSED_COUNT) == 0 and engine.read(ERRORS) == NO_MAP
+
+
+def test_stall_count_wraps_at_32_bits():
+    engine = MergeJoinEngine()
+    engine.add_stalls(0xFFFFFFFE)
+    engine.run([reg_read(PROBE_STALL_COUNT), Stall(1), reg_read(PROBE_STALL_COUNT), Stall(3),
+                reg_read(PROBE_STALL_COUNT)])
+    assert [answer.value for answer in engine.outputs] == [0xFFFFFFFE, 0xFFFFFFFF, 2]
+
+
+def test_stall_count_write_is_refused():
+    engine = MergeJoinEngine()
+    engine.add_stalls(7)
+    engine.run([reg_write(PROBE_STALL_COUNT, 0), reg_write(PROBE_STALL_COUNT, 0x1234),
+                reg_read(PROBE_STALL_COUNT)])
+    assert engine.outputs[-1].value == 7
+    assert engine.read(ERRORS) == BAD_PACKET
+    assert engine.read(REFUSED_COUNT) == 2
+
+
+def test_negative_stalls_are_rejected():
+    with pytest.raises(ValueError):
+        MergeJoinEngine().add_stalls(-1)
 
 
 # BIST

@@ -96,6 +96,7 @@ module mje_config
   logic [31:0]  no_map_count;
   logic [31:0]  dict_error_count;
   logic [31:0]  refused_count;
+  logic [31:0]  probe_stall_count;
 
   // Input register and skid
   mje_config_input u_input (
@@ -153,7 +154,7 @@ module mje_config
       REG_CODE_BASE, REG_PROBE_SIZE, REG_BUILD_SIZE, REG_JOIN_KIND,
       REG_STATUS, REG_ERRORS, REG_BIST_FAIL, REG_ROW_COUNT,
       REG_RESULT_COUNT, REG_RANGE_MISS_COUNT, REG_NO_MAP_COUNT,
-      REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT: readable = 1'b1;
+      REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT, REG_PROBE_STALL_COUNT: readable = 1'b1;
       default: readable = 1'b0;
     endcase
   end
@@ -194,6 +195,7 @@ module mje_config
       REG_NO_MAP_COUNT:     read_value = no_map_count;
       REG_DICT_ERROR_COUNT: read_value = dict_error_count;
       REG_REFUSED_COUNT:    read_value = refused_count;
+      REG_PROBE_STALL_COUNT: read_value = probe_stall_count;
       default:              read_value = 32'd0;
     endcase
   end
@@ -333,6 +335,18 @@ module mje_config
       if (packet_go && refused) begin
         refused_count <= refused_count + 32'd1;
       end
+    end
+  end
+
+  // Probe stall counter
+  // Every edge at which the probe port offers a beat and the block does not
+  // take it, whatever holds the stream. It counts at the edge itself, so a
+  // read always includes the stalls before the packet acts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_stall_count <= 32'd0;
+    end else if (probe_valid && !probe_ready) begin
+      probe_stall_count <= probe_stall_count + 32'd1;
     end
   end
 

@@ -37,6 +37,7 @@ package mje_pkg;
   localparam logic [7:0] REG_NO_MAP_COUNT = 8'h0B;
   localparam logic [7:0] REG_DICT_ERROR_COUNT = 8'h0C;
   localparam logic [7:0] REG_REFUSED_COUNT = 8'h0D;
+  localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
 
   // Error flag bits
   localparam int ERR_NO_MAP = 0;

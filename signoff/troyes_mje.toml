@@ -105,3 +105,10 @@ built = "$flow_dir/scan_chains_final.map"
 top = "troyes_mje_tb_extra"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/mje_tb_extra_pkg.sv", "tb/troyes_mje_tb_extra.sv"]
 plusargs = ["+test=latency"]
+
+# The probe stall counter came in as Release 1.3's ECO and is now in the
+# RTL. Its cases keep the bench that the ECO brought.
+[[extra_bench]]
+top = "troyes_mje_tb_stall"
+files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_stall.sv"]
+plusargs = ["+test=stall_count"]
