@@ -16,7 +16,7 @@ all: place
 # checkpoint again leaves the later stages alone.
 FLOW_DIR ?= build/flow
 export FLOW_BUILD_DIR = $(FLOW_DIR)
-FLOW_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route final
+FLOW_STAGES = floorplan pdn scan_swap spares place_global scan_stitch place_detail cts route fix final
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl tools/tools.mk
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -31,10 +31,11 @@ FLOW_CORNERS = $(FLOW_COMMON) $(FAST_LIBERTY) $(FLOW_HOME)/platforms/asap7/rcx_p
 # The long stages run on 8 cores of their own.
 FLOW_PIN ?= taskset -c 0-7
 
-floorplan_inputs = flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST)
+floorplan_inputs = flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) views/troyes_mje.pins
 pdn_inputs = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
 scan_swap_inputs = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.odb
-place_global_inputs = flow/place_global.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb
+spares_inputs = flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb
+place_global_inputs = flow/place_global.tcl $(FLOW_COMMON) $(FLOW_DIR)/spares.odb
 scan_stitch_inputs = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/place_global.odb
 place_detail_inputs = flow/place_detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb
 timing_func_inputs = flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/place_detail.odb
@@ -43,14 +44,16 @@ congestion_inputs = flow/report_congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place_
 power_grid_inputs = flow/report_power_grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/place_detail.odb
 cts_inputs = flow/cts.tcl $(FLOW_CORNERS) $(PNR_CTS_HOOK) $(FLOW_DIR)/place_detail.odb
 route_inputs = flow/route.tcl $(FLOW_CORNERS) $(FLOW_DIR)/cts.odb
-final_inputs = flow/final.tcl $(FLOW_CORNERS) $(FLOW_DIR)/route.odb
+fix_inputs = flow/fix.tcl $(FLOW_CORNERS) $(PNR_FIX_HOOK) $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef
+final_inputs = flow/final.tcl $(FLOW_CORNERS) $(FLOW_DIR)/fix.odb
 clock_cts_inputs = flow/report_clock.tcl $(FLOW_CORNERS) $(FLOW_DIR)/cts.odb
 clock_final_inputs = flow/report_clock.tcl $(FLOW_CORNERS) $(FLOW_DIR)/final.odb
 
 floorplan_after = $(SYNTH_NETLIST)
 pdn_after = $(FLOW_DIR)/floorplan.stamp
 scan_swap_after = $(FLOW_DIR)/pdn.stamp
-place_global_after = $(FLOW_DIR)/scan_swap.stamp
+spares_after = $(FLOW_DIR)/scan_swap.stamp
+place_global_after = $(FLOW_DIR)/spares.stamp
 scan_stitch_after = $(FLOW_DIR)/place_global.stamp
 place_detail_after = $(FLOW_DIR)/scan_stitch.stamp
 timing_func_after = $(FLOW_DIR)/place_detail.stamp
@@ -59,13 +62,15 @@ congestion_after = $(FLOW_DIR)/place_detail.stamp
 power_grid_after = $(FLOW_DIR)/place_detail.stamp
 cts_after = $(FLOW_DIR)/place_detail.stamp
 route_after = $(FLOW_DIR)/cts.stamp
-final_after = $(FLOW_DIR)/route.stamp
+fix_after = $(FLOW_DIR)/route.spef
+final_after = $(FLOW_DIR)/fix.stamp
 clock_cts_after = $(FLOW_DIR)/cts.stamp
 clock_final_after = $(FLOW_DIR)/final.stamp
 
 floorplan_outputs = $(FLOW_DIR)/floorplan.odb
 pdn_outputs = $(FLOW_DIR)/pdn.odb
 scan_swap_outputs = $(FLOW_DIR)/scan_swap.odb
+spares_outputs = $(FLOW_DIR)/spares.odb
 place_global_outputs = $(FLOW_DIR)/place_global.odb
 scan_stitch_outputs = $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_chains.map
 place_detail_outputs = $(FLOW_DIR)/place_detail.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v
@@ -75,6 +80,7 @@ congestion_outputs = $(FLOW_DIR)/congestion.log
 power_grid_outputs = $(FLOW_DIR)/drop_VDD.csv $(FLOW_DIR)/drop_VSS.csv
 cts_outputs = $(FLOW_DIR)/cts.odb $(FLOW_DIR)/scan_chains_final.map
 route_outputs = $(FLOW_DIR)/route.odb
+fix_outputs = $(FLOW_DIR)/fix.odb
 final_outputs = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/timing_final.txt
 clock_cts_outputs = $(FLOW_DIR)/clock_cts.txt
 clock_final_outputs = $(FLOW_DIR)/clock_final.txt
@@ -82,6 +88,7 @@ clock_final_outputs = $(FLOW_DIR)/clock_final.txt
 floorplan_script = flow/floorplan.tcl
 pdn_script = flow/pdn.tcl
 scan_swap_script = flow/scan_swap.tcl
+spares_script = flow/spares.tcl
 place_global_script = flow/place_global.tcl
 scan_stitch_script = flow/scan_stitch.tcl
 place_detail_script = flow/place_detail.tcl
@@ -91,6 +98,7 @@ congestion_script = flow/report_congestion.tcl
 power_grid_script = flow/report_power_grid.tcl
 cts_script = flow/cts.tcl
 route_script = flow/route.tcl
+fix_script = flow/fix.tcl
 final_script = flow/final.tcl
 clock_cts_script = CLOCK_STAGE=cts flow/report_clock.tcl
 clock_final_script = CLOCK_STAGE=final flow/report_clock.tcl
@@ -116,6 +124,13 @@ $(FLOW_DIR)/$(1).stamp: $$($(1)_after) FORCE
 	fi
 endef
 $(foreach name,$(FLOW_STAGES) timing_func timing_mbist congestion power_grid clock_cts clock_final,$(eval $(call stage,$(name))))
+
+# The hold fix reads the routed layout's wires as sign-off extracts them.
+# The router's own extraction reads about 9% more capacitance from the same
+# DEF, which left short scan links 1 ps better than in sign-off.
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.stamp flow/extract.tcl
+	EXTRACT_DEF=$(FLOW_DIR)/route.def EXTRACT_SPEF=$@ $(FLOW_PIN) $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+	  > $(FLOW_DIR)/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/extract.log; rm -f $@; exit 1; }
 
 .PHONY: $(FLOW_STAGES) timing congestion power_grid clock gds
 $(foreach name,$(FLOW_STAGES),$(eval $(name): $(FLOW_DIR)/$(name).stamp))

@@ -380,11 +380,25 @@ proc tap_offset {tap_net corner} {
   list $macro_latency $launch_latency [expr {$launch_latency - $macro_latency}]
 }
 
+# Worst and total slack of both corners, one line each
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
 # Hold repair may use the delay cells, which stay barred for every other step.
+# A stage may name a hook with the router's own options for it (hold_hook).
 proc repair_hold {} {
   global hold_cells hold_margin
+  set hold_options [list -hold -hold_margin $hold_margin]
+  if {[info exists ::hold_hook]} {
+    source $::hold_hook
+  }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing {*}$hold_options
   set_dont_use $hold_cells
 }
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners route
+load_stage_corners fix
 set ::clock_tree_built 1
 read_mode_constraints $layout_sdc
 set_propagated_clock [all_clocks]

@@ -56,16 +56,54 @@ foreach {wall pairs} $walls {
 puts "channel fences: $fenced cells"
 
 # Pins
-foreach region $pin_regions {
-  lassign $region edge low high
-  set ports {}
-  foreach pattern [lrange $region 3 end] {
-    lappend ports {*}[get_ports $pattern]
+# The chip wires to the signal pins where an earlier release placed them, so
+# each takes its layer, shape and place from that release's list. The
+# ranges place them only for an outline without such a list.
+if {$pin_places ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set placed 0
+  foreach line [split [string trim [read [open $pin_places]]] \n] {
+    if {[regexp {^# DEF units: (\d+) per um} $line -> list_units] && $list_units != $units} {
+      stage_failed "$pin_places is in $list_units units a micron, the block in $units"
+    }
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name direction net use status x y orientation shapes
+    if {$use ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [split $shapes ";"]] != 1 || $orientation ne "N"} {
+      stage_failed "pin $name in $pin_places is not one shape in orientation N"
+    }
+    lassign $shapes layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+    incr placed
   }
-  set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    stage_failed "$pin_places places $placed signal pins, the block has $ports"
+  }
+  puts "pins: $placed from $pin_places"
+} else {
+  foreach region $pin_regions {
+    lassign $region edge low high
+    set ports {}
+    foreach pattern [lrange $region 3 end] {
+      lappend ports {*}[get_ports $pattern]
+    }
+    set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 2 -min_distance_in_tracks
 
 # Taps
 # tapcell also cuts the rows under each macro and its halo.

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage scan_swap
+load_stage spares
 read_mode_constraints $layout_sdc
 check_constrained
 set_layout_rules

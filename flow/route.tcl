@@ -24,13 +24,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    puts [format "%s, %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $label $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-  }
-}
 report_slack "global route"
 report_design_area
 

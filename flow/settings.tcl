@@ -123,6 +123,9 @@ set pin_regions {
   {left 92 114 bdict_*}
   {right 8 142 result_*}
 }
+# From Release 1.4 on, the chip's wiring holds the signal pins where Release
+# 1.3 placed them (views/troyes_mje.pins, written from its final DEF).
+set pin_places views/troyes_mje.pins
 set pin_sides {
   west {bdict_* pdict_* probe_* clk rst_n scan_*}
   east {result_*}
@@ -176,6 +179,34 @@ set macro_power {fakeram_256x64 4.0e-3 fakeregfile_128x64 3.0e-3}
 # flop.
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
+
+# Spare cells
+# Each group holds the gates of a small metal-only fix, a delay cell, two
+# scan flops and the tie cell that holds every spare input low. The counts are derived in
+# the plan, section Spare cells. Groups sit on a regular grid in each field
+# of standard cells, as few as keep every point of the field within
+# spare_reach (um, Manhattan) of a group's centre, and one sits in each
+# channel.
+set spare_prefix spare_
+set spare_flavour L
+set spare_group {
+  INVx2 2
+  BUFx4 1
+  HB4xp67 1
+  NAND2x1 1
+  NOR2x1 1
+  AND3x1 1
+  AND2x2 2
+  OR2x2 1
+  AO21x1 1
+  AO22x1 1
+  OA21x2 1
+  SDFHx1 2
+}
+set spare_tie TIELOx1
+set spare_reach 29.5
+set spare_groups 38
+set spare_bound 33
 
 # Placement
 # The platform bars the smallest drives (x1p, xp). Repair may size scan flops
