@@ -34,7 +34,8 @@ CLOCK_GATE_MODEL = tb/macros/icg_cell.sv
 CHECK_LEFS = $(filter %.lef,$(FLOW_PLATFORM))
 
 .PHONY: checks scan-sim reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-check utilization-check checks-cases
-checks: scan-sim reset-xcheck vt-check utilization-check
+.PHONY: spare-check pin-check pins-reference
+checks: scan-sim reset-xcheck vt-check utilization-check spare-check pin-check
 
 # $(call check_passed,NAME,LOG) follows the command that wrote LOG. A check
 # passes only when that command exited 0 and LOG holds its PASS line, so a
@@ -109,6 +110,34 @@ utilization-check: $(CHECK_DEF)
 	@$(call utilization,$(CHECK_DEF),$(CHECK_DIR)/utilization.log); \
 	$(call check_passed,utilization,$(CHECK_DIR)/utilization.log)
 
+# Spare cells and pins
+# The spare plan is read from flow/settings.tcl. The pins must stay as they
+# were at the last release, whose pins are kept in views/troyes_mje.pins.
+PINS_REFERENCE = views/troyes_mje.pins
+PINS_RELEASE = Release 1.3 (commit 324a44a)
+
+# $(call spares,DEF,LOG,TABLE) and $(call pins,DEF,LOG)
+spares = mkdir -p $(dir $(2)) && \
+  python3 scripts/check_spares.py --def $(1) --table $(3) $(CHECK_LEFS) > $(2) 2>&1
+
+pins = mkdir -p $(dir $(2)) && \
+  python3 scripts/check_pins.py --def $(1) --reference $(PINS_REFERENCE) > $(2) 2>&1
+
+spare-check: $(CHECK_DEF)
+	@$(call spares,$(CHECK_DEF),$(CHECK_DIR)/spares.log,$(CHECK_DIR)/spares.tsv); \
+	$(call check_passed,spares,$(CHECK_DIR)/spares.log)
+
+pin-check: $(CHECK_DEF) $(PINS_REFERENCE)
+	@$(call pins,$(CHECK_DEF),$(CHECK_DIR)/pins.log); \
+	$(call check_passed,pins,$(CHECK_DIR)/pins.log)
+
+# The reference is written by hand from the final DEF of a release and then
+# committed, as in make pins-reference DEF=<final DEF of the release>. No
+# build runs it.
+pins-reference:
+	@[ -n "$(DEF)" ] || { echo "pins-reference: name the release's final DEF, as in DEF=final.def"; exit 1; }
+	python3 scripts/check_pins.py --write $(PINS_REFERENCE) --def $(DEF) --release "$(PINS_RELEASE)"
+
 # Bad inputs
 # Each case in tests/cases/check_* spoils a copy of one input, and its check
 # must fail with every line that the case names after "# expect:". The
@@ -161,3 +190,17 @@ $(filter check_utilization_%,$(CHECK_CASES)): check_utilization_%: tests/cases/c
 	@if cmp -s $(CHECK_DEF) $(CASE_DIR)/$@.def; then echo "$@: the case changed nothing"; exit 1; fi
 	@$(call utilization,$(CASE_DIR)/$@.def,$(CASE_DIR)/$@.log); \
 	$(call check_failed,utilization,$(CASE_DIR)/$@.log,$<,$@)
+
+$(filter check_spares_%,$(CHECK_CASES)): check_spares_%: tests/cases/check_spares_%.sed $(CHECK_DEF)
+	@mkdir -p $(CASE_DIR)
+	@sed -f $< $(CHECK_DEF) > $(CASE_DIR)/$@.def
+	@if cmp -s $(CHECK_DEF) $(CASE_DIR)/$@.def; then echo "$@: the case changed nothing"; exit 1; fi
+	@$(call spares,$(CASE_DIR)/$@.def,$(CASE_DIR)/$@.log,$(CASE_DIR)/$@.tsv); \
+	$(call check_failed,spares,$(CASE_DIR)/$@.log,$<,$@)
+
+$(filter check_pins_%,$(CHECK_CASES)): check_pins_%: tests/cases/check_pins_%.sed $(CHECK_DEF) $(PINS_REFERENCE)
+	@mkdir -p $(CASE_DIR)
+	@sed -f $< $(CHECK_DEF) > $(CASE_DIR)/$@.def
+	@if cmp -s $(CHECK_DEF) $(CASE_DIR)/$@.def; then echo "$@: the case changed nothing"; exit 1; fi
+	@$(call pins,$(CASE_DIR)/$@.def,$(CASE_DIR)/$@.log); \
+	$(call check_failed,pins,$(CASE_DIR)/$@.log,$<,$@)

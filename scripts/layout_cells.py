@@ -9,6 +9,7 @@ def read_lef(paths):
     for path in paths:
         name = None
         kind = None
+        pin = None
         in_properties = False
         with open(path) as file:
             for line in file:
@@ -22,9 +23,20 @@ def read_lef(paths):
                 elif words[0] in ("MACRO", "SITE") and len(words) > 1 and name is None:
                     kind, name = words[0], words[1]
                     if kind == "MACRO":
-                        masters[name] = {"class": "", "width": None, "height": None}
+                        masters[name] = {"class": "", "width": None, "height": None, "pins": {}}
                 elif name is not None and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
+                    pin = None
+
+                # Pins
+                elif kind == "MACRO" and name is not None and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin is not None and words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+                elif pin is not None and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    masters[name]["pins"][pin][words[0].lower()] = words[1].rstrip(";")
+
                 elif name is not None and words[0] == "CLASS" and kind == "MACRO":
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name is not None and words[0] == "SIZE":

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--target", type=float, required=True, help="percent")
 parser.add_argument("--limit", type=float, required=True, help="percent")
+parser.add_argument("--spare-prefix", default="spare_")
 parser.add_argument("lefs", nargs="+")
 options = parser.parse_args()
 
@@ -37,10 +38,14 @@ core_height = (top - bottom) / units
 core_area = core_width * core_height
 
 # Areas by kind
-# Fillers and decaps fill what is left, so they count as free space.
+# Fillers and decaps fill what is left, so they count as free space. Spare
+# cells count among the cells and are also summed apart, because the limit
+# holds for the logic alone.
 areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+spare_area = 0.0
+spare_count = 0
 unknown = set()
-for _, master in components:
+for name, master in components:
     if master not in masters or masters[master]["width"] is None:
         unknown.add(master)
         continue
@@ -54,17 +59,21 @@ for _, master in components:
         areas["taps"] += area
     else:
         areas["cells"] += area
+        if name.startswith(options.spare_prefix):
+            spare_area += area
+            spare_count += 1
 if unknown:
     sys.exit(f"utilization: FAIL, no LEF size for {' '.join(sorted(unknown))}")
 if areas["cells"] == 0:
     sys.exit(f"utilization: FAIL, no standard cells in {options.layout}")
 
 used = 100.0 * sum(areas.values()) / core_area
+logic = used - 100.0 * spare_area / core_area
 parts = ", ".join(f"{name} {100.0 * area / core_area:.1f}%" for name, area in areas.items())
 print(f"utilization: {options.layout}: core {core_width:.3f} x {core_height:.3f} um ({parts})")
-print(f"utilization: {used:.1f}% against the target of {options.target:g}%, "
-      f"{used - options.target:+.1f} points")
-if used > options.limit:
-    print(f"utilization: FAIL, {used:.1f}% is over the limit of {options.limit:g}%")
+print(f"utilization: {logic:.2f}% without the {spare_count} spare cells ({used:.2f}% with them) "
+      f"against the target of {options.target:g}%, {logic - options.target:+.1f} points")
+if logic > options.limit:
+    print(f"utilization: FAIL, {logic:.1f}% is over the limit of {options.limit:g}%")
     sys.exit(1)
-print(f"utilization: PASS, {used:.1f}% is within the limit of {options.limit:g}%")
+print(f"utilization: PASS, {logic:.1f}% is within the limit of {options.limit:g}%")
