@@ -78,3 +78,4 @@ equivalence: $(SYNTH_NETLIST)
 # Layout hooks
 # Options that only laypnr has, kept out of the layout scripts
 export PNR_CTS_HOOK = tools/pnr_cts.tcl
+export PNR_FIX_HOOK = tools/pnr_hold.tcl
