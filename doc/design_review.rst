@@ -546,3 +546,90 @@ trials named in the last column are listed in the run record of ECO 1.
        integration hold, and the plan and run record state the hold at SS
        and the release run's limit.
      - integration test of ``make signoff``; run record of ECO 1
+
+Review of the spare cells
+-------------------------
+
+A review of the plan's section Spare cells read it against the floorplan,
+the run records of Releases 1.2 and 1.3, the spare stage, the hold fix
+stage and the sign-off manual's ``frozen`` check, and worked on the trial
+layouts that the flow built while it read. It recounted the fields and
+groups from the macro places, extracted a trial database itself and timed
+the hold fix. It stopped at five serious faults, R7-1 to R7-5, and found
+the minor ones R7-6 to R7-8. The plan section had been written after the
+first run of the spare stage, and was reviewed before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - The plan blamed the 3 ps between the flow's hold (15 ps) and
+       sign-off's (12.0 ps) partly on cut resistances read in the wrong
+       unit, and had the extraction scale them by 1,000. The database
+       already holds the kit's 17.2 Ohm once the Liberty files are read,
+       so the scaling made each via 17.2 kOhm and a trial's hold read
+       -6.4 ns.
+     - serious
+     - The scaling is gone. Extractions of one DEF by the router and by
+       OpenROAD (sign-off's) differ by 9% in capacitance, and OpenROAD's
+       reproduces sign-off's SPEF exactly. The fix stage reads that
+       extraction (``flow/extract.tcl``), and the plan gives both causes.
+     - hold at FF in the closing run's sign-off
+   * - R7-2
+     - The hold fix stage added 2,505 delay cells for 163 ends, 0.35
+       points of utilization, which left 16 um2 under 56% and 56.15% with
+       the spares counted.
+     - serious
+     - The fix stage delays only the ends that miss the margin: 525 cells
+       for 469 ends. The logic is at 55.7% and all cells at 55.9%.
+     - ``utilization-check`` of the closing run
+   * - R7-3
+     - A metal-only fix keeps the base layers, so it cannot add a delay
+       cell, yet a reroute loses hold margin (ECO 1 needed 105 hold
+       cells), and a group held no delay cell.
+     - serious
+     - Every group holds an HB4xp67 (about 30 ps at FF) beside the
+       BUFx4. No metal-only fix has been tried under ``frozen`` with
+       ``base_layers`` kept.
+     - ``spare-check`` (the delay cell is a planned kind); a trial fix is
+       not run
+   * - R7-4
+     - One free site between spares failed the legalizer's padding check
+       (532 cells), since each fixed neighbour keeps its own site.
+     - serious
+     - Two free sites between cells, rows up to 4.75 um, the 33 um bound
+       derived from them.
+     - detailed placement's ``check_placement``, ``spare-check``
+   * - R7-5
+     - The pin placer follows the netlist, so the same ranges moved 839
+       of 957 signal pins from Release 1.3's places.
+     - serious
+     - The floorplan places every signal pin from
+       ``views/troyes_mje.pins``.
+     - ``pin-check`` on the placed and final DEFs
+   * - R7-6
+     - The group did not follow ECO 1's cone mix as claimed (no OA gate,
+       XOR2 at 7.7% against 0.6%).
+     - minor
+     - The XOR2 and AOI22 gave way to the delay cell and an OA21, and the
+       plan says why AO and OA gates stay fewer than in the cone.
+     - this review
+   * - R7-7
+     - The spare flops' scan links are timed for hold in every mode, so
+       repair puts delay cells on them, which the plan denied.
+     - minor
+     - Corrected. The link changes, not the flop, and the spare check
+       holds the flop's master.
+     - ``spare-check``
+   * - R7-8
+     - 608 cells are 1.11% of 54,532 (570 spares are 1.05%), 76 sinks
+       need at least 3 leaves, and the 33 um bound allows a 66 um detour.
+     - minor
+     - Corrected.
+     - this review

@@ -1003,6 +1003,11 @@ and 98.5 ps in sign-off, on two paths that the smaller die made longer.
 ECO 1: probe stall counter
 --------------------------
 
+This section records Release 1.3. Release 1.4 takes the change into the
+RTL (section Spare cells), and the ECO's patch, steps, configuration and
+frozen table are kept at commit 324a44a, where ``make signoff`` still
+builds and signs off Release 1.3 with the lock of that release.
+
 Release 1.3 adds one register to Release 1.2, ``PROBE_STALL_COUNT`` at
 address 0x10 (interface specification, section Registers), as a functional
 ECO on Release 1.2's routed database. The counter goes up at every edge at
@@ -1216,6 +1221,262 @@ the ECO's netlist (54,532) is stated beside Release 1.2's. Testbenches
 listed as extra do not count at a release, so a release run judges the
 new register's logic through equivalence and timing, and coverage and
 mutants see it only in the full run.
+
+Spare cells
+-----------
+
+Release 1.4 is a full-layer respin of Release 1.3's function. The probe
+stall counter, which Release 1.3 carried as an ECO, is now in the RTL, and
+the block is laid out again in the same 273.24 x 150.12 um outline, with
+the same pins. The layout of Release 1.3 has no spare cells, so its next
+change, however small, would need new base layers. Release 1.4 therefore
+places groups of spare cells in every field of standard cells, so that a
+small later fix can go in by metal and vias alone. The sign-off command's
+``frozen`` check judges such a fix with ``base_layers`` kept: the same cells
+in the same places, fill included.
+
+What a small fix needs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes that a metal-only change can carry in this block are of a few
+kinds, and each needs a few gates next to the logic it changes:
+
+===============================================  ==========================================
+fix                                              spare cells
+===============================================  ==========================================
+a decode term (an address, opcode or state       NAND2, NOR2, AND3 (and an inverter)
+compare of two or three bits)
+a multiplexer leg or a changed select            AO22, or AO21 with an inverter
+an enable, or a condition added to one           AND2, OR2
+a new register with its reset gate               SDFH flop and an AND2 before D, as
+                                                 synthesis builds a synchronous reset
+an inversion                                     INV
+a buffer for a long net                          BUF
+hold on a path that the fix lengthens or         a delay cell
+reroutes
+===============================================  ==========================================
+
+ECO 1's cone (section ECO 1) gives the mix of a real change in this block.
+Of its 517 gates, 21% were inverters, 37% AO and OA gates, 36% AND, OR, NAND
+and NOR gates, 4% AOI and OAI gates and 0.6% XOR2. Its AO and OA gates built
+a whole 32-bit read multiplexer and increment, while a small fix changes a
+leg or two, so a group holds fewer of them. A compare bit is an AO22 with two
+inverters, so there is no XOR. A group is:
+
+===========  =====  ========================================================
+kind         count  use
+===========  =====  ========================================================
+INVx2        2      inversion, complement of a select
+BUFx4        1      a net of up to about 100 um
+HB4xp67      1      delay for hold, about 30 ps at FF
+NAND2x1      1      decode term
+NOR2x1       1      decode term
+AND3x1       1      decode term of three bits
+AND2x2       2      enable, reset gate of a spare flop
+OR2x2        1      an added condition
+AO21x1       1      multiplexer leg with an inverter
+AO22x1       1      two-leg multiplexer, compare bit
+OA21x2       1      OR-AND term, a leg with an added condition
+SDFHx1       2      a new register, or two bits of state
+TIELOx1      1      holds every spare input low
+===========  =====  ========================================================
+
+That is 15 spare cells and a tie cell a group: 2 inverters (13%, against
+21% in the cone), 3 AO and OA gates (20%), 6 AND, OR, NAND and NOR gates
+(40%), a buffer, a delay cell and 2 flops. Drives are the block's own
+(synthesis uses x1 gates and AND2x2 throughout, and the platform bars the
+xp drives for logic). BUFx4 drives about 180 fF at SS, enough for 100 um of
+wire and a few loads. The delay cell is there because a metal-only fix keeps
+the base layers, so it cannot add the delay cells with which the flow's
+repair holds every path to 15 ps, and a rerouted or longer path can lose
+some of that. Every spare is LVT, as 95% of the block is. A fix on a path
+that needs SLVT speed is not one a spare can carry, and LVT keeps the
+leakage of 600 idle cells down.
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+The standard cells of this floorplan lie in four kinds of field (section
+Derivative floorplan):
+
+* the west field, between the staging macros (x = 0 to 32.92 um, y = 33.6
+  to 116.52 um);
+* the band between the macro walls (x = 32.92 to 231.48 um, y = 42.0 to
+  108.12 um);
+* the east field, east of the walls (x = 231.48 to 273.24 um, the full
+  height);
+* the ten channels between the macros of a pair, 16.2 um wide and 42.0 um
+  deep (33.6 um at the staging macros).
+
+A spare is of use only if it is near the logic that a fix changes, so the
+plan bounds the distance from any point of a field to the centre of the
+nearest group. We take 29.5 um (Manhattan) as that reach. A detour from a
+register's logic to a spare and back is then at most about 66 um of M2 to
+M4 at the register bound below, about 12 fF and 40 ps at SS through an x1
+gate. That is a third of the setup margin that sign-off reads (+121 ps at
+Release 1.3) and allows a fix on most paths. Twice the reach would use it
+all up.
+
+In each field the groups stand on a regular grid of nx by ny, whose worst
+point, a corner of a grid cell, is w / 2nx + h / 2ny from the nearest
+centre. ``flow/spares.tcl`` takes the fewest groups that keep that within
+the reach:
+
+===============================  ===================  ======  ======  ===========
+field                            size (um)            grid    groups  worst (um)
+===============================  ===================  ======  ======  ===========
+west field                       32.92 x 82.92        1 x 4   4       26.82
+band                             198.56 x 66.12       8 x 2   16      28.94
+east field                       41.76 x 150.12       2 x 4   8       29.21
+map and payload channels (8)     16.20 x 42.00        1 x 1   8       29.10
+staging channels (2)             16.20 x 33.60        1 x 1   2       24.90
+total                                                         38
+===============================  ===================  ======  ======  ===========
+
+The stage finds the fields by query: the band is cut where the walls'
+inner edges change, the east field starts at the walls' east end, and the
+channels are the fence regions of the floorplan. It stops if the count
+differs from the plan's 38 (``spare_groups``). A group's cells fill two
+abutting rows, centred on the grid point. Every cell keeps the placement
+padding (one site) clear on both sides, and so does its neighbour, because
+the legalizer checks the padding of fixed cells too. That leaves two free
+sites between cells, which also give a later fix room to reach the pins. A
+row then comes to at most 4.75 um, so a cell lies at most 2.4 um across and
+0.3 um up from the centre, and a tap cell in the way shifts a row by about
+half a micron. The bound that the own check holds every register to is
+therefore 33 um (``spare_bound``), the reach, the half group and the shift
+(32.7 um), rounded up, for every kind. A
+group in a channel joins the channel's fence, so the floorplan check still
+finds only fence members there.
+
+Inputs, outputs and flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the D pin of each spare flop are tied low
+by the group's tie cell, 29 loads on one net (the fanout limit is 32), so
+no input floats and a fix lifts only the pins it uses off that net. Gate
+outputs are left open. With inputs low, NAND2, NOR2 and INV give 1 and the
+others 0, and none of them switches.
+
+The spare flops are on the clock tree and on the scan chains, not tied
+off. The specification puts every flop on a chain, a flop that a fix wants
+as a register needs a clock with the tree's insertion delay (which a metal
+fix cannot build), and a flop off the chains would leave its D and QN
+untested. The flops sit on free-running leaves like the plain registers,
+so a fix can use one for any register of the block. They have no reset,
+like the synthesized flops, and with D low they hold 0 from the first edge
+after power-up. A fix that needs a reset puts the group's AND2 before D
+and wires it to the nearest reset tree net.
+
+That adds 76 flops to 12,861, so the 16 chains grow from 804 to 809 flops,
+under the limit of 1,250, and the scan shift simulation runs through them
+like any other flop. The tree gets 76 more sinks, at least 3 more leaves at
+32 sinks each. The flops switch only their clock pins, about 0.6% more
+register clock load.
+
+Names and counts
+~~~~~~~~~~~~~~~~
+
+Every spare instance is named ``spare_gNN_KIND_I`` (group NN from 00 to
+37, KIND as in the table, I from 0) and the tie cell ``spare_gNN_tie``, on
+the net ``spare_gNN_low``, so a later fix and the ``frozen`` check can name
+them by the prefix ``spare_``. The block holds 570 spare cells and 38 tie
+cells, 608 in all. The spares alone are 1.05% of Release 1.3's 54,532
+logic cells, and all 608 are 1.11%. They take 1.94 um2 a group, 73.7 um2
+in all, 0.18% of the core.
+
+The logic cell figure of sign-off counts the synthesized netlist, which has
+no spares, so it stays comparable with Release 1.3. The utilization check
+states the figure without and with the spares and judges the 56% from
+which the outline was derived on the logic without them. The outline does
+not grow for them. The power figures of sign-off include them (leakage and
+the 76 clock pins), and the run record states the difference.
+
+Which stage places them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` is a stage of its own between the scan swap and global
+placement. It places each group at its grid point as fixed cells and saves
+its database. Placing them before global placement rather than into gaps
+after detailed placement has three reasons. The flops must exist before
+the scan stitch (after global placement) and the clock tree (after
+detailed placement), or the chains and the tree would have to be redone.
+Fixed places on the grid meet the bound by construction, whatever the
+placer does with the logic. And gaps after detailed placement are fewest
+where the layout is densest (the band), which is where spares are wanted.
+
+How the later stages keep them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every spare is placed ``FIXED``, so neither global nor detailed
+  placement, nor the legalizing in the repair steps, moves it. Fill goes
+  around them.
+* Spare gates, tie cells and tie nets are marked ``dont_touch``, so repair
+  never sizes, buffers or removes them. The scan stitch removes only tie
+  cells that drive nothing.
+* The spare flops are not ``dont_touch``, because the tree, the stitch and
+  the chain order by clock leaf reconnect their clock and scan pins. No
+  repair has a reason to size them, because D is constant. Hold at SI is
+  timed in every mode, so the hold repair may put a delay cell on a spare
+  flop's scan link, as on any other link, which changes the link and not
+  the flop.
+* The own spare check reads the final DEF and fails if a planned spare is
+  missing, has another master, is not fixed, has an input off its tie net
+  or a gate output in use, or if any register is farther than 33 um from
+  the nearest spare of any kind. It writes the distance of every register
+  to each kind.
+
+Pins
+~~~~
+
+The pins keep Release 1.3's places, layers and shapes, so the chip's wiring
+to the block does not change. The pin placer follows the netlist, and from
+the same ranges it moved 839 of the 957 signal pins of the respun netlist
+(``bdict_data[0]`` from y = 107.58 to 106.14 um, for example). The
+floorplan therefore places every signal pin from ``views/troyes_mje.pins``,
+which holds Release 1.3's pins as written from its final DEF. An own check
+compares the final DEF with the same list and fails on any pin that moved,
+changed layer or shape, or is new or gone. The ranges in the settings
+still place the pins of an outline without such a list.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold to 15 ps on global routes, yet sign-off read +12.0 ps
+at FF in Releases 1.2 and 1.3, on short scan links between two clock
+leaves. We timed Release 1.3's final database at FF with the flow's
+extraction and with sign-off's, with one corner and with both loaded. The
+corners made no difference on these paths. Two things did:
+
+* The detailed routes of short scan links are lighter than their
+  global-route estimates. On the respun layout 2,500 links that met 15 ps
+  on global routes came out between 9.7 and 15 ps after routing.
+* The router's own extraction reads about 9% more capacitance and 2% less
+  resistance from the same DEF than sign-off's extraction (OpenROAD's),
+  which takes another 0.8 to 1.1 ps from these links. The cut resistances
+  are the same in both.
+
+Both allow a fix in the flow. A new stage, ``flow/fix.tcl``, reads the
+routed layout's wires as sign-off extracts them (``flow/extract.tcl``, run
+by OpenROAD on the routed DEF), repairs hold to the same 15 ps, places the
+new delay cells with every routed cell locked, and routes again only the
+nets whose pins or cells changed. On the respun layout 469 ends were under
+15 ps on that extraction (worst +10.5 ps), and the stage gave them 525
+delay cells. By default the router's hold repair also pads ends that meet
+the margin narrowly, which here took 2,817 cells and 0.4 points of
+utilization. The wires are final at this stage, so nothing needs to be
+kept in hand, and the stage repairs only the ends that miss (an option of
+the router's own, given in its hook in ``tools/``).
+
+Utilization
+~~~~~~~~~~~
+
+The outline was derived at 56% for the logic (section Derivative
+floorplan), and that limit is judged without the spares, which the
+outline was not sized for. The run record gives the figure with them too,
+and Releases 1.2 and 1.3 were judged with every cell counted. On the first
+complete layout the logic came to 55.7% and all cells to 55.9%, so the
+spares fit under the limit either way.
 
 Sizing
 ------
