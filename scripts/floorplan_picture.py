@@ -27,6 +27,7 @@ for path in lefs:
 # Only registers keep their unit's name after flat synthesis, so the other
 # logic cells are drawn in grey.
 groups = [
+    ("spare cells", r"^spare_", 0xff00ff),
     ("memory collars", r"^u_\w+\.\w+\[\d+\]\.u_ram\.", 0xd4a017),
     ("merge unit", r"^u_merge\.", 0x1f5fbf),
     ("reorder buffer", r"^u_lookup\.u_rob\.", 0xe07000),
@@ -90,6 +91,9 @@ for name, master, x, y, orientation in component.findall(section):
         if pattern.search(name):
             top.shapes(layer(label)).insert(shape)
             break
+    # Spare cells are too small to see, so each gets a ring.
+    if name.startswith("spare_"):
+        top.shapes(layer("spare ring")).insert(box(x0 - 2.5, y0 - 2.5, x0 + width + 2.5, y0 + height + 2.5))
 
 # Pins, drawn larger than they are so that the sides show
 pin = re.compile(r"^ *- (\S+) \+ NET \S+(?: \+ SPECIAL)? \+ DIRECTION \w+.*?\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M | re.S)
@@ -134,6 +138,8 @@ for key in sorted(layers):
         colour = int(key.split()[1], 16) if key != "macro other" else 0x909090
         style(key, colour, 0x202020, pattern=0)
 style("macro outline", 0x202020, 0x202020, pattern=1, width=2)
+if "spare ring" in layers:
+    style("spare ring", 0xff00ff, 0xff00ff, pattern=1, width=2)
 for key, colour in (("pin stream", 0x000000), ("pin control", 0x7a5c00), ("pin result", 0x000000)):
     if key in layers:
         style(key, colour)
