@@ -13,21 +13,17 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 1.2, the final layout of its closing run in the
-derivative outline (commit 34b0cc0, run ``closing_1_2``).
+this note belong to Release 1.4, the final layout of its closing run
+(commit fafd27a, run ``closing_1_4``), unless a sentence names another
+release.
 
-Release 1.3 (commit 324a44a, run ``eco1``) is Release 1.2 with the probe
-stall counter added as an ECO in the same layout. ``make signoff`` writes
-its views into ``build/eco1/views`` and checks them the same way. Outline,
-pins, pin order, supply straps and clock tree are those of Release 1.2, so
-the abstract keeps its pins, and the timing models differ only where the
-new logic touches the ports: ``probe_valid`` now also reaches the counter's
-32 flops (1,178 port registers in place of 1,146), and the largest model
-difference at SS is -0.74 ps (``probe_ready`` setup). The zero-load
-difference at SS is 1.16 ps, which with the interpolation bound of 2.68 ps
-stays under the 4 ps tolerance. The integration test reads +22.4 ps of hold at a chip register
-at FF (at ``scan_out[5]``). The chains change as section Scan says. Other
-figures below are within a few tenths of a picosecond of Release 1.2's.
+Release 1.4 is a full-layer respin of Release 1.3's function in the same
+outline, with 38 groups of spare cells for later metal-only fixes. Its
+signal pins keep Release 1.3's places, layers and shapes, which were
+Release 1.2's, and so do the supply pins and straps, so the chip's wiring
+to the block does not change between these three releases. Everything
+inside the pins was laid out again, so the timing models, the chains and
+the clock arrivals are new.
 
 
 Views
@@ -106,25 +102,23 @@ The model gives the tree's earliest and latest arrival at a clock sink on
 ``clk``, without derate. The port budgets count from the mean register
 arrival, which the model does not carry.
 
-======  =============  ===========  ==========================
-corner  earliest (ps)  latest (ps)  mean register arrival (ps)
-======  =============  ===========  ==========================
-SS      125            295          273
-TT      97             226          211
-FF      82             190          178
-======  =============  ===========  ==========================
+======  =============  ===========
+corner  earliest (ps)  latest (ps)
+======  =============  ===========
+SS      116            295
+TT      91             227
+FF      77             188
+======  =============  ===========
 
-The figures are at 20 ps of slew on ``clk``. The mean register arrival is
-the mid arrival of the rising edge, averaged over the registers in a flat
-session of each corner with the views' parasitics. The final layout's
-clock report gives 292 and 184 ps at SS and FF, because it counts the
-sign-off driver on ``clk`` in. The top's clock tree should reach ``clk`` so that the block's
-registers line up with its own. A tree that took the midpoint of the
-earliest and latest arrival as the block's insertion delay would clock the
-block's registers 63 ps late at SS, because the earliest sinks are the
-macros' clock pins, which hang on early taps. The block
-closed hold at FF with +12.0 ps, so there is little room for a clock that reaches the block's
-registers later than the registers that drive its inputs.
+The figures are at 20 ps of slew on ``clk``. The mean arrival at the
+registers, from which the budgets count, is given in section Clock. The
+top's clock tree should reach ``clk`` so that the block's registers line
+up with its own. A tree that took the midpoint of the earliest and latest
+arrival as the block's insertion delay (206 ps at SS) would clock the
+block's registers late by most of the way to their mean arrival, because
+the earliest sinks are the macros' clock pins, which hang on early taps. The block closed hold at FF with +14.8 ps,
+so there is little room for a clock that reaches the block's registers
+later than the registers that drive its inputs.
 
 ``make model-check`` compares every port of each model with flat timing of
 the routed block, on the final layout with the views' parasitics, at the
@@ -147,16 +141,20 @@ at 3.1 ps at SS for Release 1.0. With 0 ps of slew and 0.04 fF of load,
 where the bound is zero, that model still differed from flat timing by up
 to 1.0 ps at SS. ``make model-zero``, which ``make views`` runs after the
 model check, repeats that measurement on every layout. On the Release 1.2
-layout the bound is 2.68 ps and the zero-load difference 1.13 ps at SS, so
-the sum is 3.81 ps and the tolerance of 4 ps covers it. Both figures are
-measured on the final layout, at every corner, as below.
+layout the bound was 2.68 ps and the zero-load difference 1.13 ps at SS, a
+sum of 3.81 ps. On the Release 1.4 layout the bound is 3.09 ps and the
+zero-load difference 1.15 ps, a sum of 4.24 ps, so the tolerance of 4 ps is
+now 0.24 ps under what a right model may differ by. A tolerance under that
+sum can only fail a right model, never pass a wrong one, so it stays, and
+the largest difference found is 0.88 ps. Both figures are measured on the
+final layout, at every corner, as below.
 
 =======  ========================  ========================  ========================
 corner   largest difference (ps)   interpolation bound (ps)  zero-load difference (ps)
 =======  ========================  ========================  ========================
-SS       0.74                      2.68                      1.13
-TT       0.47                      1.80                      0.53
-FF       0.45                      1.30                      0.48
+SS       0.88                      3.09                      1.15
+TT       0.49                      1.93                      0.54
+FF       0.52                      1.42                      0.52
 =======  ========================  ========================  ========================
 
 Both modes gave the same differences. ``make model-check-cases`` runs the
@@ -192,21 +190,21 @@ the wire at an output. The test also fails where a slack is negative.
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +525.8 at ``pdict_valid``                 +55.6 at ``scan_out[5]``
-               (block +116.8, unused 409.0)              (block +58.6, unused -2.6)
-SS      shift  +9275.8 at ``pdict_valid``                +55.6 at ``scan_out[5]``
-               (block +8866.8, unused 409.0)             (block +58.6, unused -2.6)
-FF      func   +838.2 at ``pdict_valid``                 +22.1 at ``scan_out[5]``
-               (block +386.3, unused 451.9)              (block +9.5, unused 12.9)
-FF      shift  +9588.2 at ``pdict_valid``                +22.1 at ``scan_out[5]``
-               (block +9136.3, unused 451.9)             (block +9.5, unused 12.9)
+SS      func   +526.8 at ``bdict_valid``                 +78.7 at ``result_data[41]``
+               (block +115.3, unused 411.5)              (block +75.3, unused 3.8)
+SS      shift  +9276.8 at ``bdict_valid``                +78.7 at ``result_data[41]``
+               (block +8865.3, unused 411.5)             (block +75.3, unused 3.8)
+FF      func   +842.3 at ``bdict_valid``                 +30.0 at ``result_data[30]``
+               (block +388.7, unused 453.6)              (block +20.7, unused 9.6)
+FF      shift  +9592.3 at ``bdict_valid``                +30.0 at ``result_data[30]``
+               (block +9138.7, unused 453.6)             (block +20.7, unused 9.6)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 0.89 ps at SS and 0.44 ps at FF. The minimum
+Every port agreed within 1.04 ps at SS and 0.58 ps at FF. The minimum
 output delay of -30 ps in the budgets leaves 30 ps for the hold time of the
-chip's register. The wrapper's register and wire took 35 ps of it at SS and
-23 ps at FF, which left ``scan_out[5]`` with +22.1 ps of hold at FF
-(Release 1.1: +25.5 ps at ``result_data[86]``).
+chip's register, and ``result_data[30]`` kept +30.0 ps of hold at FF
+(Release 1.3: +22.4 ps at ``scan_out[5]``, Release 1.1: +25.5 ps at
+``result_data[86]``).
 With a minimum output delay of 0 ps, the first closing run of Release 1.1
 had left +2.0 ps there. A chip register that needs more than about 48 ps
 of hold and wire delay at FF, or that is clocked much later than the
@@ -217,7 +215,7 @@ Clock
 -----
 
 ``clk`` enters on the west edge and drives one tree of SLVT buffers and
-clock gates to the 12,829 registers. The functional and BIST modes run it
+clock gates to the 12,937 registers. The functional and BIST modes run it
 at 1.25 ns and the shift mode at 10 ns. The chip must time the block with a
 propagated clock, as the section Timing models explains, and should
 balance its own registers against the mean arrival at the block's
@@ -228,16 +226,17 @@ little later than the model's figures at 20 ps of slew.
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      295                       20.9
-TT      225                       15.7
-FF      187                       12.8
+SS      284                       26.5
+TT      216                       19.6
+FF      179                       15.6
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,146 registers on port paths, against a limit of 62.5 ps (5% of
-the period). Over all registers the final layout's clock report gives
-271.4 to 308.7 ps at SS and 171.5 to 193.8 ps at FF, and sign-off gives a
-clock slew of 30 ps at the registers at TT.
+of the 1,178 registers on port paths, against a limit of 62.5 ps (5% of
+the period). The largest is the reorder buffer's row count, which has a
+late clock of its own. Over all registers the final layout's clock report
+gives 263.3 to 308.9 ps at SS and 166.0 to 192.7 ps at FF, and sign-off
+gives a clock slew of 30 ps at the registers at TT.
 
 The macros are not on the register tree. The clock pins of each channel's
 two macros hang on a tap buffer of their own (``BUFx12f_ASAP7_75t_SL``) at
@@ -246,8 +245,8 @@ the channel's mouth, on a net named after the channel, such as
 input to the tree net that puts the macros at least 25 ps ahead of every
 register that drives their inputs at FF. Clocking the macros early gives
 their inputs the hold time they need without a wall of hold buffers in
-the channels. In the final layout the macros lead those registers by 26.3
-to 85.5 ps at FF and by 41.5 to 127.5 ps at SS. The taps are internal, and
+the channels. In the final layout the macros lead those registers by 32.6
+to 82.5 ps at FF and by 54.4 to 129.6 ps at SS. The taps are internal, and
 the chip sees only ``clk``.
 
 
@@ -314,7 +313,7 @@ signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
 and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
-142.7 mW in the workload run at TT, about 204 mA, of which 130 mW are the
+142.8 mW in the workload run at TT, about 204 mA, of which 130 mW are the
 SRAM macros as their Liberty states them.
 
 The block was analysed for static drop on an assumed array of copper
@@ -328,7 +327,7 @@ net along the chord that it covers.
 net      static drop      worst place
 =======  ===============  ==================================================
 ``VDD``  1.17%, 8.2 mV    ``u_merge.staging_probe[0]`` macro, south-west
-``VSS``  1.38%, 9.7 mV    ``u_merge.staging_build[0]`` macro, north-west
+``VSS``  1.39%, 9.7 mV    ``u_merge.staging_build[0]`` macro, north-west
 =======  ===============  ==================================================
 
 The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
@@ -355,9 +354,10 @@ port             width  use
 ``scan_out``     16     chain outputs, not reset
 ===============  =====  ==========================================
 
-Thirteen chains hold 802 flops and three hold 801, 12,829 in all. Every
+Nine chains hold 809 flops and seven hold 808, 12,937 in all, of which 76
+are the spare flops (``spare_gNN_SDFHx1_I``), whose D is tied low. Every
 scan flop has only an inverting output, so each stage inverts what it
-shifts, and the three chains of odd length invert overall. The test program must
+shifts, and the nine chains of odd length invert overall. The test program must
 follow the chain and collar map ``views/troyes_mje.scan_chains.map``, which
 matches the final layout. It has three kinds of line:
 
@@ -375,11 +375,9 @@ dump as well as from a register read. For example, the line
 payload bank 0 reports in bit 8 and that its fail flag is flop 96 of
 chain 3.
 
-Release 1.3 adds the 32 flops of ``PROBE_STALL_COUNT`` to chains 4, 5, 8,
-9, 10 and 11, which then hold 807, 803, 809, 810, 809 and 804 flops (12,861
-in all, 801 to 810 a chain). Chains 4 and 10 now invert overall, and 5, 8
-and 14 still do. Its map is ``views/troyes_mje_eco1.scan_chains.map``,
-which the test program of Release 1.3 must follow instead.
+The chains were stitched afresh for Release 1.4, so the test program of
+each release must follow the map committed with it (Release 1.3's is
+``views/troyes_mje_eco1.scan_chains.map`` at commit 324a44a).
 
 
 

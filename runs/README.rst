@@ -246,6 +246,42 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 34 tracks, left from the start
      - 0
      - core 41,019 um2, 55.7%
+   * - `closing_1_4`_ (trial c)
+     - 5921b48 (working build)
+     - respin with spares and the fix stage on the router's extraction; sign-off's slack and electrical
+     - +128.6 / +128.6
+     - 0
+     - +14.6 at FF
+     - not read
+     - not run
+     - core 41,019 um2, 55.96% without spares
+   * - `closing_1_4`_ (trial g)
+     - fafd27a (working build)
+     - whole sign-off in the working build, only ``rebuilt`` failed (chain map not yet committed)
+     - +132.0 / +132.0
+     - 0
+     - +14.8 at FF
+     - 132 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `closing_1_4`_
+     - fafd27a
+     - Release 1.4, GDS and views, SIGNOFF PASS from a clean checkout
+     - +132.0 / +132.0
+     - 0
+     - +14.8 at FF
+     - 132 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `closing_1_4`_ (release run)
+     - fafd27a
+     - release run on the closing build, SIGNOFF PASS
+     - +132.0 / +132.0
+     - 0
+     - +14.8 at FF
+     - 132 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -257,3 +293,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _closing_1_1: closing_1_1.rst
 .. _closing_1_2: closing_1_2.rst
 .. _eco1: eco1.rst
+.. _closing_1_4: closing_1_4.rst

@@ -6,18 +6,18 @@ troyes_mje,bench_probe_latency_cycles,8
 troyes_mje,bench_sustained_codes_per_cycle,6.794
 troyes_mje,bench_workload_window_end_ns,12301.9
 troyes_mje,bench_workload_window_start_ns,9358.1
-troyes_mje,cell_area_um2,10265
+troyes_mje,cell_area_um2,10397.6
 troyes_mje,core_area_um2,41018.8
 troyes_mje,die_area_um2,41018.8
 troyes_mje,excepted_endpoints,0
 troyes_mje,exceptions,3
-troyes_mje,hold_slack_ns,0.011988
+troyes_mje,hold_slack_ns,0.014766
 troyes_mje,period_ns,1.25
-troyes_mje,power_mw,142.702
-troyes_mje,setup_slack_ns,0.120651
-troyes_mje,synth_cells,54417
-troyes_mje,timed_endpoints,83953
-troyes_mje,wire_length_um,649619
+troyes_mje,power_mw,142.847
+troyes_mje,setup_slack_ns,0.131953
+troyes_mje,synth_cells,54691
+troyes_mje,timed_endpoints,84373
+troyes_mje,wire_length_um,642999
 troyes_mje_eco1,bench_mbist_cycles,2566
 troyes_mje_eco1,bench_merge_entries_per_cycle,0.9993
 troyes_mje_eco1,bench_peak_codes_per_cycle,8
