@@ -1449,8 +1449,9 @@ extraction and with sign-off's, with one corner and with both loaded. The
 corners made no difference on these paths. Two things did:
 
 * The detailed routes of short scan links are lighter than their
-  global-route estimates. On the respun layout 2,500 links that met 15 ps
-  on global routes came out between 9.7 and 15 ps after routing.
+  global-route estimates. On the respun layout, which met 15 ps on global
+  routes, 469 ends (nearly all scan links) came out between 10.5 and 15 ps
+  on sign-off's extraction after routing.
 * The router's own extraction reads about 9% more capacitance and 2% less
   resistance from the same DEF than sign-off's extraction (OpenROAD's),
   which takes another 0.8 to 1.1 ps from these links. The cut resistances
