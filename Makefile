@@ -353,3 +353,6 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 
 # Timing model check and integration test on the views
 include scripts/views.mk
+
+# Release 1.5: ECO 2 on the routed database
+include eco/eco2.mk
