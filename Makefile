@@ -241,8 +241,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	$(MAKE) --no-print-directory flow-check CHECK_DEF=$(FLOW_DIR)/final.def CHECK_MAP=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed flow-check"; \
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_DEF=$(FLOW_DIR)/final.def \
-	  CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.map \
-	  UTILIZATION_LIMIT=56 || failed="$$failed own-checks"; \
+	  CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -90,7 +90,7 @@ proc run_checks {} {
   global tech_lef cell_lefs macro_lefs walls channel_width_min macro_halo_x macro_halo_y
   global pin_sides max_signal_layer power_pin_layers strap_layers signal_layers clock_layers
   global scan_chains scan_chain_limit scan_in_port scan_out_port scan_enable_port
-  global utilization_limit core_width core_height supply_nets
+  global core_width core_height supply_nets
 
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -111,20 +111,9 @@ proc run_checks {} {
   }
   judge outline $problems "([um [$core dx]] x [um [$core dy]] um)"
 
-  # Utilization
-  set area 0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE_SPACER}} {
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-  }
-  set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-  set problems {}
-  if {$utilization > $utilization_limit} {
-    lappend problems [format "utilization %.3f is over %.3f" $utilization $utilization_limit]
-  }
-  judge utilization $problems [format "(%.1f%%, limit %.1f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+  # Utilization is judged by the utilization check alone, on the logic
+  # without the spare cells and against the 56% that sized the outline. This
+  # check once counted every cell against the flow's early 62%.
 
   # Macro walls
   set wall_problems {}

@@ -18,11 +18,11 @@ FUNCTION_PERIOD_NS = 1.25
 SHIFT_PERIOD_NS = 10
 
 # Limits
-# The 56% target holds from RTL freeze on. Until then the outline may still
-# move, and utilization fails only above UTILIZATION_LIMIT.
+# The outline is fixed, so the logic is held to its 56% target everywhere,
+# CI included.
 SLVT_LIMIT = 28
 UTILIZATION_TARGET = 56
-UTILIZATION_LIMIT ?= 62
+UTILIZATION_LIMIT = 56
 
 # Models
 # The kit models its RVT cells only. scripts/cell_models.py wraps them under
