@@ -21,6 +21,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
 parser.add_argument("--table", help="TSV of the distances of every register")
+parser.add_argument("--used", help="TSV of the spare pins that an ECO connects: spare, pin, net")
 parser.add_argument("lefs", nargs="+")
 options = parser.parse_args()
 
@@ -77,6 +78,23 @@ except ValueError as error:
     fail(f"unreadable spare settings: {error}")
 if len(group_words) % 2 or not kinds or group_count < 1:
     fail(f"unreadable spare_group or spare_groups: {settings['spare_group']!r}, {settings['spare_groups']}")
+
+# Spares in use
+# An ECO's table names every pin that it connects. Those spares must be
+# connected exactly so, and they no longer count for the reach.
+used = {}
+if options.used:
+    try:
+        with open(options.used) as file:
+            for number, line in enumerate(file, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3 or not all(fields):
+                    fail(f"{options.used} line {number} is not SPARE, PIN, NET")
+                used.setdefault(fields[0], {})[fields[1]] = fields[2]
+    except OSError as error:
+        fail(f"could not read {options.used}: {error}")
+    if not used:
+        fail(f"{options.used} names no spare")
 
 planned = {}
 for group in range(group_count):
@@ -225,11 +243,13 @@ for name, (group, kind) in planned.items():
         problems.append(f"{name} is {master}, not {wanted}")
     if status != "FIXED":
         problems.append(f"{name} is {status}, not FIXED")
-    if master == wanted and x is not None and kind != tie_kind:
+    if master == wanted and x is not None and kind != tie_kind and name not in used:
         point = centre(name, master, x, y, orientation)
         if point:
             found[kind].append(point)
 problems[:0] = [f"missing {name}" for name in missing]
+for name in sorted(set(used) - set(planned)):
+    problems.append(f"{name} of the ECO's table is not a planned spare")
 
 unplanned = sorted(set(spares) - set(planned))
 if unplanned:
@@ -254,6 +274,10 @@ for group in range(group_count):
         loads = len(net_connections[tie_net]) - 1
         if loads > TIE_LOADS:
             problems.append(f"tie net {tie_net} of group {group:02d} has {loads} loads, over {TIE_LOADS}")
+    if tie_net is not None:
+        for name, table in used.items():
+            if name.startswith(head) and tie_net in table.values():
+                problems.append(f"{name} of the ECO's table is connected to its tie net {tie_net}")
 
     for kind, count in kinds.items():
         for index in range(count):
@@ -262,8 +286,16 @@ for group in range(group_count):
                 continue
             pins = masters.get(spares[name][0], {}).get("pins", {})
             nets = spare_pins.get(name, {})
+            table = used.get(name, {})
+            for pin in sorted(set(table) - set(pins)):
+                problems.append(f"{name} has no pin {pin} of the ECO's table")
             for pin, facts in sorted(pins.items()):
                 if facts["use"] in ("POWER", "GROUND"):
+                    continue
+                if pin in table:
+                    if nets.get(pin) != table[pin]:
+                        problems.append(f"{name} {pin} is on {nets.get(pin, 'no net')}, not on {table[pin]}"
+                                        f" as the ECO's table says")
                     continue
                 if is_flop(kind):
                     judged = pin == "D"
@@ -326,10 +358,13 @@ for kind, count in kinds.items():
     register, worst = max(distances[kind].items(), key=lambda item: item[1])
     mean = sum(distances[kind].values()) / len(distances[kind])
     print(f"spares: {kind:<10} {placed:>3}/{count * group_count:<3} {worst:>9.2f} {mean:>8.2f}  {register}")
-    beyond = sum(1 for value in distances[kind].values() if value > bound)
-    if beyond:
+    beyond = sorted(name for name, value in distances[kind].items() if value > bound)
+    if beyond and used:
+        print(f"spares: note, {len(beyond)} registers are beyond {bound:g} um of an unused {kind}"
+              f" after the ECO: {' '.join(beyond[:SHOWN])}{' ...' if len(beyond) > SHOWN else ''}")
+    elif beyond:
         problems.append(f"{kind} is {worst:.1f} um from {register} (bound {bound:g} um),"
-                        f" {beyond} registers beyond")
+                        f" {len(beyond)} registers beyond")
     if worst > worst_overall[0]:
         worst_overall = (worst, kind, register)
 
@@ -340,5 +375,10 @@ if problems:
         print(f"spares: FAIL, {len(problems) - SHOWN} more problems")
     sys.exit(1)
 worst, kind, register = worst_overall
-print(f"spares: PASS, {len(planned)} spare cells in {group_count} groups, every register within"
-      f" {bound:g} um of each kind (worst {kind} at {worst:.1f} um from {register})")
+if used:
+    print(f"spares: PASS, {len(planned)} spare cells in {group_count} groups, {len(used)} connected as the"
+          f" ECO's table says and the rest tied and unused; the nearest unused spare of each kind is at most"
+          f" {worst:.1f} um from a register ({kind}, {register})")
+else:
+    print(f"spares: PASS, {len(planned)} spare cells in {group_count} groups, every register within"
+          f" {bound:g} um of each kind (worst {kind} at {worst:.1f} um from {register})")

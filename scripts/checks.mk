@@ -116,9 +116,12 @@ utilization-check: $(CHECK_DEF)
 PINS_REFERENCE = views/troyes_mje.pins
 PINS_RELEASE = Release 1.3 (commit 324a44a)
 
-# $(call spares,DEF,LOG,TABLE) and $(call pins,DEF,LOG)
+# $(call spares,DEF,LOG,TABLE) and $(call pins,DEF,LOG). On an ECO's layout
+# SPARE_USED names the spare pins that the ECO connects.
+SPARE_USED ?=
 spares = mkdir -p $(dir $(2)) && \
-  python3 scripts/check_spares.py --def $(1) --table $(3) $(CHECK_LEFS) > $(2) 2>&1
+  python3 scripts/check_spares.py --def $(1) --table $(3) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+    $(CHECK_LEFS) > $(2) 2>&1
 
 pins = mkdir -p $(dir $(2)) && \
   python3 scripts/check_pins.py --def $(1) --reference $(PINS_REFERENCE) > $(2) 2>&1
