@@ -448,6 +448,12 @@ reset value.
      - 0
      - edges at which the probe stream was held back since reset (from
        Release 1.3)
+   * - 0x12
+     - ``REVISION``
+     - RO
+     - 0x105
+     - bits 15:8 major and bits 7:0 minor release number of the layers
+       that the die carries (from Release 1.5)
 
 Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes one cycle
 after their beat is transferred, so a read can miss up to two result beats:
@@ -465,6 +471,14 @@ stalled edge before the packet acts. Reset holds it at 0 up to the third
 edge after the last low sample of ``rst_n``. The fourth edge counts if
 ``probe_valid`` is high, because ``probe_ready`` only rises there (section
 Reset).
+
+``REVISION`` is present from Release 1.5, which reads 0x0000_0105 (major 1,
+minor 5); bits 31:16 read 0. Earlier releases refuse a read of 0x12 with
+``BAD_PACKET``. The value names the release of the die's layers, so a
+later metal-only change of the block brings its own value. A read is
+answered like any other and moves no counter, and a write is refused with
+``BAD_PACKET`` as for every read-only register. Addresses 0x07, 0x0E, 0x0F,
+0x11, 0x13 and every address from 0x14 up stay unused.
 
 .. list-table::
    :header-rows: 1

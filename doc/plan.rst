@@ -1479,6 +1479,250 @@ and Releases 1.2 and 1.3 were judged with every cell counted. On the first
 complete layout the logic came to 55.7% and all cells to 55.9%, so the
 spares fit under the limit either way.
 
+ECO 2: revision register
+------------------------
+
+Release 1.5 is Release 1.4 with one register more, ``REVISION`` at address
+0x12 (interface specification, section Registers). It reads 0x0000_0105:
+the release of the layers that the die carries, major number in bits 15:8
+and minor in bits 7:0. The change goes into Release 1.4's routed database
+by metal and vias alone, through the spare cells of section Spare cells.
+Every cell of Release 1.4 stays the same cell in the same place, fill
+included, and only connections change. This is the first change that the
+spare groups carry, so it also shows that they can.
+
+The patch
+~~~~~~~~~
+
+``eco/eco2.patch`` holds the change of the RTL, of the reference model and
+a testbench file of its own. In the RTL, ``mje_pkg`` gets the address
+(``REG_REVISION``) and the value (``REVISION_MAJOR`` = 1,
+``REVISION_MINOR`` = 5), and ``mje_config`` adds the address to the
+readable ones and the value to the read multiplexer. A write is refused as
+for every read-only register, since the address is not writable. The
+reference model answers 0x105 at 0x12, and its tests cover the read after
+reset, after a merge, a BIST run and a reset, the refused writes and the
+neighbours 0x11 and 0x13. The testbench ``tb/troyes_mje_tb_revision.sv``
+runs on the main harness from a top of its own (run ``revision``).
+``make eco2-source`` applies the patch to a copy of ``rtl/``, ``model/``,
+``tb/`` and ``constraints/`` in ``build/eco2/src``, and ``make
+eco2-synth`` synthesizes the copy with the release script for the
+equivalence checks. Release 1.4's sources and build are not touched.
+
+The gate-level change
+~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL a read of 0x12 now differs from a read of an unused address in
+two ways: it is not refused, and the answer carries 0x105. We found the
+nets that carry these terms in Release 1.4's final netlist by simulating
+the cones of the answer, error and refusal registers with random values
+and comparing each net with the RTL's terms. Three nets matter:
+
+* ``_025603_`` is the complement of ``refuse_bad`` (unknown opcode, write
+  to a register that is not writable, read of one that is not readable).
+  Every use of it passes through this one net: the gate that zeroes the
+  answer of a refused read, the set term of ``ERRORS`` bit 4
+  (``BAD_PACKET``), and the refusal that gates ``accept`` and moves
+  ``REFUSED_COUNT``. OR-ing a read of 0x12 into it is the readable term.
+* ``_024987_`` is ``op_read``, and ``_025515_`` is ``packet_go & op_read``,
+  the enable of the answer register. Synthesis copies the latter east as
+  ``net2144`` and ``net2143`` next to the answer flops.
+* ``_033639_``, ``_033640_`` and ``_031395_`` feed D of
+  ``answer_data[0]``, ``[2]`` and ``[8]``, the bits that 0x105 sets. For
+  address 0x12 they read 0 today, since the read is refused.
+
+The address is ``head_data[15:8]``. Its flops have only QN, so their
+outputs carry the complement of each bit, and inverters next to them carry
+the bit itself. No net of the start decodes more than one address bit
+where 0x12 has it, so the decode is built from single bits. The change is
+ten gates. The decode comes first, in group 7, which lies 12 to 20 um from
+the address flops:
+
+================================  ======================  ===================================  ========================
+function                          spare                   inputs tap                           output drives
+================================  ======================  ===================================  ========================
+address bits 7:5 low              ``spare_g07_AND3x1_0``  ``_005353_``, ``_005352_``,          ``eco2_address_high``
+                                                          ``_005351_`` (QN of bits 7, 6, 5)
+bit 4 high, bit 3 low             ``spare_g07_NOR2x1_0``  ``_005350_`` (QN of bit 4),          ``eco2_address_middle``
+                                                          ``_018461_`` (bit 3)
+bits 2 and 0 low                  ``spare_g07_AND2x2_0``  ``_005348_``, ``_005346_``           ``eco2_address_even``
+                                                          (QN of bits 2 and 0)
+bits 7:3 are 00010                ``spare_g07_AO22x1_0``  the two nets above (A1, A2;           ``eco2_address_upper``
+                                                          B1 and B2 stay tied)
+bits 2:0 are 010                  ``spare_g07_OA21x2_0``  ``eco2_address_even`` (A1),           ``eco2_address_lower``
+                                                          ``net114`` (bit 1, B; A2 stays tied)
+address is 0x12                   ``spare_g07_AND2x2_1``  the two nets above                   ``eco2_revision_address``
+================================  ======================  ===================================  ========================
+
+Four AO21 gates then OR the decode, qualified by a read, into the three
+answer bits and into the refusal net. Each sits between the old driver and
+its loads: the driver moves onto a new net into the gate's B input, and
+the gate's output takes over the old net and its loads.
+
+====================================  ======================  ===========================================  ================
+function                              spare                   inputs tap (A1, A2, B)                       output drives
+====================================  ======================  ===========================================  ================
+readable term: a read of 0x12 is      ``spare_g07_AO21x1_0``  ``eco2_revision_address``, ``_024987_``,     ``_025603_``
+not a bad packet                                              ``eco2_bad_packet_n`` (from ``_067595_``)
+answer bit 0                          ``spare_g08_AO21x1_0``  ``eco2_revision_address``, ``_025515_``,     ``_033639_``
+                                                              ``eco2_answer_data_0`` (from ``_075517_``)
+answer bit 2                          ``spare_g10_AO21x1_0``  ``eco2_revision_address``, ``net2144``,      ``_033640_``
+                                                              ``eco2_answer_data_2`` (from ``_075518_``)
+answer bit 8                          ``spare_g11_AO21x1_0``  ``eco2_revision_address``, ``net2143``,      ``_031395_``
+                                                              ``eco2_answer_data_8`` (from ``_073297_``)
+====================================  ======================  ===========================================  ================
+
+The readable term uses ``op_read`` alone. Every use of the refusal is gated
+by ``packet_go`` further on, so the term needs no more, and it keeps the
+late ``packet_go`` off the refusal paths. The answer bits need the enable
+itself, because their D input holds the flop's own value when no read
+acts. The tables are ``eco/eco2_gates.tsv`` and ``eco/eco2_splits.tsv``.
+``scripts/eco2_edit.py`` checks them against Release 1.4's final netlist
+(every spare pin still on its group's tie net, every tapped net present,
+one driver on every net after the change) and writes the odb edit, an
+edited netlist, the list of nets whose pins change and a distance table.
+Before any layout step, ``make eco2-table-check`` proves the edited
+netlist equivalent to the patched RTL's synthesis, scan held off as in
+the other equivalence checks. It passed on the first table.
+
+Distances and wire
+~~~~~~~~~~~~~~~~~~
+
+Distances are Manhattan, between cell origins in Release 1.4's final DEF,
+and the added wire is the growth of each changed net's bounding box
+(half perimeter), 382 um in all:
+
+==============================  ===============================================  ==========
+spare                           connects to                                      added wire
+==============================  ===============================================  ==========
+group 7 decode (six gates)      address flops and inverters 11 to 23 um away,    about 105 um
+                                each other within 1.5 um
+``spare_g07_AO21x1_0``          ``_067595_`` and the three loads of               29 um
+                                ``_025603_``, 14 to 17 um; ``_024987_``'s pins
+                                12 to 31 um
+``spare_g08_AO21x1_0``          ``answer_data[0]`` and its driver 23 um,         58 um
+                                ``_025515_``'s driver 37 um
+``spare_g10_AO21x1_0``          ``answer_data[2]`` and its driver 15 um,         39 um
+                                ``net2144``'s nearest loads 15 um
+``spare_g11_AO21x1_0``          ``answer_data[8]`` and its driver 17 um,         37 um
+                                ``net2143``'s nearest loads 14 um
+``eco2_revision_address``       group 7 to groups 8, 10 and 11, along the         100 um
+                                row at y = 58.5 um
+==============================  ===============================================  ==========
+
+The decode net is the longest, 100 um from group 7 to group 11, with five
+gate inputs on it. Its AND2x2 drives it, and it settles early in the cycle,
+since only address flops and three gates lie behind it.
+
+Tie pins lifted
+~~~~~~~~~~~~~~~
+
+25 input pins leave the tie nets: A, B and C of the AND3; A and B of the
+NOR2 and both AND2s; A1 and A2 of the AO22; A1 and B of the OA21; A1, A2
+and B of each of the four AO21s. B1 and B2 of the AO22 and A2 of the OA21
+stay on ``spare_g07_low``, which turns those gates into two-input ANDs.
+Group 7 gives ten of its 16 inputs and keeps its inverters, buffer, delay
+cell, NAND2, OR2 and flops. Groups 8, 10 and 11 each give their AO21.
+
+Why no cell is added, moved or resized
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every function fits a kind that the groups hold, and the groups used lie
+within 25 um of what they connect, except along the decode net. On
+sign-off's SS parasitics of Release 1.4, the paths through ``_025603_``
+have 301 ps of setup slack, those into ``answer_data[0]``, ``[2]`` and
+``[8]`` 544, 489 and 411 ps, and those from the enable 523 ps. An AO21
+adds about 35 ps at SS, and the detour of 15 to 25 um to its group and back
+about 15 ps more, so no path comes near the 103.7 ps that the ECO keeps.
+The new paths start at the address flops and the enable, and pass at
+least four gates before a register, so they have more hold margin than the
+paths they join, and the split nets only lengthen old paths. No delay cell
+is needed, and no drive is too weak: the largest load, the decode net,
+is about 25 fF on an AND2x2.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The changed nets are routed on the signal layers, M2 to M7, as in the
+flow; the cell pins are on M1. M8 and M9 and their vias (V7, V8) carry the
+supply mesh and stay as they are. Every other signal net keeps its wires
+too: the router moves neighbours and clock trunks when it repairs its own
+rule violations, so the ECO routes in a scratch session from the edited
+DEF in which every unchanged net's wires are held as special wires, and
+the changed nets' new wires are then put into the edited database.
+
+A later change of the value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A value bit is set by one AO21 (or an AO22 with both B inputs on the old
+D net) between the bit's old driver and its flop, with the decode and a
+copy of the enable as the other inputs. A later metal change of the value,
+to 0x0106 for instance, clears bit 0 by moving ``_033639_``'s driver back
+onto the flop (the AO21 in group 8 then drives nothing and its inputs go
+back to the tie net) and sets bit 1 with one AO21 or AO22 within reach of
+``answer_data[1]``. A change of the major number to 2 moves the AO21 of
+bit 8 to bit 9. So each new set bit needs one AO21 or AO22 near its flop,
+and each cleared bit frees one. The flops of ``answer_data[15:0]`` lie
+between x = 133 and 257 um, y = 61 to 73 um, where groups 8 to 11, 16 to 19 and 22
+to 25 each keep an AO22 and groups 9, 16 to 19 and 22 to 25 an AO21; the spare
+check lists the distance of every register to the nearest unused spare of
+each kind after the ECO.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+``signoff/troyes_mje_eco2.toml`` starts ``[frozen]`` from Release 1.4's
+final DEF as ``make`` builds it (``build/flow/final.def``), and keeps
+ports, pins, pin order, outline, placement, clock tree and base layers
+(the same cells in the same places, fill included), with the wires and
+vias of V7, M8, V8 and M9. It does not keep the netlist or logic, since
+the change is functional. No cell is added or removed, so no exception is
+needed.
+
+The start is built, not archived. The flow repeats exactly at its fixed
+thread count, so the ECO's tables, checked against the built netlist by
+the generator, and the ECO's committed chain map hold; a start that came
+out otherwise would fail them.
+
+Bounds
+~~~~~~
+
+======================  =====================================================  ========
+figure                  derivation                                             bound
+======================  =====================================================  ========
+``cells_added``         a metal-only change                                    0
+``cells_removed``       a metal-only change                                    0
+``cells_resized``       a metal-only change                                    0
+``cells_moved``         a metal-only change                                    0
+``nets_rerouted``       the nets whose pins change: 10 new (six of the         30
+                        decode, four from the split drivers), the 4 split
+                        nets, 12 tapped nets (eight address-bit nets,
+                        ``_024987_``, ``_025515_``, ``net2144``,
+                        ``net2143``) and the tie nets of groups 7, 8, 10
+                        and 11; no other net is routed
+setup at SS             Release 1.0, the whole block                           103.7 ps
+hold at FF              the whole block                                        10 ps
+new paths, setup at SS  301 ps of start slack less 50 ps for an AO21 and       200 ps
+                        its detour, less 50 ps in hand
+new paths, hold at FF   four gates at about 10 ps each at FF, less wire        30 ps
+                        effects
+======================  =====================================================  ========
+
+The bounds on cells and nets and the whole block's setup and hold are
+goals of the ECO's sign-off configuration. The slack of the paths through
+the used spares is reported by the ECO's timing step at SS and FF on the
+extracted wires, which fails under the bounds above. Every other limit,
+goal and own check of Release 1.4 stands for the ECO's layout: the
+integration test's hold at a chip register (20 ps at FF), utilization
+judged without the spares (56%, the same cells as Release 1.4), static
+drop, rule check, fanout, SLVT share, the testbench figures, and the scan
+shift, reset simulation and pins checks. The logic count of the patched
+RTL's synthesis is stated beside Release 1.4's 54,532. On the ECO's
+layout, the spare check judges that every spare outside the table is
+present, fixed, tied and unused, that every used spare is connected as
+the table says, and gives the distance of every register to the nearest
+unused spare of each kind.
+
 Sizing
 ------
 
