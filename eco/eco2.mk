@@ -37,8 +37,12 @@ eco2-source: $(ECO2_SOURCE_STAMP)
 ECO2_GATES = eco/eco2_gates.tsv eco/eco2_splits.tsv
 ECO2_TABLE = $(ECO2_FLOW_DIR)/table
 ECO2_EDIT = python3 scripts/eco2_edit.py --liberty $(SLOW_CELL_LIBS)
-$(ECO2_TABLE)/edit.tcl: scripts/eco2_edit.py $(ECO2_GATES) $(FLOW_DIR)/final.stamp
+# The start must be Release 1.4's final layout exactly, as its closing run
+# wrote it from a clean checkout, since the tables name its nets.
+ECO2_START = eco/release_1_4.sha256
+$(ECO2_TABLE)/edit.tcl: scripts/eco2_edit.py $(ECO2_GATES) $(ECO2_START) $(FLOW_DIR)/final.stamp
 	@mkdir -p $(ECO2_TABLE)
+	@sha256sum --quiet -c $(ECO2_START) || { echo "eco2: the start is not Release 1.4's final layout"; exit 1; }
 	$(ECO2_EDIT) --gates eco/eco2_gates.tsv --splits eco/eco2_splits.tsv \
 	  --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --tcl $@.new --verilog $(ECO2_TABLE)/edited.v \
 	  --nets $(ECO2_TABLE)/nets.txt --spares $(ECO2_TABLE)/spares.tsv --report $(ECO2_TABLE)/distances.tsv
@@ -46,12 +50,111 @@ $(ECO2_TABLE)/edit.tcl: scripts/eco2_edit.py $(ECO2_GATES) $(FLOW_DIR)/final.sta
 
 eco2-table: $(ECO2_TABLE)/edit.tcl
 
+# Steps
+# Each Tcl step runs on the previous step's checkpoint, with a stamp of its
+# inputs' content as in the layout flow. The edit connects the spares on
+# Release 1.4's final database, the route step routes the changed nets in a
+# session where every other wire is held, their wiring is spliced into the
+# edited DEF, and the load step reads that back. The flow's own final step
+# then writes the final files, so that the flow's rules for GDS, pictures,
+# views and checks serve the ECO's folder too.
+ECO2_STAGES = edit route load final timing
+ECO2_COMMON = eco/common.tcl $(FLOW_CORNERS)
+
+eco2_edit_inputs = eco/edit.tcl $(ECO2_COMMON) $(FLOW_DIR)/final.odb $(ECO2_TABLE)/edit.tcl
+eco2_route_inputs = eco/route.tcl $(ECO2_COMMON) $(ECO2_FLOW_DIR)/edit.def $(ECO2_FLOW_DIR)/edit_nets.txt
+eco2_load_inputs = eco/load.tcl $(ECO2_COMMON) $(ECO2_FLOW_DIR)/spliced.def $(ECO2_FLOW_DIR)/edit_marks.txt
+eco2_final_inputs = flow/final.tcl $(FLOW_CORNERS) $(ECO2_FLOW_DIR)/fix.odb
+eco2_timing_inputs = eco/timing.tcl $(FLOW_CORNERS) $(ECO2_FLOW_DIR)/final.odb $(ECO2_FLOW_DIR)/final.spef \
+  $(ECO2_TABLE)/spares.tsv
+
+eco2_edit_after = $(FLOW_DIR)/final.stamp $(ECO2_TABLE)/edit.tcl
+eco2_route_after = $(ECO2_FLOW_DIR)/edit.stamp
+eco2_load_after = $(ECO2_FLOW_DIR)/spliced.def
+eco2_final_after = $(ECO2_FLOW_DIR)/load.stamp
+eco2_timing_after = $(ECO2_FLOW_DIR)/final.stamp
+
+eco2_edit_outputs = $(addprefix $(ECO2_FLOW_DIR)/,edit.odb edit.def edit_nets.txt edit_removed.txt edit_marks.txt)
+eco2_route_outputs = $(ECO2_FLOW_DIR)/held.def
+eco2_load_outputs = $(ECO2_FLOW_DIR)/fix.odb $(ECO2_FLOW_DIR)/scan_chains_final.map
+eco2_final_outputs = $(addprefix $(ECO2_FLOW_DIR)/,final.odb final.def final.v final.spef timing_final.txt)
+eco2_timing_outputs = $(ECO2_FLOW_DIR)/eco_timing.txt
+
+eco2_edit_script = eco/edit.tcl
+eco2_route_script = eco/route.tcl
+eco2_load_script = eco/load.tcl
+eco2_final_script = flow/final.tcl
+eco2_timing_script = eco/timing.tcl
+
+eco2_env = FLOW_BUILD_DIR=$(ECO2_FLOW_DIR) ECO_BASE=$(FLOW_DIR)/final.odb ECO_EDIT=$(ECO2_TABLE)/edit.tcl \
+  ECO_SPARES=$(ECO2_TABLE)/spares.tsv
+
+define eco2_stage
+$(ECO2_FLOW_DIR)/$(1).stamp: $$(eco2_$(1)_after) FORCE
+	@mkdir -p $(ECO2_FLOW_DIR)
+	@sha256sum $$(eco2_$(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@ && ls $$(eco2_$(1)_outputs) > /dev/null 2>&1; then \
+	  echo "eco2 $(1): inputs unchanged"; \
+	  rm $$@.new; \
+	else \
+	  rm -f $$@; \
+	  echo "eco2 $(1): running"; \
+	  start=$$$$(date +%s); \
+	  env $(eco2_env) $(FLOW_PIN) $(PNR_RUN) $$(eco2_$(1)_script) > $(ECO2_FLOW_DIR)/$(1).log 2>&1 \
+	    || { grep -v '^ ' $(ECO2_FLOW_DIR)/$(1).log | tail -20; rm -f $$@.new; exit 1; }; \
+	  echo "eco2 $(1): $$$$(( $$$$(date +%s) - start )) s"; \
+	  mv $$@.new $$@; \
+	fi
+endef
+$(foreach name,$(ECO2_STAGES),$(eval $(call eco2_stage,$(name))))
+
+$(addprefix $(ECO2_FLOW_DIR)/,edit.def edit_nets.txt edit_marks.txt): $(ECO2_FLOW_DIR)/edit.stamp
+
+# The edit must change exactly the nets that the table lists.
+$(ECO2_FLOW_DIR)/spliced.def: $(ECO2_FLOW_DIR)/route.stamp scripts/eco2_splice.py
+	@sort $(ECO2_TABLE)/nets.txt | cmp -s - $(ECO2_FLOW_DIR)/edit_nets.txt \
+	  || { echo "eco2: the edit changed other nets than the table lists"; exit 1; }
+	python3 scripts/eco2_splice.py $(ECO2_FLOW_DIR)/edit.def $(ECO2_FLOW_DIR)/held.def $(ECO2_FLOW_DIR)/edit_nets.txt $@.new
+	mv $@.new $@
+
+# Only the changed nets' wiring may differ from Release 1.4's final DEF.
+$(ECO2_FLOW_DIR)/wires.log: $(ECO2_FLOW_DIR)/final.stamp scripts/eco2_wires.py
+	python3 scripts/eco2_wires.py $(FLOW_DIR)/final.def $(ECO2_FLOW_DIR)/final.def \
+	  --route $(ECO2_FLOW_DIR)/edit_nets.txt --allow $(ECO2_FLOW_DIR)/edit_removed.txt > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $@
+
+# Make in the ECO's folder
+# The flow's rules take the ECO's final checkpoint as their own, since its
+# stamp has the same inputs; final_after is emptied so that they look no
+# further back. Only targets that start from the final checkpoint may be
+# made there, as the others would run the flow's earlier stages in it.
+ECO2_MAKE = $(MAKE) --no-print-directory ECO_NESTED=1 FLOW_DIR=$(ECO2_FLOW_DIR) final_after= VIEWS_DIR=$(ECO2_DIR)/views \
+  CHECK_DIR=$(ECO2_DIR)/checks RTL_FILES="$(ECO2_RTL_FILES)" POWER_SOURCES= SPARE_USED=$(ECO2_TABLE)/spares.tsv
+
+eco2-layout: $(ECO2_FLOW_DIR)/timing.stamp $(ECO2_FLOW_DIR)/wires.log
+	@$(ECO2_MAKE) gds $(ECO2_FLOW_DIR)/clock_final.stamp
+
 # Function checks of the patched design
 eco2-model-test: $(ECO2_SOURCE_STAMP)
 	python3 -m pytest -q -p no:cacheprovider $(ECO2_SOURCE)/model
 
 eco2-function: $(ECO2_SOURCE_STAMP)
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
+
+# Whole sign-off of the ECO's layout, then our own checks on it as for
+# Release 1.4. Each runs even where an earlier one failed.
+eco2-signoff: eco2-layout
+	@failed=""; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -D flow_dir=$(ECO2_FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	CHECK_DEF=$(ECO2_FLOW_DIR)/final.def CHECK_CHAINS=$(ECO2_FLOW_DIR)/scan_chains_final.map $(CHECK_RUN) || failed="$$failed flow-check"; \
+	$(MAKE) --no-print-directory eco2-equivalence || failed="$$failed equivalence"; \
+	$(ECO2_MAKE) checks CHECK_NETLIST=$(ECO2_FLOW_DIR)/final.v CHECK_DEF=$(ECO2_FLOW_DIR)/final.def \
+	  CHECK_CHAINS=$(ECO2_FLOW_DIR)/scan_chains_final.map || failed="$$failed own-checks"; \
+	$(ECO2_MAKE) views || failed="$$failed views"; \
+	$(ECO2_MAKE) lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
+	if [ -n "$$failed" ]; then echo "make eco2-signoff failed:$$failed"; exit 1; fi
 
 # Synthesis and equivalence of the patched copy
 include tools/eco2.mk
