@@ -133,7 +133,24 @@ $(ECO2_FLOW_DIR)/wires.log: $(ECO2_FLOW_DIR)/final.stamp scripts/eco2_wires.py
 ECO2_MAKE = $(MAKE) --no-print-directory ECO_NESTED=1 FLOW_DIR=$(ECO2_FLOW_DIR) final_after= VIEWS_DIR=$(ECO2_DIR)/views \
   CHECK_DIR=$(ECO2_DIR)/checks RTL_FILES="$(ECO2_RTL_FILES)" POWER_SOURCES= SPARE_USED=$(ECO2_TABLE)/spares.tsv
 
-eco2-layout: $(ECO2_FLOW_DIR)/timing.stamp $(ECO2_FLOW_DIR)/wires.log
+# Pictures: used spares red, other spares blue, the changed nets' wires in
+# the colour of their layer, on the whole die and on the row of groups 7 to
+# 11 that the change spans
+ECO2_PICTURE = PICTURE_DEF=$(ECO2_FLOW_DIR)/final.def PICTURE_NETS=$(ECO2_FLOW_DIR)/edit_nets.txt \
+  PICTURE_SPARES=$(ECO2_TABLE)/spares.tsv QT_QPA_PLATFORM=offscreen \
+  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))"
+ECO2_WINDOW = 105 50 235 80
+
+$(ECO2_FLOW_DIR)/eco_layout.png: $(ECO2_FLOW_DIR)/final.stamp scripts/eco2_picture.py
+	$(ECO2_PICTURE) PICTURE_OUT=$@ $(KLAYOUT) -zz -r scripts/eco2_picture.py > $(ECO2_FLOW_DIR)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW_DIR)/eco_picture.log; rm -f $@; exit 1; }
+
+$(ECO2_FLOW_DIR)/eco_area.png: $(ECO2_FLOW_DIR)/final.stamp scripts/eco2_picture.py
+	$(ECO2_PICTURE) PICTURE_OUT=$@ PICTURE_WINDOW="$(ECO2_WINDOW)" $(KLAYOUT) -zz -r scripts/eco2_picture.py \
+	  > $(ECO2_FLOW_DIR)/eco_area_picture.log 2>&1 || { tail -20 $(ECO2_FLOW_DIR)/eco_area_picture.log; rm -f $@; exit 1; }
+
+eco2-layout: $(ECO2_FLOW_DIR)/timing.stamp $(ECO2_FLOW_DIR)/wires.log $(ECO2_FLOW_DIR)/eco_layout.png \
+  $(ECO2_FLOW_DIR)/eco_area.png
 	@$(ECO2_MAKE) gds $(ECO2_FLOW_DIR)/clock_final.stamp
 
 # Function checks of the patched design
