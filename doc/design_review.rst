@@ -633,3 +633,98 @@ first run of the spare stage, and was reviewed before the closing run.
      - minor
      - Corrected.
      - this review
+
+Review of ECO 2
+---------------
+
+A review of the plan's section ECO 2 read it against the interface
+specification, the locked testbenches' register tests, the section Spare
+cells and the Release 1.4 run record, and worked on Release 1.4's final
+netlist and DEF and on the gate table's generated files. It traced the
+tapped nets by hand, recounted the changed nets, the tie pins and the
+added wire, and timed the edited netlist at SS and FF on Release 1.4's
+sign-off parasitics with the changed nets' added wire as load. It found
+four serious faults, R8-1 to R8-4, and five minor ones, R8-5 to R8-9,
+and found the table's function right for every opcode and address. The
+section was reviewed before the first run of the ECO steps. A scratch
+trial of the route method, which held every other wire, had used the
+first table before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - ``eco/eco2.patch`` held no testbench, while the ECO's configuration
+       names ``troyes_mje_tb_revision.sv`` as an extra bench, so its bench
+       check would stop on a missing file.
+     - serious
+     - The patch carries the testbench. It reads the register after
+       reset, in traffic, after a merge, a BIST run and a reset, checks
+       the refused writes and the neighbours, and failed on nine broken
+       copies of the RTL (the unpatched one among them).
+     - ``make eco2-function`` and the ECO's sign-off bench, coverage and
+       mutants
+   * - R8-2
+     - The setup bound of the new paths (200 ps) took 50 ps off the 301 ps
+       of the worst refusal path, but the NOR2 taps ``_018461_`` on that
+       path and the split loads ``_067595_``: an estimate gave 222 ps.
+     - serious
+     - The plan gives the loss by stage and sets the bound at 150 ps, with
+       about 70 ps left for wire resistance.
+     - ``eco/timing.tcl`` in the closing run
+   * - R8-3
+     - Nothing judged the new paths' bounds: ``eco2-layout`` and
+       ``eco2-signoff`` had no recipe yet, and no rule ran the spare check
+       with the table of used pins.
+     - serious
+     - The ECO's steps, its timing step (which fails under the bounds and
+       when it finds no path) and the sign-off rule exist, and the own
+       checks run on the ECO's layout with ``SPARE_USED`` set.
+     - ``make eco2-layout`` and ``make eco2-signoff``
+   * - R8-4
+     - The frozen start was the rebuilt ``build/flow/final.def`` with no
+       record of Release 1.4's, and the committed chain map that the
+       ``rebuilt`` check needs did not exist.
+     - serious
+     - ``eco/release_1_4.sha256`` holds the checksums of Release 1.4's
+       final DEF and netlist from its clean closing run, and the table's
+       rule fails on any other start. The load step traces the chain map,
+       committed as ``views/troyes_mje_eco2.scan_chains.map``.
+     - ``make eco2-table``, ``rebuilt`` in the ECO's sign-off
+   * - R8-5
+     - ``spare_g08_AO21x1_0`` tapped ``_025515_`` 33.5 to 37 um away,
+       beyond the block's 33 um bound, though ``net2144`` (the same
+       signal) passes within 20 um. The plan called ``net2143`` and
+       ``net2144`` synthesis copies; they are the repair's buffers.
+     - minor
+     - Bit 0 taps ``net2144``, which leaves 29 changed nets. Corrected.
+     - ``make eco2-table-check`` (equivalent), ``nets_rerouted``
+   * - R8-6
+     - Group 7 gives 16 of the 29 pins on its tie net, not ten of 16, and
+       the decode net has four gate inputs, not five.
+     - minor
+     - Corrected.
+     - this review
+   * - R8-7
+     - The rows of the wire table did not add up to the total.
+     - minor
+     - Rows and total recounted for the final table (370 um).
+     - this review
+   * - R8-8
+     - "At least four gates before a register" is wrong for the enable's
+       paths, which pass two.
+     - minor
+     - Corrected, with the estimated hold of 76 to 104 ps at FF.
+     - ``eco/timing.tcl`` in the closing run
+   * - R8-9
+     - The net bound equals the exact count, so one more net fails it.
+     - minor
+     - Kept on purpose: the route holds every other wire, so another net
+       would mean the method failed. The plan says so.
+     - ``nets_rerouted`` in the ECO's sign-off

@@ -1525,8 +1525,9 @@ and comparing each net with the RTL's terms. Three nets matter:
   (``BAD_PACKET``), and the refusal that gates ``accept`` and moves
   ``REFUSED_COUNT``. OR-ing a read of 0x12 into it is the readable term.
 * ``_024987_`` is ``op_read``, and ``_025515_`` is ``packet_go & op_read``,
-  the enable of the answer register. Synthesis copies the latter east as
-  ``net2144`` and ``net2143`` next to the answer flops.
+  the enable of the answer register. The layout's repair buffers it east
+  through an inverter pair as ``net2144`` and ``net2143``, which reach the
+  answer flops.
 * ``_033639_``, ``_033640_`` and ``_031395_`` feed D of
   ``answer_data[0]``, ``[2]`` and ``[8]``, the bits that 0x105 sets. For
   address 0x12 they read 0 today, since the read is refused.
@@ -1564,7 +1565,7 @@ function                              spare                   inputs tap (A1, A2
 ====================================  ======================  ===========================================  ================
 readable term: a read of 0x12 is      ``spare_g07_AO21x1_0``  ``eco2_revision_address``, ``_024987_``,     ``_025603_``
 not a bad packet                                              ``eco2_bad_packet_n`` (from ``_067595_``)
-answer bit 0                          ``spare_g08_AO21x1_0``  ``eco2_revision_address``, ``_025515_``,     ``_033639_``
+answer bit 0                          ``spare_g08_AO21x1_0``  ``eco2_revision_address``, ``net2144``,      ``_033639_``
                                                               ``eco2_answer_data_0`` (from ``_075517_``)
 answer bit 2                          ``spare_g10_AO21x1_0``  ``eco2_revision_address``, ``net2144``,      ``_033640_``
                                                               ``eco2_answer_data_2`` (from ``_075518_``)
@@ -1590,18 +1591,18 @@ Distances and wire
 
 Distances are Manhattan, between cell origins in Release 1.4's final DEF,
 and the added wire is the growth of each changed net's bounding box
-(half perimeter), 382 um in all:
+(half perimeter), 370 um in all:
 
 ==============================  ===============================================  ==========
 spare                           connects to                                      added wire
 ==============================  ===============================================  ==========
 group 7 decode (six gates)      address flops and inverters 11 to 23 um away,    about 105 um
                                 each other within 1.5 um
-``spare_g07_AO21x1_0``          ``_067595_`` and the three loads of               29 um
+``spare_g07_AO21x1_0``          ``_067595_`` and the three loads of               41 um
                                 ``_025603_``, 14 to 17 um; ``_024987_``'s pins
                                 12 to 31 um
-``spare_g08_AO21x1_0``          ``answer_data[0]`` and its driver 23 um,         58 um
-                                ``_025515_``'s driver 37 um
+``spare_g08_AO21x1_0``          ``answer_data[0]`` and its driver 23 um,         46 um
+                                ``net2144``'s nearest loads 20 and 22 um
 ``spare_g10_AO21x1_0``          ``answer_data[2]`` and its driver 15 um,         39 um
                                 ``net2144``'s nearest loads 15 um
 ``spare_g11_AO21x1_0``          ``answer_data[8]`` and its driver 17 um,         37 um
@@ -1610,7 +1611,7 @@ group 7 decode (six gates)      address flops and inverters 11 to 23 um away,   
                                 row at y = 58.5 um
 ==============================  ===============================================  ==========
 
-The decode net is the longest, 100 um from group 7 to group 11, with five
+The decode net is the longest, 100 um from group 7 to group 11, with four
 gate inputs on it. Its AND2x2 drives it, and it settles early in the cycle,
 since only address flops and three gates lie behind it.
 
@@ -1621,24 +1622,31 @@ Tie pins lifted
 NOR2 and both AND2s; A1 and A2 of the AO22; A1 and B of the OA21; A1, A2
 and B of each of the four AO21s. B1 and B2 of the AO22 and A2 of the OA21
 stay on ``spare_g07_low``, which turns those gates into two-input ANDs.
-Group 7 gives ten of its 16 inputs and keeps its inverters, buffer, delay
-cell, NAND2, OR2 and flops. Groups 8, 10 and 11 each give their AO21.
+Group 7 gives 16 of the 29 pins on its tie net and keeps its inverters,
+buffer, delay cell, NAND2, OR2 and flops. Groups 8, 10 and 11 each give their AO21.
 
 Why no cell is added, moved or resized
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every function fits a kind that the groups hold, and the groups used lie
-within 25 um of what they connect, except along the decode net. On
+Every function fits a kind that the groups hold, and each used spare lies
+within 31 um of the pins that it joins, except along the decode net. On
 sign-off's SS parasitics of Release 1.4, the paths through ``_025603_``
 have 301 ps of setup slack, those into ``answer_data[0]``, ``[2]`` and
-``[8]`` 544, 489 and 411 ps, and those from the enable 523 ps. An AO21
-adds about 35 ps at SS, and the detour of 15 to 25 um to its group and back
-about 15 ps more, so no path comes near the 103.7 ps that the ECO keeps.
-The new paths start at the address flops and the enable, and pass at
-least four gates before a register, so they have more hold margin than the
-paths they join, and the split nets only lengthen old paths. No delay cell
-is needed, and no drive is too weak: the largest load, the decode net,
-is about 25 fF on an AND2x2.
+``[8]`` 544, 489 and 411 ps, and those from the enable 523 ps. The worst
+refusal path starts at ``head_data[11]`` and runs through ``_018461_``,
+which the NOR2 taps for address bit 3, and through ``_067595_``, which
+the split gives 14 um of new wire. Timed on the edited netlist with the
+changed nets' added wire as load (no wire resistance), it loses 79 ps:
+13 ps at the inverter on ``_018461_``, 7 ps at the next stage from the
+slower slew, 9 ps at ``_067595_``, 46 ps in the AO21 and 4 ps after it.
+That leaves about 222 ps, and the paths through the other tapped address
+nets lose about 70 ps each from 333 ps or more. No path comes near the
+103.7 ps that the ECO keeps, so no cell needs a new size. Every new path
+starts at a register and passes at least two gates (the enable's
+inverter pair and an AO21) before one, and the same estimate at FF gives
+76 to 104 ps of hold on them. The split nets only lengthen old paths. No
+delay cell is needed, and no drive is too weak: the largest load, the
+decode net, is about 25 fF on an AND2x2.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1650,6 +1658,35 @@ too: the router moves neighbours and clock trunks when it repairs its own
 rule violations, so the ECO routes in a scratch session from the edited
 DEF in which every unchanged net's wires are held as special wires, and
 the changed nets' new wires are then put into the edited database.
+
+The steps are Tcl files of ``eco/``, each on the previous step's
+checkpoint, run by ``make eco2-layout``:
+
+==============  ===============================================================
+step            work
+==============  ===============================================================
+``edit.tcl``    connects the table's pins on Release 1.4's final database,
+                fails if a cell is added, removed, moved or resized, and
+                removes the wires of every net whose pins changed
+``route.tcl``   from the edited DEF, holds every other routed net as special
+                wire, routes the changed nets on M2 to M7 and checks the rules
+(splice)        ``scripts/eco2_splice.py`` puts the changed nets' wiring into
+                the edited DEF, after checking that the edit changed exactly
+                the table's nets
+``load.tcl``    reads the spliced DEF back, restores the marks that DEF drops
+                (locked cells, dont_touch), checks the rules, traces the
+                chains into the chain map
+flow's final    writes the final DEF, netlist and extracted wires
+``timing.tcl``  times the paths through every used spare at SS and FF on
+                those wires and fails under the bounds below
+(wires)         ``scripts/eco2_wires.py`` compares the final DEF with
+                Release 1.4's net by net and fails if any other net, special
+                net or section changed
+==============  ===============================================================
+
+The flow's rules then write the GDS and pictures from the ECO's folder, and
+``make eco2-signoff`` signs the layout off and runs the own checks and views
+on it, the spare check with the table of used pins.
 
 A later change of the value
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1680,9 +1717,12 @@ the change is functional. No cell is added or removed, so no exception is
 needed.
 
 The start is built, not archived. The flow repeats exactly at its fixed
-thread count, so the ECO's tables, checked against the built netlist by
-the generator, and the ECO's committed chain map hold; a start that came
-out otherwise would fail them.
+thread count: Release 1.4's closing run from a clean checkout and a later
+build gave the same final DEF and netlist, byte for byte.
+``eco/release_1_4.sha256`` holds their checksums, and the table's rule
+fails before anything else runs if the start differs. The ECO's chain map
+is traced from its own final database and committed as
+``views/troyes_mje_eco2.scan_chains.map``, for the ``rebuilt`` check.
 
 Bounds
 ~~~~~~
@@ -1694,22 +1734,24 @@ figure                  derivation                                             b
 ``cells_removed``       a metal-only change                                    0
 ``cells_resized``       a metal-only change                                    0
 ``cells_moved``         a metal-only change                                    0
-``nets_rerouted``       the nets whose pins change: 10 new (six of the         30
+``nets_rerouted``       the nets whose pins change: 10 new (six of the         29
                         decode, four from the split drivers), the 4 split
-                        nets, 12 tapped nets (eight address-bit nets,
-                        ``_024987_``, ``_025515_``, ``net2144``,
-                        ``net2143``) and the tie nets of groups 7, 8, 10
-                        and 11; no other net is routed
+                        nets, 11 tapped nets (eight address-bit nets,
+                        ``_024987_``, ``net2144``, ``net2143``) and the tie
+                        nets of groups 7, 8, 10 and 11; no other net is
+                        routed
 setup at SS             Release 1.0, the whole block                           103.7 ps
 hold at FF              the whole block                                        10 ps
-new paths, setup at SS  301 ps of start slack less 50 ps for an AO21 and       200 ps
-                        its detour, less 50 ps in hand
-new paths, hold at FF   four gates at about 10 ps each at FF, less wire        30 ps
-                        effects
+new paths, setup at SS  the worst estimate above (222 ps) less about 70 ps      150 ps
+                        for wire resistance, which the estimate leaves out
+new paths, hold at FF   the estimate above (76 ps or more) less a half for     30 ps
+                        the same reason
 ======================  =====================================================  ========
 
 The bounds on cells and nets and the whole block's setup and hold are
-goals of the ECO's sign-off configuration. The slack of the paths through
+goals of the ECO's sign-off configuration. The net bound is the exact
+count, with nothing in hand, because the route holds every other wire: a
+30th net would mean that the method failed, and the check should show it. The slack of the paths through
 the used spares is reported by the ECO's timing step at SS and FF on the
 extracted wires, which fails under the bounds above. Every other limit,
 goal and own check of Release 1.4 stands for the ECO's layout: the

@@ -154,7 +154,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 29
 
 # Margins that the ECO keeps: setup at SS at least Release 1.0's, hold at
 # least 10 ps in every corner and mode
