@@ -160,6 +160,23 @@ eco2-model-test: $(ECO2_SOURCE_STAMP)
 eco2-function: $(ECO2_SOURCE_STAMP)
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
 
+# Bad inputs of the spare check on the ECO's layout
+# Each case spoils a copy of the final DEF, and the check, given the table
+# of used pins, must fail with every line that the case names.
+ECO2_SPARE_CASES = $(basename $(notdir $(wildcard tests/cases/eco2_spares_*.sed)))
+ECO2_CASE_DIR = $(ECO2_DIR)/checks/cases
+
+.PHONY: eco2-spare-cases $(ECO2_SPARE_CASES)
+eco2-spare-cases: $(ECO2_SPARE_CASES)
+
+$(ECO2_SPARE_CASES): SPARE_USED = $(ECO2_TABLE)/spares.tsv
+$(ECO2_SPARE_CASES): eco2_spares_%: tests/cases/eco2_spares_%.sed $(ECO2_FLOW_DIR)/final.stamp
+	@mkdir -p $(ECO2_CASE_DIR)
+	@sed -f $< $(ECO2_FLOW_DIR)/final.def > $(ECO2_CASE_DIR)/$@.def
+	@if cmp -s $(ECO2_FLOW_DIR)/final.def $(ECO2_CASE_DIR)/$@.def; then echo "$@: the case changed nothing"; exit 1; fi
+	@$(call spares,$(ECO2_CASE_DIR)/$@.def,$(ECO2_CASE_DIR)/$@.log,$(ECO2_CASE_DIR)/$@.tsv); \
+	$(call check_failed,spares,$(ECO2_CASE_DIR)/$@.log,$<,$@)
+
 # Whole sign-off of the ECO's layout, then our own checks on it as for
 # Release 1.4. Each runs even where an earlier one failed.
 eco2-signoff: eco2-layout
@@ -171,6 +188,7 @@ eco2-signoff: eco2-layout
 	  CHECK_CHAINS=$(ECO2_FLOW_DIR)/scan_chains_final.map || failed="$$failed own-checks"; \
 	$(ECO2_MAKE) views || failed="$$failed views"; \
 	$(ECO2_MAKE) lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
+	$(MAKE) --no-print-directory eco2-spare-cases || failed="$$failed spare-cases"; \
 	if [ -n "$$failed" ]; then echo "make eco2-signoff failed:$$failed"; exit 1; fi
 
 # Synthesis and equivalence of the patched copy

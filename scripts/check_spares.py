@@ -22,6 +22,7 @@ parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
 parser.add_argument("--table", help="TSV of the distances of every register")
 parser.add_argument("--used", help="TSV of the spare pins that an ECO connects: spare, pin, net")
+parser.add_argument("--beyond", help="TSV of the registers beyond the bound of an unused spare, with --used")
 parser.add_argument("lefs", nargs="+")
 options = parser.parse_args()
 
@@ -350,6 +351,7 @@ print(f"spares: {options.layout}: {len(spares)} spare cells of {len(planned)} pl
       f" {len(points)} registers, bound {bound:g} um")
 print(f"spares: {'kind':<10} {'found':>6} {'worst um':>9} {'mean um':>8}  worst register")
 worst_overall = (0.0, "", "")
+beyond_rows = []
 for kind, count in kinds.items():
     placed = len(found[kind])
     if kind not in distances:
@@ -359,6 +361,7 @@ for kind, count in kinds.items():
     mean = sum(distances[kind].values()) / len(distances[kind])
     print(f"spares: {kind:<10} {placed:>3}/{count * group_count:<3} {worst:>9.2f} {mean:>8.2f}  {register}")
     beyond = sorted(name for name, value in distances[kind].items() if value > bound)
+    beyond_rows += [(kind, name, distances[kind][name]) for name in beyond]
     if beyond and used:
         print(f"spares: note, {len(beyond)} registers are beyond {bound:g} um of an unused {kind}"
               f" after the ECO: {' '.join(beyond[:SHOWN])}{' ...' if len(beyond) > SHOWN else ''}")
@@ -367,6 +370,15 @@ for kind, count in kinds.items():
                         f" {len(beyond)} registers beyond")
     if worst > worst_overall[0]:
         worst_overall = (worst, kind, register)
+
+if options.beyond:
+    try:
+        with open(options.beyond, "w") as table:
+            table.write("kind\tregister\tdistance_um\n")
+            for kind, name, distance in beyond_rows:
+                table.write(f"{kind}\t{name}\t{distance:.2f}\n")
+    except OSError as error:
+        problems.append(f"could not write {options.beyond}: {error}")
 
 if problems:
     for problem in problems[:SHOWN]:

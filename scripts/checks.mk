@@ -120,7 +120,8 @@ PINS_RELEASE = Release 1.3 (commit 324a44a)
 # SPARE_USED names the spare pins that the ECO connects.
 SPARE_USED ?=
 spares = mkdir -p $(dir $(2)) && \
-  python3 scripts/check_spares.py --def $(1) --table $(3) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+  python3 scripts/check_spares.py --def $(1) --table $(3) \
+    $(if $(SPARE_USED),--used $(SPARE_USED) --beyond $(basename $(3))_beyond.tsv) \
     $(CHECK_LEFS) > $(2) 2>&1
 
 pins = mkdir -p $(dir $(2)) && \
