@@ -191,6 +191,14 @@ eco2-signoff: eco2-layout
 	$(MAKE) --no-print-directory eco2-spare-cases || failed="$$failed spare-cases"; \
 	if [ -n "$$failed" ]; then echo "make eco2-signoff failed:$$failed"; exit 1; fi
 
+# The sign-off command keeps every configuration's record in
+# runs/signoff.csv. The ECO's rows are also kept in a file of their own,
+# written from there after a run with --record.
+.PHONY: eco2-record
+eco2-record:
+	@grep -q '^troyes_mje_eco2,' runs/signoff.csv || { echo "eco2-record: runs/signoff.csv has no troyes_mje_eco2 row"; exit 1; }
+	{ head -1 runs/signoff.csv; grep '^troyes_mje_eco2,' runs/signoff.csv; } > runs/troyes_mje_eco2.csv
+
 # Synthesis and equivalence of the patched copy
 include tools/eco2.mk
 
