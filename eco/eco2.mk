@@ -179,7 +179,7 @@ $(ECO2_SPARE_CASES): eco2_spares_%: tests/cases/eco2_spares_%.sed $(ECO2_FLOW_DI
 
 # Whole sign-off of the ECO's layout, then our own checks on it as for
 # Release 1.4. Each runs even where an earlier one failed.
-eco2-signoff: eco2-layout
+eco2-signoff: eco2-layout $(ECO2_SOURCE_STAMP) $(ECO2_SYNTH_NETLIST)
 	@failed=""; \
 	$(SIGNOFF) run $(ECO2_CONFIG) -D flow_dir=$(ECO2_FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	CHECK_DEF=$(ECO2_FLOW_DIR)/final.def CHECK_CHAINS=$(ECO2_FLOW_DIR)/scan_chains_final.map $(CHECK_RUN) || failed="$$failed flow-check"; \
