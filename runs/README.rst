@@ -283,6 +283,43 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 0
      - core 41,019 um2, 55.7% without spares, 55.9% with
 
+   * - `eco2`_ (working build)
+     - 91d64e4 (working build)
+     - Release 1.4 and ECO 2, whole sign-off of the ECO, only ``record`` failed (no row yet)
+     - +130.8 / +130.8
+     - 0
+     - +14.8 at FF
+     - 29 nets routed, every other wire held
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `eco2`_ (first clean run)
+     - cf0cff2
+     - Release 1.4 SIGNOFF PASS; the ECO's sign-off stopped at ``design``, as its rule did not build the patched copy in a clean checkout
+     - +132.0 / +132.0
+     - 0
+     - +14.8 at FF
+     - 
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `eco2`_
+     - afd0208
+     - Release 1.4 and ECO 2 (Release 1.5), GDS and views, SIGNOFF PASS for both from a clean checkout
+     - +130.8 / +130.8
+     - 0
+     - +14.8 at FF
+     - 29 nets routed, every other wire held
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `eco2`_ (release run)
+     - afd0208
+     - release run of the ECO's configuration on the closing build, SIGNOFF PASS
+     - +130.8 / +130.8
+     - 0
+     - +14.8 at FF
+     - 29 nets routed, every other wire held
+     - 0
+     - core 41,019 um2, 55.7% without spares, 55.9% with
+
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
 .. _first_pass: first_pass.rst
@@ -294,3 +331,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _closing_1_2: closing_1_2.rst
 .. _eco1: eco1.rst
 .. _closing_1_4: closing_1_4.rst
+.. _eco2: eco2.rst
