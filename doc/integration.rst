@@ -17,6 +17,19 @@ this note belong to Release 1.4, the final layout of its closing run
 (commit fafd27a, run ``closing_1_4``), unless a sentence names another
 release.
 
+Release 1.5 is Release 1.4 with ECO 2, the ``REVISION`` register, made by
+metal and vias alone: every cell, pin, strap and unchanged wire is
+Release 1.4's, so the chip's wiring to the block and the chains do not
+change. Its views are written by the same ``make signoff`` from the ECO's
+layout (``build/eco2/views``), and its chain map is
+``views/troyes_mje_eco2.scan_chains.map``, with the same chains as Release
+1.4's. Its figures differ from those below by little: the integration test
+read +30.5 ps of hold at a chip register behind ``result_data[30]`` at FF
+and +78.5 ps behind ``result_data[41]`` at SS, and setup moved by 0.5 ps
+at most. The FF model's arcs at ``result_data[30]`` equal Release 1.4's
+within 0.01 ps, yet the test's report splits the hold differently (block +17.4 ps and unused budget 13.3 ps, against +20.7 and
+9.6 ps at Release 1.4). That split was not traced further (run ``eco2``).
+
 Release 1.4 is a full-layer respin of Release 1.3's function in the same
 outline, with 38 groups of spare cells for later metal-only fixes. Its
 signal pins keep Release 1.3's places, layers and shapes, which were

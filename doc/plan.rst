@@ -1539,21 +1539,21 @@ where 0x12 has it, so the decode is built from single bits. The change is
 ten gates. The decode comes first, in group 7, which lies 12 to 20 um from
 the address flops:
 
-================================  ======================  ===================================  ========================
-function                          spare                   inputs tap                           output drives
-================================  ======================  ===================================  ========================
-address bits 7:5 low              ``spare_g07_AND3x1_0``  ``_005353_``, ``_005352_``,          ``eco2_address_high``
+================================  ======================  ========================================  =========================
+function                          spare                   inputs tap                                output drives
+================================  ======================  ========================================  =========================
+address bits 7:5 low              ``spare_g07_AND3x1_0``  ``_005353_``, ``_005352_``,               ``eco2_address_high``
                                                           ``_005351_`` (QN of bits 7, 6, 5)
-bit 4 high, bit 3 low             ``spare_g07_NOR2x1_0``  ``_005350_`` (QN of bit 4),          ``eco2_address_middle``
+bit 4 high, bit 3 low             ``spare_g07_NOR2x1_0``  ``_005350_`` (QN of bit 4),               ``eco2_address_middle``
                                                           ``_018461_`` (bit 3)
-bits 2 and 0 low                  ``spare_g07_AND2x2_0``  ``_005348_``, ``_005346_``           ``eco2_address_even``
+bits 2 and 0 low                  ``spare_g07_AND2x2_0``  ``_005348_``, ``_005346_``                ``eco2_address_even``
                                                           (QN of bits 2 and 0)
-bits 7:3 are 00010                ``spare_g07_AO22x1_0``  the two nets above (A1, A2;           ``eco2_address_upper``
+bits 7:3 are 00010                ``spare_g07_AO22x1_0``  the two nets above (A1, A2;               ``eco2_address_upper``
                                                           B1 and B2 stay tied)
-bits 2:0 are 010                  ``spare_g07_OA21x2_0``  ``eco2_address_even`` (A1),           ``eco2_address_lower``
+bits 2:0 are 010                  ``spare_g07_OA21x2_0``  ``eco2_address_even`` (A1),               ``eco2_address_lower``
                                                           ``net114`` (bit 1, B; A2 stays tied)
-address is 0x12                   ``spare_g07_AND2x2_1``  the two nets above                   ``eco2_revision_address``
-================================  ======================  ===================================  ========================
+address is 0x12                   ``spare_g07_AND2x2_1``  the two nets above                        ``eco2_revision_address``
+================================  ======================  ========================================  =========================
 
 Four AO21 gates then OR the decode, qualified by a read, into the three
 answer bits and into the refusal net. Each sits between the old driver and
