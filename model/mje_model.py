@@ -31,6 +31,10 @@ NO_MAP_COUNT = 0x0B
 DICT_ERROR_COUNT = 0x0C
 REFUSED_COUNT = 0x0D
 PROBE_STALL_COUNT = 0x10
+REVISION = 0x12
+
+# release of the layers that the die carries: major in bits 15:8, minor in 7:0
+REVISION_VALUE = 2 << 8 | 0
 
 REGISTER_NAMES = {
     CODE_BASE: "CODE_BASE",
@@ -47,6 +51,7 @@ REGISTER_NAMES = {
     DICT_ERROR_COUNT: "DICT_ERROR_COUNT",
     REFUSED_COUNT: "REFUSED_COUNT",
     PROBE_STALL_COUNT: "PROBE_STALL_COUNT",
+    REVISION: "REVISION",
 }
 WRITABLE = {CODE_BASE, PROBE_SIZE, BUILD_SIZE, JOIN_KIND, ERRORS}
 FIELD_MASK = {CODE_BASE: 0xFFFF, PROBE_SIZE: 0x3FFF, BUILD_SIZE: 0x1FFF, JOIN_KIND: 0x1}
@@ -456,6 +461,7 @@ class MergeJoinEngine:
             DICT_ERROR_COUNT: self.dict_error_count,
             REFUSED_COUNT: self.refused_count,
             PROBE_STALL_COUNT: self.probe_stall_count,
+            REVISION: REVISION_VALUE,
         }[address]
 
     def status(self):

@@ -5,8 +5,8 @@ import pytest
 from mje_model import (
     BAD_PACKET, BIST_DONE, BIST_FAIL, BIST_RUNNING, BUILD_SIZE, BUSY, CODE_BASE, DICT_ERROR_COUNT,
     DICT_FORMAT, ERRORS, JOIN_KIND, MAP_VALID, MERGE_ACTIVE, NO_MAP, NO_MAP_COUNT, PAYLOAD_LOST,
-    PROBE_SIZE, PROBE_STALL_COUNT, RANGE_MISS_COUNT, REFUSED_COUNT, RESULT_COUNT, ROW_COUNT, SIZE_RANGE,
-    STATUS, Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Stall, Wait, bist_start,
+    PROBE_SIZE, PROBE_STALL_COUNT, RANGE_MISS_COUNT, REFUSED_COUNT, RESULT_COUNT, REVISION, ROW_COUNT,
+    SIZE_RANGE, STATUS, Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Stall, Wait, bist_start,
     dictionary_beats, merge_start, payload_entry, payload_write, probe_beat, read_entry,
     reg_read, reg_write, result_lane, string_beats,
 )
@@ -243,6 +243,7 @@ def test_map_builder_tail_is_undefined_after_size_grows():
 
 def test_reset_values():
     state = MergeJoinEngine().register_state()
+    assert state.pop("REVISION") == 0x200
     assert set(state.values()) == {0}
 
 
@@ -443,3 +444,35 @@ def test_random_join_matches_naive_join(seed):
     assert [lane for beat in engine.outputs for lane in beat.lanes] == expected
     assert all(0 < beat.count <= lanes for beat in engine.outputs)
     assert engine.read(RESULT_COUNT) == len(expected)
+
+
+# revision register
+
+def test_revision_reads_release_2_0():
+    engine = MergeJoinEngine()
+    engine.run([reg_read(REVISION)])
+    assert engine.outputs == [Answer(REVISION, 0x0000_0200)]
+    assert engine.outputs[0].data == 0x12 << 32 | 0x0200
+    assert engine.read(REFUSED_COUNT) == 0 and engine.read(ERRORS) == 0
+
+
+def test_revision_stays_after_merge_bist_and_reset():
+    engine = sample_job()
+    engine.run([probe_beat([1] * 8), reg_read(REVISION), bist_start(), Wait(), reg_read(REVISION),
+                Reset(), reg_read(REVISION)])
+    assert [answer.value for answer in engine.outputs if isinstance(answer, Answer)] == [0x200] * 3
+
+
+def test_revision_write_is_refused_and_leaves_the_value():
+    engine = MergeJoinEngine()
+    engine.run([reg_write(REVISION, 0), reg_write(REVISION, 0xFFFF_FFFF), reg_read(REVISION)])
+    assert engine.outputs[-1].value == 0x200
+    assert engine.read(ERRORS) == BAD_PACKET
+    assert engine.read(REFUSED_COUNT) == 2
+
+
+def test_revision_neighbours_stay_unused():
+    engine = MergeJoinEngine()
+    engine.run([reg_read(0x11), reg_read(0x13)])
+    assert engine.outputs == [Answer(0x11, 0), Answer(0x13, 0)]
+    assert engine.read(REFUSED_COUNT) == 2 and engine.read(ERRORS) == BAD_PACKET

@@ -154,7 +154,8 @@ module mje_config
       REG_CODE_BASE, REG_PROBE_SIZE, REG_BUILD_SIZE, REG_JOIN_KIND,
       REG_STATUS, REG_ERRORS, REG_BIST_FAIL, REG_ROW_COUNT,
       REG_RESULT_COUNT, REG_RANGE_MISS_COUNT, REG_NO_MAP_COUNT,
-      REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT, REG_PROBE_STALL_COUNT: readable = 1'b1;
+      REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT, REG_PROBE_STALL_COUNT,
+      REG_REVISION: readable = 1'b1;
       default: readable = 1'b0;
     endcase
   end
@@ -196,6 +197,7 @@ module mje_config
       REG_DICT_ERROR_COUNT: read_value = dict_error_count;
       REG_REFUSED_COUNT:    read_value = refused_count;
       REG_PROBE_STALL_COUNT: read_value = probe_stall_count;
+      REG_REVISION:         read_value[15:0] = {REVISION_MAJOR, REVISION_MINOR};
       default:              read_value = 32'd0;
     endcase
   end

@@ -38,6 +38,12 @@ package mje_pkg;
   localparam logic [7:0] REG_DICT_ERROR_COUNT = 8'h0C;
   localparam logic [7:0] REG_REFUSED_COUNT = 8'h0D;
   localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
+  localparam logic [7:0] REG_REVISION = 8'h12;
+
+  // Release of the layers that the die carries, read from REVISION: major
+  // number in bits 15:8, minor in bits 7:0
+  localparam logic [7:0] REVISION_MAJOR = 8'd2;
+  localparam logic [7:0] REVISION_MINOR = 8'd0;
 
   // Error flag bits
   localparam int ERR_NO_MAP = 0;
