@@ -9,7 +9,7 @@ if {![info exists port_drivers]} {
 if {$timing_mode eq "shift"} {
   set period 10000
 } else {
-  set period 1250
+  set period 1000
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -96,7 +96,7 @@ set_output_delay {*}$outside -min -$output_hold $result_outputs
 
 # Reset and scan, west edge
 # These come from the chip's reset and test control, which we give 40% of
-# the period in every mode (500 ps at speed, 4 ns in shift).
+# the period in every mode (400 ps at speed, 4 ns in shift).
 set control_budget [expr {0.4 * $period}]
 set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $control_budget $control_inputs

@@ -14,7 +14,7 @@ CHECK_SCAN_ENABLE = scan_en
 CHECK_CONTROLS = bdict_ready,pdict_ready,probe_ready,result_valid
 CHECK_IDLE_HIGH = result_ready
 RESET_CYCLES = 1
-FUNCTION_PERIOD_NS = 1.25
+FUNCTION_PERIOD_NS = 1.0
 SHIFT_PERIOD_NS = 10
 
 # Limits

@@ -1,5 +1,6 @@
-# Sign-off configuration of Troyes-MJE; the locked limits come from the first included file
-include = ["signoff/troyes_mje.limits.toml", "signoff/power_sources.toml"]
+# Sign-off configuration of Troyes-MJE at 1,000 MHz; the locked limits come
+# from the first included file
+include = ["signoff/troyes_mje_1000.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -112,3 +113,10 @@ plusargs = ["+test=latency"]
 top = "troyes_mje_tb_stall"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_stall.sv"]
 plusargs = ["+test=stall_count"]
+
+# The revision register's cases. Its expected value changes with every
+# release, so this bench is not held to a locked copy.
+[[extra_bench]]
+top = "troyes_mje_tb_revision"
+files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_revision.sv"]
+plusargs = ["+test=revision"]
