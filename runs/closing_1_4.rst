@@ -96,8 +96,8 @@ SI, from a reorder buffer flop). With the flow's own extraction of the same
 database there were 125, the worst at +12.7 ps. The remaining gap to the
 15 ps that the flow repaired on global routes was the routes themselves:
 short scan links route lighter than their estimates. Loading one corner or
-both made no difference. Extracting the same DEF in laypnr and in OpenROAD
-gave 121.5 and 111.1 pF of net capacitance and 28.19 and 28.70 MOhm of
+both made no difference. Extracting the same DEF with the router's own
+extraction and with OpenROAD's gave 121.5 and 111.1 pF of net capacitance and 28.19 and 28.70 MOhm of
 resistance, and OpenROAD's SPEF is identical to sign-off's, so the last
 0.8 to 1.1 ps is the router's extraction.
 
