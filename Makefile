@@ -213,7 +213,7 @@ FORCE:
 # Sign-off command
 # Each partial run gets its own folder, since a run empties the one it writes.
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/troyes_mje.toml
+SIGNOFF_CONFIG = signoff/troyes_mje_1000.toml
 SIGNOFF_OUT = build/signoff
 
 .PHONY: function early signoff signoff-function model model-test ci power-sources
@@ -233,9 +233,8 @@ $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 # Whole sign-off of the routed block, then our own checks on it: the
 # floorplan and scan targets, the macro tap offsets, equivalence of the
 # final netlist, and the hand-off views written from the same layout with
-# their checks and those checks' bad-input cases. Then ECO 2 is built on
-# that layout and signed off the same way (eco/eco2.mk). Each runs even
-# where an earlier one failed.
+# their checks and those checks' bad-input cases. Each runs even where an
+# earlier one failed.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -245,7 +244,6 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	  CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
-	$(MAKE) --no-print-directory eco2-signoff || failed="$$failed eco2"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Reference and cycle models
@@ -258,10 +256,9 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration: function checks, the flow through detailed
-# placement with its target check, equivalence of the placed netlist, the
-# early sign-off run on the placed layout, and ECO 2's patched copy with
-# its model tests, lock, design and bench.
-ci: model-test function place flow-check flow-check-cases checks checks-cases eco2-model-test eco2-function
+# placement with its target check, equivalence of the placed netlist and
+# the early sign-off run on the placed layout.
+ci: model-test function place flow-check flow-check-cases checks checks-cases
 	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/placed.v
 	$(MAKE) early
 
@@ -355,6 +352,3 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 
 # Timing model check and integration test on the views
 include scripts/views.mk
-
-# Release 1.5: ECO 2 on the routed database
-include eco/eco2.mk

@@ -1,20 +1,0 @@
-name,figure,value
-troyes_mje_eco2,bench_mbist_cycles,2566
-troyes_mje_eco2,bench_merge_entries_per_cycle,0.9993
-troyes_mje_eco2,bench_peak_codes_per_cycle,8
-troyes_mje_eco2,bench_probe_latency_cycles,8
-troyes_mje_eco2,bench_sustained_codes_per_cycle,6.794
-troyes_mje_eco2,bench_workload_window_end_ns,12301.9
-troyes_mje_eco2,bench_workload_window_start_ns,9358.1
-troyes_mje_eco2,cell_area_um2,10397.6
-troyes_mje_eco2,core_area_um2,41018.8
-troyes_mje_eco2,die_area_um2,41018.8
-troyes_mje_eco2,excepted_endpoints,0
-troyes_mje_eco2,exceptions,3
-troyes_mje_eco2,hold_slack_ns,0.014766
-troyes_mje_eco2,period_ns,1.25
-troyes_mje_eco2,power_mw,142.849
-troyes_mje_eco2,setup_slack_ns,0.130784
-troyes_mje_eco2,synth_cells,55099
-troyes_mje_eco2,timed_endpoints,84373
-troyes_mje_eco2,wire_length_um,643390
