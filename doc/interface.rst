@@ -451,7 +451,7 @@ reset value.
    * - 0x12
      - ``REVISION``
      - RO
-     - 0x105
+     - 0x200
      - bits 15:8 major and bits 7:0 minor release number of the layers
        that the die carries (from Release 1.5)
 
@@ -472,13 +472,29 @@ edge after the last low sample of ``rst_n``. The fourth edge counts if
 ``probe_valid`` is high, because ``probe_ready`` only rises there (section
 Reset).
 
-``REVISION`` is present from Release 1.5, which reads 0x0000_0105 (major 1,
-minor 5); bits 31:16 read 0. Earlier releases refuse a read of 0x12 with
-``BAD_PACKET``. The value names the release of the die's layers, so a
-later metal-only change of the block brings its own value. A read is
-answered like any other and moves no counter, and a write is refused with
-``BAD_PACKET`` as for every read-only register. Addresses 0x07, 0x0E, 0x0F,
-0x11, 0x13 and every address from 0x14 up stay unused.
+``REVISION`` is present from Release 1.5. Earlier releases refuse a read of
+0x12 with ``BAD_PACKET``. Bits 31:16 read 0. The value names the release of
+the die's layers, so a later metal-only change of the block brings its own
+value. Release 2.0 behaves at its ports exactly as Release 1.5 does, cycle
+for cycle, and this register is how the host tells the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - release
+     - ``REVISION``
+     - major, minor
+   * - 1.5
+     - 0x0000_0105
+     - 1, 5
+   * - 2.0
+     - 0x0000_0200
+     - 2, 0
+
+A read is answered like any other and moves no counter, and a write is
+refused with ``BAD_PACKET`` as for every read-only register. Addresses 0x07,
+0x0E, 0x0F, 0x11, 0x13 and every address from 0x14 up stay unused.
 
 .. list-table::
    :header-rows: 1
