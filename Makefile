@@ -246,6 +246,21 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
+# Setup endpoints by path class, on the layout and parasitics of a sign-off
+# run and with its libraries, as in make timing-classes CLASS_RUN=FOLDER
+# CLASS_BOUND=100 (ps). The class table goes to FOLDER/classes.
+CLASS_RUN ?= $(SIGNOFF_OUT)/troyes_mje_1000
+CLASS_BOUND ?= 0
+CLASS_PERIOD ?= 1000
+.PHONY: timing-classes
+timing-classes:
+	CLASS_LIBS="$$(sed -n 's/^set ::so::libs \[list //p' $(CLASS_RUN)/timing/func/SS/sta.tcl | tr -d '"]')" \
+	  CLASS_ODB=$(CLASS_RUN)/layout/final.odb CLASS_SPEF=$(CLASS_RUN)/parasitics/SS.spef CLASS_SDC=constraints/func.sdc \
+	  CLASS_BOUND=$(CLASS_BOUND) CLASS_PERIOD=$(CLASS_PERIOD) CLASS_OUT=$(CLASS_RUN)/classes \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/timing_classes.tcl > $(CLASS_RUN)/classes.log 2>&1 \
+	  || { tail -5 $(CLASS_RUN)/classes.log; exit 1; }
+	@tail -1 $(CLASS_RUN)/classes.log
+
 # Reference and cycle models
 model-test:
 	python3 -m pytest -q model

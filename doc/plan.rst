@@ -5,7 +5,7 @@ Troyes-MJE joins a probe column to a build column when both use sorted
 dictionaries. The block merges the two dictionaries once into a code map
 (probe code to build code), and then translates every probe code through that
 map and a payload table. Matching rows leave on the result stream in probe
-order. The block is built flat in ASAP7 at 800 MHz (1.25 ns) with one clock,
+order. The block is built flat in ASAP7 at 1,000 MHz (1.0 ns) with one clock,
 about 50,000 standard cells, 20 SRAM macros, memory BIST and scan.
 
 What is seen at the ports and registers is defined in the interface
@@ -486,7 +486,8 @@ Clock, reset and modes
 Clock
 ~~~~~
 
-There is one clock, ``clk`` at 1.25 ns, and no asynchronous input. Clock gates
+There is one clock, ``clk`` at 1.0 ns (1.25 ns up to Release 1.5, section
+1,000 MHz grade), and no asynchronous input. Clock gates
 are ASAP7 ICG cells behind a wrapper with the test enable on ``scan_en``.
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 35 ps uncertainty,
 hold at SS and FF with 10 ps. The SRAM views are typical only, so the
@@ -523,14 +524,15 @@ channels keep room for one an input. Setup pays for the offset on the write
 side and gains it on the read side.
 
 ==============================================  ===========================  ========
-setup at SS (ps)                                arithmetic                   budget
+setup at SS at 1.25 ns (ps)                     arithmetic                   budget
 ==============================================  ===========================  ========
 register to macro input (grant, collar, wires)  1,250 - 35 - 55 - 45         1,115
 macro output to register (entry select, wires)  1,250 - 35 - 240 + 45        1,020
 ==============================================  ===========================  ========
 
 The read side has no hold concern, since the macro's clock-to-output is
-still 218 x 0.9 = 196 ps with the early derate.
+still 218 x 0.9 = 196 ps with the early derate. The budgets at 1.0 ns are
+in section 1,000 MHz grade.
 
 Hold repair margin
 ~~~~~~~~~~~~~~~~~~
@@ -591,9 +593,9 @@ Modes
 =======  ========  ================================  =================================================
 mode     period    held                              timed
 =======  ========  ================================  =================================================
-func     1.25 ns   ``scan_en`` = 0                   every functional path, the collar select and every
+func     1.0 ns    ``scan_en`` = 0                   every functional path, the collar select and every
                                                      path behind it
-mbist    1.25 ns   ``scan_en`` = 0, collar select    controller, test bus, collars and macros at speed
+mbist    1.0 ns    ``scan_en`` = 0, collar select    controller, test bus, collars and macros at speed
                    at BIST by case analysis
 shift    10 ns     ``scan_en`` = 1                   scan chains from ``scan_in`` to ``scan_out``
 =======  ========  ================================  =================================================
@@ -1281,7 +1283,9 @@ SDFHx1       2      a new register, or two bits of state
 TIELOx1      1      holds every spare input low
 ===========  =====  ========================================================
 
-That is 15 spare cells and a tie cell a group: 2 inverters (13%, against
+From Release 2.0 a group holds two AO21x1 and one AND2x2 instead (section
+1,000 MHz grade, Spare groups of the respin). Release 1.4's group was 15
+spare cells and a tie cell: 2 inverters (13%, against
 21% in the cone), 3 AO and OA gates (20%), 6 AND, OR, NAND and NOR gates
 (40%), a buffer, a delay cell and 2 flops. Drives are the block's own
 (synthesis uses x1 gates and AND2x2 throughout, and the platform bars the
@@ -1765,6 +1769,212 @@ present, fixed, tied and unused, that every used spare is connected as
 the table says, and gives the distance of every register to the nearest
 unused spare of each kind.
 
+1,000 MHz grade
+---------------
+
+Release 2.0 is the same engine at 1,000 MHz, for a part of the accelerator
+that wants it as a drop-in. Its ports, pins, outline and behaviour are
+those of Release 1.5 cycle for cycle: probe latency 8 edges, peak 8 codes a
+cycle, sustained 6.79, merge 0.999 entries a cycle, MBIST 2,566 cycles, and
+every register, ``REVISION`` included, which reads 0x0000_0200. The
+functional and BIST modes run at 1.0 ns and scan shift stays at 10 ns. The
+uncertainty (35 ps setup, 10 ps hold) and the port budgets keep their values
+in ps, so the block's share of each port path shrinks by the whole 250 ps.
+No pipeline stage is added on any path, since the locked benches hold every
+conflict-free beat to 8 edges. The sign-off configuration of the grade is
+``signoff/troyes_mje_1000.toml``, and the 800 MHz part stays Release 1.5.
+
+Release 1.5 at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+We first timed Release 1.5's final layout at 1.0 ns, as built by ``make``
+from its commit, with sign-off's extraction, derates and uncertainty (run
+``closing_2_0``, Measurement). Setup at SS misses by 119.2 ps in func and
+mbist, at 2,011 of 27,588 endpoints in func (TNS -59.9 ns) and 1,941 in
+mbist. Hold at FF keeps +14.8 ps, since nothing in it depends on the period.
+``scripts/timing_classes.tcl`` sorts the failing endpoints by the unit of
+their start and end points:
+
+==================================================  =========  ==========  =====  =====  =====  ======
+class (start to end)                                endpoints  worst (ps)  gates  cells  wire   skew
+==================================================  =========  ==========  =====  =====  =====  ======
+map buffers to payload queues (crossbar 2)          928        -75.6       32     868    27     -53
+map buffers to their own entries                    250        -66.5       30     882    25     -46
+reorder buffer head to map buffers (credits)        223        -63.1       27     894    29     -29
+map buffers to payload macros and their gates       125        -77.1       31     847    24     -76
+reorder buffer head to output register              123        -71.6       31     894    28     -42
+lane stage to map queues (crossbar 1)               108        -92.8       25     917    3      -45
+configuration input to lane stage                   68         -63.4       24     870    14     -51
+reorder buffer head to payload queues               53         -50.5       29     901    21     -19
+``bdict_valid`` to build side's entry count         7          -119.2      17     520    15     -32
+``pdict_valid`` to probe side's entry count         6          -95.5       16     489    16     -33
+``result_ready`` to reorder buffer                  6          -81.5       10     359    28     -15
+18 smaller classes (merge fetch, counters)          114        -80.0
+total                                               2,011      -119.2
+==================================================  =========  ==========  =====  =====  =====  ======
+
+Cells and wire are the data path's delays in ps at SS after the
+clock-to-output, and skew is the capture clock's arrival less the launch
+clock's. The classes are those that the sign-off report of Release 1.4 had
+under 250 ps at 1.25 ns, and every one misses by 30 to 120 ps. Their cause
+is the same. The worst paths are 17 to 31 gates deep, almost all x1 LVT
+gates at about 30 ps each, and their wire (the input pins' share) is under
+30 ps even across the macro array, because repair buffers the long nets.
+The logic was mapped for 1.25 ns, and synthesis trades any spare time for
+area: at 1.25 ns it reported about 250 ps that a build for speed would have
+left. Neither the floorplan nor the tree sets these paths.
+
+Cycle budget at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+At SS, with the 10% derate of the SRAM's typical view (clock to output
+218 x 1.1 = 240 ps, setup 50 x 1.1 = 55 ps) and the macro clock tap 45 ps
+ahead of the registers (section Macro clock and hold):
+
+==============================================  ===================================  ==========
+path class                                      arithmetic (ps)                      budget
+==============================================  ===================================  ==========
+register to register                            1,000 - 35 - 20 setup - 70 to Q      875
+register to macro input (grant, collar)         1,000 - 35 - 55 - 45 - 70            795
+macro output to register (entry select)         1,000 - 35 - 240 + 45 - 20           750
+dictionary input to register                    1,000 - 500 - 35 - 20                445
+probe input to register                         1,000 - 550 - 35 - 20                395
+``result_ready`` to skid register               1,000 - 625 - 35 - 20                320
+register to ``result_*`` output                 1,000 - 625 - 35 - 70                270
+register to ``bdict_ready``, ``pdict_ready``    1,000 - 500 - 35 - 70                395
+register to ``probe_ready``                     1,000 - 550 - 35 - 70                345
+==============================================  ===================================  ==========
+
+The budgets inside the block count from the mean clock arrival, so a
+register clocked early or late moves them by its offset. Wire across the
+macro array is the longest stretch: a map buffer in a map channel reaches
+the queue of any payload bank, up to about 150 um east in the band, and a
+payload return crosses back to the reorder buffer. On repeated M5 to M7
+wire that takes about 40 to 60 ps, which leaves the crossbar cycles over
+750 ps of logic. Every class of the table has the budget to meet 1.0 ns
+with a cone of about 20 gates at SLVT and LVT speed, so none needs a stage
+of its own.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Synthesis at 1.0 ns. Synthesis reads the constraints of the grade, so it
+maps every cone for the new period, with shallower trees, wider gates on
+the long paths and SLVT where LVT is too slow. This works inside each stage
+and moves no register, so the ports keep their cycles. It is the fix for
+every class of the table, because each misses by logic depth alone. At
+1.0 ns synthesis estimates the layout 7 ps short, on the result outputs,
+and gives 53,777 logic cells, 755 fewer than Release 1.5's 54,532: the
+faster map needs fewer inverters. 13.1% of its cells are SLVT.
+
+Port paths. ``bdict_valid`` and ``pdict_valid`` reach the side's entry
+count through the transfer term, the decrement and the ready compare. The
+budget of 445 ps holds about 14 gates at SLVT speed, and the decrement and
+compare do not depend on the port, so synthesis puts the port's AND at the
+end of the cone. No RTL change is needed. ``result_ready`` loads only the
+skid stage and the retire decision, within 320 ps.
+
+Layout repair. The stages keep their repair. Sizing and Vt swaps are the
+layout's share: the repair after the clock tree aims at 10 ps of setup and
+the repair on global routes at 30 ps. At 60 ps, the margin of Release 1.0's
+target, the global-route repair of the first trial inserted 757 buffers
+and put the logic 0.1 points over 56%, while sign-off then read +63.9 ps.
+30 ps still covers the 5 to 12 ps that sign-off reads beyond the router's
+estimates.
+
+Floorplan, pins and tree. They stay as Release 1.4 laid them. The trials
+show no class that placement or skew must mend, and the pins are held to
+Release 1.3's list. The macro taps keep their 25 ps lead at FF and the
+reorder buffer's row count keeps its late clock. No useful skew is added.
+
+What the trials showed. With synthesis at 1.0 ns and the flow of Release
+1.5, sign-off read +63.9 ps of setup in func and mbist at SS and +14.9 ps of
+hold at FF, with every class passing (run ``closing_2_0``, trial 1). With the
+repair on global routes at 30 ps, the logic came back to 55.9% and the flow
+read +42.7 ps on its own extraction (trial 2).
+
+SLVT share
+~~~~~~~~~~
+
+Every stage may use SLVT: synthesis maps logic in both flavours and keeps
+the flops LVT, and the layout's repair may swap any cell but the spares,
+flops included. Synthesis gives 13.1%. In trial 1 the repair at 60 ps took
+the layout to 21.7%; at 30 ps it stays at 14.1%. We plan about 15%, against
+the limit of 28%, so the repair has room for more swaps if a later change
+needs them. SLVT leaks more, which the power figure below includes.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster cells shorten the shortest paths too. The hold plan is that of
+Release 1.4: repair at SS and FF to 15 ps from the clock tree on, the early
+macro taps at 25 ps at FF, scan links that reach as far as their flop needs,
+and the fix stage after routing on sign-off's extraction. In trial 1 the
+layout took 5,716 hold delay cells against 5,441 in Release 1.5 (+275,
+23.5 um2) and sign-off read +14.9 ps at FF. The output hold of 30 ps past the
+mean arrival keeps the integration test's hold at a chip register above
+20 ps.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 273.24 x 150.12 um and the logic is held to the 56% from
+which it was fixed. Trial 1 placed 10,726 um2 of standard cells and taps
+against Release 1.5's 10,563 um2: 876 more buffers (+97 um2), 275 more hold
+delay cells (+24 um2), 150 more clock buffers (+4 um2) and +37 um2 of logic
+from wider gates. That is 56.10% without the spares. With the repair on
+global routes at 30 ps the buffers stay as before and the logic comes to
+55.89%. We expect 55.9%, within the 56%.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off put Release 1.5 at 142.8 mW at TT in the workload run, of which
+130.4 mW are the macros as their Liberty states them and 3.55 mW the clock
+tree. Switching power scales with the clock, so the grade comes to about
+1.25 x 142.8 = 178 mW, plus the leakage of about 15% SLVT cells, a few
+tenths of a mW at TT. The static drop was 1.17% on ``VDD`` and 1.39% on
+``VSS``, mostly at the staging macros. Scaled the same way it stays near
+1.5% and 1.75%, against 3%. The closing run measures both.
+
+Spare groups of the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 used one AO21 in each of four groups, and each group held only one,
+so afterwards 328 registers in the band lay beyond 33 um of an unused AO21.
+A metal change of a multiplexer leg or of a read value sets one bit an
+AO21 or AO22, and the ECO showed that the AO21 is the kind that runs out.
+Each group of the grade therefore holds two AO21x1 and one AND2x2, in place
+of one AO21x1 and two AND2x2. The cells have the same size (0.324 x
+0.27 um), so the spare area is Release 1.4's, 73.7 um2 in 38 groups of 15
+and a tie. An AO21 with its B input tied low is an AND2, so a group can
+still make three AND terms. After a change that takes one AO21 from every
+group within reach of a register, the second keeps that register within
+33 um of an unused AO21. The spare check judges every register within
+33 um of each kind, as before.
+
+Metal-only ECOs on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2's files left the tree with its function in the RTL, and they stay at
+commit afd0208: the held route (``eco/route.tcl``), the splice of the
+routed nets into the patched DEF (``scripts/eco2_splice.py``), the wire
+comparison (``scripts/eco2_wires.py``), the gate tables and their
+generator. A later metal-only ECO on Release 2.0 takes them from that
+commit and names them for what they do. The spare check's table of used
+pins (``--used``) stays in ``scripts/check_spares.py``; its bad-input case
+on an ECO's layout comes back with the next ECO.
+
+RTL freeze and closing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the grade differs from Release 1.5's only in ``REVISION``, which
+is in the source (commit 82728a1), and is frozen there. Timing needs no
+RTL change, so the reference and cycle models change only for
+``REVISION``, and the locked benches pass unchanged. The closing run is one
+``make signoff`` of this plan from a clean checkout.
+
+
 Sizing
 ------
 
@@ -1874,7 +2084,7 @@ holds its value for 30 ps past the mean arrival (a minimum output delay of
 ``rst_n`` reaches the ready registers through ``port_enable`` and is
 therefore a timed input. The requirements give it no budget, so the
 constraints give ``rst_n``, ``scan_en`` and ``scan_in`` 40% of the period
-outside the block (500 ps at speed, 4 ns in shift). That figure must be
+outside the block (400 ps at speed, 4 ns in shift). That figure must be
 confirmed at integration.
 
 Other targets: signals up to M7, M8 and M9 for power, SLVT on at most 28% of

@@ -182,7 +182,9 @@ set scan_enable_port scan_en
 
 # Spare cells
 # Each group holds the gates of a small metal-only fix, a delay cell, two
-# scan flops and the tie cell that holds every spare input low. The counts are derived in
+# scan flops and the tie cell that holds every spare input low. A group
+# holds two AO21, the kind that ECO 2 used up, and one AND2 of the same
+# size, since an AO21 with B tied low is an AND2. The counts are derived in
 # the plan, section Spare cells. Groups sit on a regular grid in each field
 # of standard cells, as few as keep every point of the field within
 # spare_reach (um, Manhattan) of a group's centre, and one sits in each
@@ -196,9 +198,9 @@ set spare_group {
   NAND2x1 1
   NOR2x1 1
   AND3x1 1
-  AND2x2 2
+  AND2x2 1
   OR2x2 1
-  AO21x1 1
+  AO21x1 2
   AO22x1 1
   OA21x2 1
   SDFHx1 2
@@ -303,10 +305,10 @@ set hold_margin 15
 set hold_cells [lmap size {1 2 3 4} {format HB%dxp67_ASAP7_75t_%s $size [lindex $vt_flavours 0]}]
 
 # Routing
-# On global routes setup is repaired further, because sign-off must find at
-# least the 103.7 ps of Release 1.0 and read 5 to 12 ps more than these
-# estimates on the worst paths.
-set route_setup_margin 60
+# On global routes setup is repaired to 30 ps, which covers the 5 to 12 ps
+# that sign-off reads beyond these estimates on the worst paths. At 60 ps
+# the repair added 757 buffers and put the logic 0.1 points over 56%.
+set route_setup_margin 30
 
 # Detailed routing starts only within these slacks (ps) on global routes.
 set route_setup_tolerance 20
