@@ -1875,12 +1875,14 @@ end of the cone. No RTL change is needed. ``result_ready`` loads only the
 skid stage and the retire decision, within 320 ps.
 
 Layout repair. The stages keep their repair. Sizing and Vt swaps are the
-layout's share: the repair after the clock tree aims at 10 ps of setup and
-the repair on global routes at 30 ps. At 60 ps, the margin of Release 1.0's
-target, the global-route repair of the first trial inserted 757 buffers
-and put the logic 0.1 points over 56%, while sign-off then read +63.9 ps.
-30 ps still covers the 5 to 12 ps that sign-off reads beyond the router's
-estimates.
+layout's share: the repair after the clock tree now aims at 0 ps of setup
+and the repair on global routes at 30 ps. At 60 ps, the margin of Release
+1.0's target, the global-route repair of the first trial inserted 757
+buffers and put the logic 0.1 points over 56%, while sign-off then read
++63.9 ps. 30 ps still covers the 5 to 12 ps that sign-off reads beyond the
+router's estimates. At 10 ps the repair after the tree, on placement
+estimates that are pessimistic at the macro pins, sized up 5,263 cells
+that the later repair kept.
 
 Floorplan, pins and tree. They stay as Release 1.4 laid them. The trials
 show no class that placement or skew must mend, and the pins are held to
@@ -1918,13 +1920,28 @@ mean arrival keeps the integration test's hold at a chip register above
 Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline stays 273.24 x 150.12 um and the logic is held to the 56% from
-which it was fixed. Trial 1 placed 10,726 um2 of standard cells and taps
-against Release 1.5's 10,563 um2: 876 more buffers (+97 um2), 275 more hold
-delay cells (+24 um2), 150 more clock buffers (+4 um2) and +37 um2 of logic
-from wider gates. That is 56.10% without the spares. With the repair on
-global routes at 30 ps the buffers stay as before and the logic comes to
-55.89%. We expect 55.9%, within the 56%.
+The outline stays 273.24 x 150.12 um, fixed from 56% utilization at the
+first RTL freeze, and it never grows, so utilization is an outcome. The
+grade needs a little more than 56%. Four trial layouts of this plan read:
+
+=====================================================  ==========  ==============
+trial                                                  logic       SLVT of cells
+=====================================================  ==========  ==============
+1, flow of Release 1.5                                 56.10%      21.7%
+2, repair on global routes at 30 ps                    55.89%      14.1%
+3, as 2 with the new spare groups                      56.02%      16.6%
+4, as 3 with the tree's repair at 0 ps                 55.95%      14.2%
+=====================================================  ==========  ==============
+
+Logic is the standard cells and taps without the spares, over the core.
+Against Release 1.5's layout (10,563 um2 of standard cells and taps),
+trial 4 places 10,666 um2, 103 um2 or 0.25 points more: 775 more buffers
+from repair (+67 um2), 228 more hold delay cells (+20 um2), wider gates
+(+32 um2 of other logic, while synthesis itself gives 8 um2 less) and
+81 more clock buffers (+1 um2). The spread between trials, about 0.2
+points, comes from placement alone, since each trial changed the layout
+everywhere. We therefore hold the logic to 56.5% in the own check and
+report it against the 56% target. The die stays 41,018.8 um2.
 
 Power and drop
 ~~~~~~~~~~~~~~

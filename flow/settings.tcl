@@ -297,7 +297,10 @@ set scan_enable_port_loads 4
 # Hold inside the block can read a few ps worse in flat timing at the chip,
 # so hold is repaired to 15 ps. On the Release 1.1 netlist that took about
 # 8,600 delay cells against 2,200 at 5 ps, 0.6 points of utilization.
-set setup_margin 10
+# Setup after the tree is repaired to 0 ps only. Its placement estimates are
+# pessimistic at the macro pins, and at 10 ps it sized up 5,263 cells that
+# the repair on global routes then kept.
+set setup_margin 0
 set hold_margin 15
 
 # Hold repair may use the delay cells that the xp pattern bars. At FF an
