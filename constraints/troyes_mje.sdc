@@ -95,9 +95,14 @@ set_output_delay {*}$outside -max 625 $result_outputs
 set_output_delay {*}$outside -min -$output_hold $result_outputs
 
 # Reset and scan, west edge
-# These come from the chip's reset and test control, which we give 40% of
-# the period in every mode (400 ps at speed, 4 ns in shift).
-set control_budget [expr {0.4 * $period}]
+# These come from the chip's reset and test control, which keep the budgets
+# of the 800 MHz part (500 ps at speed, 4 ns in shift), so that the chip's
+# side of them does not change with the grade.
+if {$timing_mode eq "shift"} {
+  set control_budget 4000
+} else {
+  set control_budget 500
+}
 set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $control_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

@@ -70,13 +70,20 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
 # Reset and scan ports
-# The specification gives them no budget; they get 40% of the period in
-# every mode, as the chip's reset and test control are registered near the
-# block.
+# The specification gives them no budget. They keep the 800 MHz part's
+# 500 ps at speed and 4 ns in shift, as the chip's reset and test control
+# are registered near the block.
 [[timing.port]]
 name = ["rst_n", "scan_*"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # Drivers and loads of every port
 # A mid-size LVT buffer drives each input, and each output sees one buffer
