@@ -728,3 +728,115 @@ first table before the review.
      - Kept on purpose: the route holds every other wire, so another net
        would mean the method failed. The plan says so.
      - ``nets_rerouted`` in the ECO's sign-off
+
+Review of the 1,000 MHz grade
+-----------------------------
+
+A review of the plan's section 1,000 MHz grade read it against the
+requirements with the clock at 1,000 MHz, the grade's locked limits, the
+interface specification and the locked testbenches. It worked on the
+measurement of Release 1.5 at 1.0 ns and on the sign-off reports and
+layouts of the first four trials, and timed paths of trial 2 and of
+Release 1.5 in short sessions of its own. It recomputed the cycle budgets,
+the SRAM figures under their derate, the tap leads, the trials' slack,
+SLVT share and utilization, the spare area, the output hold and the bench
+figures at 1.0 ns. It found two serious faults, R9-1 and R9-2, and eight
+minor ones, R9-3 to R9-10. The section was written after the measurement
+and four trial layouts and reviewed before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9-1
+     - The own check's utilization limit had been raised from 56% to
+       56.5% on the ground that placement alone spreads the figure, but
+       each trial changed an input, and the flow repeats exactly, so the
+       closing build reproduces trial 4's 55.95%. The looser limit would
+       only let a later layout pass against an outline derived at 56%.
+     - serious
+     - The limit is 56% again. The plan names the closing layout (trial 5
+       with the reset and scan budgets below, 55.86%) and shows that the
+       flow gave the same final DEF on two sets of cores.
+     - utilization check in the closing run
+   * - R9-2
+     - The section said every port budget keeps its value in ps, but
+       ``rst_n``, ``scan_en`` and ``scan_in`` had 40% of the period, so
+       their outside budget fell from 500 to 400 ps and the chip would
+       lose 100 ps without being told. The integration notes and the
+       interface specification still gave 800 MHz.
+     - serious
+     - The constraints and the configuration keep 500 ps at speed and
+       4 ns in shift for these ports (trial 2 had +146.7 ps at 400 ps on
+       ``rst_n``). The interface specification gives the 1,000 MHz clock,
+       and the integration notes carry the grade's clock, budgets and
+       port skew limit (50 ps).
+     - port budgets in the closing run's ``sdc`` and ``slack`` checks
+   * - R9-3
+     - The closing step did not name the record and the chain map. The
+       committed chain map was Release 1.4's and would fail ``rebuilt``,
+       and the record holds no row of the grade.
+     - minor
+     - The chain map of the closing layout is committed before the run,
+       and the closing run renews the record with ``--record``.
+     - ``rebuilt`` and ``record`` in the closing and release runs
+   * - R9-4
+     - The cycle budget left out the clock offsets: the west-edge
+       registers capture about 37 ps before the mean arrival, the macro
+       taps lead by 39 to 97 ps at SS rather than 45, and clock gate
+       enables had no row (gate leads of 76 to 117 ps). The section also
+       said the tree sets none of the failing paths, while the macro and
+       gate class loses 76 ps to skew.
+     - minor
+     - The table has an offset column, a clock gate row and budgets of
+       408, 358, 305, 743 and 744 ps, and the text names the skew share of
+       that class.
+     - setup in the closing run
+   * - R9-5
+     - The port paragraph put ``bdict_valid``'s AND at the end of the
+       cone, but in trial 2 it is the first gate of a 15-gate cone to
+       ``dict_ready``, the grade's worst path. It also named a skid stage
+       behind ``result_ready``, which left the design at Release 1.1.
+     - minor
+     - Corrected from the trial's path report.
+     - setup in the closing run
+   * - R9-6
+     - "Every class misses by 30 to 120 ps" and "17 to 31 gates" did not
+       match the class table (misses from 3.2 ps, 10 to 32 gates).
+     - minor
+     - Corrected.
+     - this review
+   * - R9-7
+     - The drop was scaled with the clock, but the drop analysis counts
+       each macro at a fixed 4 or 3 mW, so only the cells' share grows.
+     - minor
+     - The plan gives the placement's 1.45% and 1.40%.
+     - ``ir`` in the closing run
+   * - R9-8
+     - With two AO21 a tie holds 30 inputs, not 29, the spares' LVT is no
+       longer the block's 95%, and the reach argument rested on Release
+       1.3's setup margin.
+     - minor
+     - The Spare cells section and the grade's section give 30 loads and
+       about 85% LVT, and say how many endpoints a fix through spares
+       can still reach.
+     - spare check in the closing run
+   * - R9-9
+     - The section compared synthesis at 1.0 ns with "Release 1.5's
+       54,532" (the 1.25 ns netlist of Release 1.4's RTL), said every
+       register is Release 1.5's while ``REVISION`` reads a new value,
+       and said trial 2's buffers stayed as before (2,682 against 2,255).
+     - minor
+     - Corrected.
+     - this review
+   * - R9-10
+     - The section cites run ``closing_2_0``, which had no record yet.
+     - minor
+     - The closing record gives the measurement, the trials and the
+       closing run.
+     - ``runs/closing_2_0.rst``

@@ -29,7 +29,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 800 MHz clock
+     - 1,000 MHz clock (800 MHz up to Release 1.5)
    * - ``rst_n``
      - in
      - 1

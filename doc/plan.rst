@@ -1293,7 +1293,8 @@ xp drives for logic). BUFx4 drives about 180 fF at SS, enough for 100 um of
 wire and a few loads. The delay cell is there because a metal-only fix keeps
 the base layers, so it cannot add the delay cells with which the flow's
 repair holds every path to 15 ps, and a rerouted or longer path can lose
-some of that. Every spare is LVT, as 95% of the block is. A fix on a path
+some of that. Every spare is LVT, as 95% of the block was at 1.25 ns (about
+85% in the 1,000 MHz grade). A fix on a path
 that needs SLVT speed is not one a spare can carry, and LVT keeps the
 leakage of 600 idle cells down.
 
@@ -1357,7 +1358,8 @@ Inputs, outputs and flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input of a spare gate and the D pin of each spare flop are tied low
-by the group's tie cell, 29 loads on one net (the fanout limit is 32), so
+by the group's tie cell, 29 loads on one net (30 from Release 2.0; the
+fanout limit is 32), so
 no input floats and a fix lifts only the pins it uses off that net. Gate
 outputs are left open. With inputs low, NAND2, NOR2 and INV give 1 and the
 others 0, and none of them switches.
@@ -1776,10 +1778,14 @@ Release 2.0 is the same engine at 1,000 MHz, for a part of the accelerator
 that wants it as a drop-in. Its ports, pins, outline and behaviour are
 those of Release 1.5 cycle for cycle: probe latency 8 edges, peak 8 codes a
 cycle, sustained 6.79, merge 0.999 entries a cycle, MBIST 2,566 cycles, and
-every register, ``REVISION`` included, which reads 0x0000_0200. The
-functional and BIST modes run at 1.0 ns and scan shift stays at 10 ns. The
-uncertainty (35 ps setup, 10 ps hold) and the port budgets keep their values
-in ps, so the block's share of each port path shrinks by the whole 250 ps.
+every register of Release 1.5. Only the value of ``REVISION`` differs, which
+reads 0x0000_0200 in place of 0x0000_0105, so that the host can tell the two
+apart. The functional and BIST modes run at 1.0 ns and scan shift stays at
+10 ns. The uncertainty (35 ps setup, 10 ps hold) and the stream budgets keep
+their values in ps, so the block's share of each stream path shrinks by the
+whole 250 ps. ``rst_n`` and the scan ports keep their own budgets of the
+800 MHz part, 500 ps at speed and 4 ns in shift, so the chip's side of
+them does not change either.
 No pipeline stage is added on any path, since the locked benches hold every
 conflict-free beat to 8 edges. The sign-off configuration of the grade is
 ``signoff/troyes_mje_1000.toml``, and the 800 MHz part stays Release 1.5.
@@ -1816,44 +1822,54 @@ total                                               2,011      -119.2
 Cells and wire are the data path's delays in ps at SS after the
 clock-to-output, and skew is the capture clock's arrival less the launch
 clock's. The classes are those that the sign-off report of Release 1.4 had
-under 250 ps at 1.25 ns, and every one misses by 30 to 120 ps. Their cause
-is the same. The worst paths are 17 to 31 gates deep, almost all x1 LVT
-gates at about 30 ps each, and their wire (the input pins' share) is under
-30 ps even across the macro array, because repair buffers the long nets.
-The logic was mapped for 1.25 ns, and synthesis trades any spare time for
-area: at 1.25 ns it reported about 250 ps that a build for speed would have
-left. Neither the floorplan nor the tree sets these paths.
+under 250 ps at 1.25 ns. The large ones miss by 50 to 120 ps and some small
+ones by only 3 to 20 ps (the probe port, the configuration counters). Their
+cause is the same. The worst paths are 10 to 32 gates deep, almost all x1
+LVT gates at about 30 ps each, and their wire (the input pins' share) is
+under 30 ps even across the macro array, because repair buffers the long
+nets. The logic was mapped for 1.25 ns, and synthesis trades any spare time
+for area: at 1.25 ns it reported about 250 ps that a build for speed would
+have left. The floorplan sets none of these paths. The tree takes a share
+of one class: paths into the payload macros and their clock gates lose 76
+to 98 ps to skew, since the macros are clocked early for their hold and a
+clock gate is clocked ahead of its registers. That share is the same at
+both periods and is in the budgets below, so these paths too miss by
+logic depth.
 
 Cycle budget at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At SS, with the 10% derate of the SRAM's typical view (clock to output
-218 x 1.1 = 240 ps, setup 50 x 1.1 = 55 ps) and the macro clock tap 45 ps
-ahead of the registers (section Macro clock and hold):
+218 x 1.1 = 240 ps, setup 50 x 1.1 = 55 ps). The offset column is the
+launch or capture clock's distance from where the arithmetic assumes it,
+as the trials measured it: the macro taps lead their launching registers
+by 39 to 97 ps at SS (the tap is set for at least 25 ps at FF), a clock
+gate's clock pin leads its registers by 76 to 117 ps, and the registers at
+the west edge are clocked about 37 ps before the mean arrival from which
+the port budgets count.
 
-==============================================  ===================================  ==========
-path class                                      arithmetic (ps)                      budget
-==============================================  ===================================  ==========
-register to register                            1,000 - 35 - 20 setup - 70 to Q      875
-register to macro input (grant, collar)         1,000 - 35 - 55 - 45 - 70            795
-macro output to register (entry select)         1,000 - 35 - 240 + 45 - 20           750
-dictionary input to register                    1,000 - 500 - 35 - 20                445
-probe input to register                         1,000 - 550 - 35 - 20                395
-``result_ready`` to skid register               1,000 - 625 - 35 - 20                320
-register to ``result_*`` output                 1,000 - 625 - 35 - 70                270
-register to ``bdict_ready``, ``pdict_ready``    1,000 - 500 - 35 - 70                395
-register to ``probe_ready``                     1,000 - 550 - 35 - 70                345
-==============================================  ===================================  ==========
+================================================  =================================  ========  ======
+path class                                        arithmetic (ps)                    offset    budget
+================================================  =================================  ========  ======
+register to register                              1,000 - 35 - 20 setup - 70 to Q              875
+register to macro input (grant, collar)           1,000 - 35 - 55 - 70 - tap lead    39 to 97  743
+macro output to register (entry select)           1,000 - 35 - 240 + tap lead - 20   39 to 97  744
+register to clock gate enable                     1,000 - 35 - 50 - 70 - gate lead   76 to 117 728
+dictionary input to register                      1,000 - 500 - 35 - 20 - offset     37        408
+probe input to register                           1,000 - 550 - 35 - 20 - offset     37        358
+``result_ready`` to output register and retire    1,000 - 625 - 35 - 20 - offset     15        305
+register to ``result_*`` output                   1,000 - 625 - 35 - 70                        270
+register to ``bdict_ready``, ``pdict_ready``      1,000 - 500 - 35 - 70                        395
+register to ``probe_ready``                       1,000 - 550 - 35 - 70                        345
+================================================  =================================  ========  ======
 
-The budgets inside the block count from the mean clock arrival, so a
-register clocked early or late moves them by its offset. Wire across the
-macro array is the longest stretch: a map buffer in a map channel reaches
-the queue of any payload bank, up to about 150 um east in the band, and a
-payload return crosses back to the reorder buffer. On repeated M5 to M7
-wire that takes about 40 to 60 ps, which leaves the crossbar cycles over
-750 ps of logic. Every class of the table has the budget to meet 1.0 ns
-with a cone of about 20 gates at SLVT and LVT speed, so none needs a stage
-of its own.
+Wire across the macro array is the longest stretch: a map buffer in a map
+channel reaches the queue of any payload bank, up to about 150 um east in
+the band, and a payload return crosses back to the reorder buffer. On
+repeated M5 to M7 wire that takes about 40 to 60 ps, which leaves the
+crossbar cycles about 700 ps of logic. Every class of the table has the
+budget to meet 1.0 ns with a cone of about 20 gates at SLVT and LVT speed,
+so none needs a stage of its own.
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -1864,15 +1880,19 @@ the long paths and SLVT where LVT is too slow. This works inside each stage
 and moves no register, so the ports keep their cycles. It is the fix for
 every class of the table, because each misses by logic depth alone. At
 1.0 ns synthesis estimates the layout 7 ps short, on the result outputs,
-and gives 53,777 logic cells, 755 fewer than Release 1.5's 54,532: the
-faster map needs fewer inverters. 13.1% of its cells are SLVT.
+and gives 53,777 logic cells, 755 fewer than the 54,532 of the same RTL
+at 1.25 ns (Release 1.4's netlist, which Release 1.5 kept): the faster map
+needs fewer inverters. 13.1% of its cells are SLVT.
 
 Port paths. ``bdict_valid`` and ``pdict_valid`` reach the side's entry
-count through the transfer term, the decrement and the ready compare. The
-budget of 445 ps holds about 14 gates at SLVT speed, and the decrement and
-compare do not depend on the port, so synthesis puts the port's AND at the
-end of the cone. No RTL change is needed. ``result_ready`` loads only the
-skid stage and the retire decision, within 320 ps.
+count and its ready register through the transfer term, the decrement and
+the ready compare. At 1.0 ns synthesis maps that cone in about 15 gates,
+with the port's AND2 first, and the path from ``bdict_valid`` or
+``pdict_valid`` to the side's ``dict_ready`` is then the grade's worst
+(+39 to +64 ps in the trials), within the 408 ps. No RTL change is needed.
+``result_ready`` has had no skid stage since Release 1.1. It drives the
+output register's load enable, the retire decision and the answer path's
+ready, within 305 ps.
 
 Layout repair. The stages keep their repair. Sizing and Vt swaps are the
 layout's share: the repair after the clock tree now aims at 0 ps of setup
@@ -1885,15 +1905,15 @@ estimates that are pessimistic at the macro pins, sized up 5,263 cells
 that the later repair kept.
 
 Floorplan, pins and tree. They stay as Release 1.4 laid them. The trials
-show no class that placement or skew must mend, and the pins are held to
-Release 1.3's list. The macro taps keep their 25 ps lead at FF and the
+show no class that placement or more skew must mend, and the pins are held
+to Release 1.3's list. The macro taps keep their 25 ps lead at FF and the
 reorder buffer's row count keeps its late clock. No useful skew is added.
 
 What the trials showed. With synthesis at 1.0 ns and the flow of Release
 1.5, sign-off read +63.9 ps of setup in func and mbist at SS and +14.9 ps of
 hold at FF, with every class passing (run ``closing_2_0``, trial 1). With the
-repair on global routes at 30 ps, the logic came back to 55.9% and the flow
-read +42.7 ps on its own extraction (trial 2).
+repair on global routes at 30 ps, that repair added no buffers, the logic
+came back to 55.9% and sign-off read +39.3 ps (trial 2).
 
 SLVT share
 ~~~~~~~~~~
@@ -1901,9 +1921,9 @@ SLVT share
 Every stage may use SLVT: synthesis maps logic in both flavours and keeps
 the flops LVT, and the layout's repair may swap any cell but the spares,
 flops included. Synthesis gives 13.1%. In trial 1 the repair at 60 ps took
-the layout to 21.7%; at 30 ps it stays at 14.1%. We plan about 15%, against
-the limit of 28%, so the repair has room for more swaps if a later change
-needs them. SLVT leaks more, which the power figure below includes.
+the layout to 21.7%; at 30 ps it stays at 14 to 17%. We plan about 16%,
+against the limit of 28%, so the repair has room for more swaps if a later
+change needs them. SLVT leaks more, which the power figure below includes.
 
 Hold at FF
 ~~~~~~~~~~
@@ -1921,8 +1941,8 @@ Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
 The outline stays 273.24 x 150.12 um, fixed from 56% utilization at the
-first RTL freeze, and it never grows, so utilization is an outcome. The
-grade needs a little more than 56%. Four trial layouts of this plan read:
+first RTL freeze, and it never grows. The own check holds the logic to that
+56%. The trial layouts of this plan read:
 
 =====================================================  ==========  ==============
 trial                                                  logic       SLVT of cells
@@ -1931,17 +1951,19 @@ trial                                                  logic       SLVT of cells
 2, repair on global routes at 30 ps                    55.89%      14.1%
 3, as 2 with the new spare groups                      56.02%      16.6%
 4, as 3 with the tree's repair at 0 ps                 55.95%      14.2%
+5, as 4 with the reset and scan budgets at 500 ps      55.86%      15.6%
 =====================================================  ==========  ==============
 
 Logic is the standard cells and taps without the spares, over the core.
-Against Release 1.5's layout (10,563 um2 of standard cells and taps),
-trial 4 places 10,666 um2, 103 um2 or 0.25 points more: 775 more buffers
-from repair (+67 um2), 228 more hold delay cells (+20 um2), wider gates
-(+32 um2 of other logic, while synthesis itself gives 8 um2 less) and
-81 more clock buffers (+1 um2). The spread between trials, about 0.2
-points, comes from placement alone, since each trial changed the layout
-everywhere. We therefore hold the logic to 56.5% in the own check and
-report it against the 56% target. The die stays 41,018.8 um2.
+Each trial changed an input of the layout, and each moved every cell, so
+the figures spread by about 0.2 points around 56%. Against Release 1.5's
+layout (10,563 um2 of standard cells and taps), trial 5 places 10,628 um2,
+65 um2 or 0.16 points more: 297 more buffers (+44 um2), 137 more clock
+buffers (+5 um2), wider gates (+17 um2 of other logic and inverters, while
+synthesis itself gives 8 um2 less) and about as much hold delay area. The
+flow repeats exactly at its fixed thread count (trial 5 on two different
+sets of cores gave the same final DEF and netlist), so the closing run from
+a clean checkout lays out trial 5 again. The die stays 41,018.8 um2.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1950,9 +1972,11 @@ Sign-off put Release 1.5 at 142.8 mW at TT in the workload run, of which
 130.4 mW are the macros as their Liberty states them and 3.55 mW the clock
 tree. Switching power scales with the clock, so the grade comes to about
 1.25 x 142.8 = 178 mW, plus the leakage of about 15% SLVT cells, a few
-tenths of a mW at TT. The static drop was 1.17% on ``VDD`` and 1.39% on
-``VSS``, mostly at the staging macros. Scaled the same way it stays near
-1.5% and 1.75%, against 3%. The closing run measures both.
+tenths of a mW at TT. The drop analysis counts each macro at the
+specification's fixed 4 or 3 mW, whatever the clock, so only the cells'
+share of the drop grows. Release 1.5 dropped 1.17% on ``VDD`` and 1.39% on
+``VSS``, and the grade's placement reads 1.45% and 1.40%, against 3%. The
+closing run measures both.
 
 Spare groups of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1968,7 +1992,15 @@ and a tie. An AO21 with its B input tied low is an AND2, so a group can
 still make three AND terms. After a change that takes one AO21 from every
 group within reach of a register, the second keeps that register within
 33 um of an unused AO21. The spare check judges every register within
-33 um of each kind, as before.
+33 um of each kind, as before. Each tie now holds 30 spare inputs, one more
+than before.
+
+The spares stay LVT, while about 85% of the grade's cells are. A fix
+through spares adds a gate and some wire to a path, about 30 to 70 ps at
+SS. The grade's worst setup is +39 to +64 ps in the trials, but only about
+80 endpoints are under 80 ps (trial 2), so a fix can still reach almost
+every register. One on the few paths near the limit needs new base
+layers.
 
 Metal-only ECOs on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2100,9 +2132,9 @@ holds its value for 30 ps past the mean arrival (a minimum output delay of
 
 ``rst_n`` reaches the ready registers through ``port_enable`` and is
 therefore a timed input. The requirements give it no budget, so the
-constraints give ``rst_n``, ``scan_en`` and ``scan_in`` 40% of the period
-outside the block (400 ps at speed, 4 ns in shift). That figure must be
-confirmed at integration.
+constraints give ``rst_n``, ``scan_en`` and ``scan_in`` 40% of the 800 MHz
+period outside the block (500 ps at speed, 4 ns in shift), which the
+1,000 MHz grade keeps in ps. That figure must be confirmed at integration.
 
 Other targets: signals up to M7, M8 and M9 for power, SLVT on at most 28% of
 the cells with LVT unrestricted.

@@ -18,14 +18,11 @@ FUNCTION_PERIOD_NS = 1.0
 SHIFT_PERIOD_NS = 10
 
 # Limits
-# The outline was fixed from 56% and never grows, so utilization is an
-# outcome and is reported against that target. The 1,000 MHz grade needs
-# about 0.1 point more for its repair buffers and wider gates, and four
-# layouts of it read 55.89% to 56.10%, so the logic is held to 56.5%,
+# The outline is fixed, so the logic is held to its 56% target everywhere,
 # CI included.
 SLVT_LIMIT = 28
 UTILIZATION_TARGET = 56
-UTILIZATION_LIMIT = 56.5
+UTILIZATION_LIMIT = 56
 
 # Models
 # The kit models its RVT cells only. scripts/cell_models.py wraps them under
