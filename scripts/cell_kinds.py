@@ -47,7 +47,7 @@ columns = []
 for entry in options.layouts:
     name, path = entry.split("=", 1)
     units, rows, components = read_def(path)
-    counts = {kind: [0, 0.0] for kind, _ in KINDS}
+    counts = {kind: [0, 0.0, 0] for kind, _ in KINDS}
     slvt = 0
     for instance, master in components:
         if master not in masters or masters[master]["width"] is None:
@@ -56,24 +56,27 @@ for entry in options.layouts:
         if kind == "CORE SPACER" or kind == "BLOCK" or kind.startswith("BLOCK "):
             continue
         area = masters[master]["width"] * masters[master]["height"]
-        counts[kind_of(instance, master)][0] += 1
-        counts[kind_of(instance, master)][1] += area
+        entry = counts[kind_of(instance, master)]
+        entry[0] += 1
+        entry[1] += area
+        entry[2] += master.endswith("_SL")
         slvt += master.endswith("_SL")
     columns.append((name, counts, slvt))
 
-header = f"{'kind':<20}" + "".join(f"{name:>22}" for name, _, _ in columns)
+# count, area and SLVT count of each kind, one column group a layout
+header = f"{'kind':<20}" + "".join(f"{name:>30}" for name, _, _ in columns)
 print(header)
 for kind, _ in KINDS:
     line = f"{kind:<20}"
     for _, counts, _ in columns:
-        count, area = counts[kind]
-        line += f"{count:>10} {area:>9.1f} um2"
+        count, area, slvt_count = counts[kind]
+        line += f"{count:>8} {area:>9.1f} um2 {slvt_count:>7} SL"
     print(line)
 line = f"{'total':<20}"
-for _, counts, _ in columns:
-    line += f"{sum(c for c, _ in counts.values()):>10} {sum(a for _, a in counts.values()):>9.1f} um2"
-print(line)
-line = f"{'SLVT cells':<20}"
 for _, counts, slvt in columns:
-    line += f"{slvt:>10} {100.0 * slvt / sum(c for c, _ in counts.values()):>8.1f}%    "
+    line += f"{sum(c[0] for c in counts.values()):>8} {sum(c[1] for c in counts.values()):>9.1f} um2 {slvt:>7} SL"
+print(line)
+line = f"{'SLVT share':<20}"
+for _, counts, slvt in columns:
+    line += f"{100.0 * slvt / sum(c[0] for c in counts.values()):>29.1f}%"
 print(line)
