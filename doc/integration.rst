@@ -2,7 +2,7 @@ Troyes-MJE integration
 ======================
 
 Troyes-MJE is handed to the chip as a hardened ASAP7 block of 273.24 x
-150.12 um with one clock, ``clk`` at 800 MHz (1.25 ns). Its ports are listed
+150.12 um with one clock, ``clk`` at 1,000 MHz (1.0 ns). Its ports are listed
 in the interface specification, section Ports. All signal pins are on M4,
 the streams, clock, reset and scan on the west edge and the results on the
 east edge, and the supplies come in from above on M9.
@@ -13,30 +13,19 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 1.4, the final layout of its closing run
-(commit fafd27a, run ``closing_1_4``), unless a sentence names another
+this note belong to Release 2.0, the final layout of its closing run
+(commit a68b09f, run ``closing_2_0``), unless a sentence names another
 release.
 
-Release 1.5 is Release 1.4 with ECO 2, the ``REVISION`` register, made by
-metal and vias alone: every cell, pin, strap and unchanged wire is
-Release 1.4's, so the chip's wiring to the block and the chains do not
-change. Its views are written by the same ``make signoff`` from the ECO's
-layout (``build/eco2/views``), and its chain map is
-``views/troyes_mje_eco2.scan_chains.map``, with the same chains as Release
-1.4's. Its figures differ from those below by little: the integration test
-read +30.5 ps of hold at a chip register behind ``result_data[30]`` at FF
-and +78.5 ps behind ``result_data[41]`` at SS, and setup moved by 0.5 ps
-at most. The FF model's arcs at ``result_data[30]`` equal Release 1.4's
-within 0.01 ps, yet the test's report splits the hold differently (block +17.4 ps and unused budget 13.3 ps, against +20.7 and
-9.6 ps at Release 1.4). That split was not traced further (run ``eco2``).
-
-Release 1.4 is a full-layer respin of Release 1.3's function in the same
-outline, with 38 groups of spare cells for later metal-only fixes. Its
-signal pins keep Release 1.3's places, layers and shapes, which were
-Release 1.2's, and so do the supply pins and straps, so the chip's wiring
-to the block does not change between these three releases. Everything
-inside the pins was laid out again, so the timing models, the chains and
-the clock arrivals are new.
+Release 2.0 is the 1,000 MHz grade of the block. Its signal pins, outline,
+supply pins and straps are those of Releases 1.3, 1.4 and 1.5, so the
+chip's wiring to the block does not change. Everything inside the pins was
+laid out again, so the timing models, the chains and the clock arrivals are
+new. At its ports Release 2.0 differs from Release 1.5 only in the clock
+period and in the value of ``REVISION``, which reads 0x0000_0200 in place
+of 0x0000_0105 (interface specification, section Registers). Release 1.5
+(commit afd0208) stays the 800 MHz part, and its integration notes are
+those at that commit.
 
 
 Views
@@ -83,14 +72,16 @@ run 23 nm past them. A neighbour abutting those edges must allow for that.
 Timing models
 -------------
 
-Each model is written in a session that has only its own corner's
-libraries loaded. With a second corner in the session, the fast model got
-the slow clock-to-output and would have hidden hold misses at the top. The
-ports get no driving cell in these sessions, because the model would count
-the driver into every arc (about 25 ps on ASAP7). The top must therefore
-time the block's inputs with its own drivers. Outputs were characterized
-over loads up to 92 fF. The macros have typical views only, which every
-corner uses with the 10% derate of the constraints.
+Each model is written in a session that has only its own corner's libraries
+loaded. With a second corner in the session, the fast model got the slow
+clock-to-output and would have hidden hold misses at the top. The ports get
+no driving cell in these sessions, because the model would count the driver
+into every arc (about 25 ps on ASAP7). The top must therefore time the
+block's inputs with its own drivers. Outputs were characterized over loads
+up to 23 fF, or up to 92 fF for 29 of them (``bdict_ready`` and
+``result_valid`` among them), and each output carries that load as its
+``max_capacitance``. The macros have typical views only, which every corner
+uses with the 10% derate of the constraints.
 
 The models are written in the functional mode with ``scan_en`` left free.
 Every input but ``clk`` has setup and hold arcs from ``clk``, and every
@@ -118,20 +109,21 @@ arrival, which the model does not carry.
 ======  =============  ===========
 corner  earliest (ps)  latest (ps)
 ======  =============  ===========
-SS      116            295
-TT      91             227
-FF      77             188
+SS      166            304
+TT      129            233
+FF      109            193
 ======  =============  ===========
 
 The figures are at 20 ps of slew on ``clk``. The mean arrival at the
 registers, from which the budgets count, is given in section Clock. The
-top's clock tree should reach ``clk`` so that the block's registers line
-up with its own. A tree that took the midpoint of the earliest and latest
-arrival as the block's insertion delay (206 ps at SS) would clock the
-block's registers late by most of the way to their mean arrival, because
-the earliest sinks are the macros' clock pins, which hang on early taps. The block closed hold at FF with +14.8 ps,
-so there is little room for a clock that reaches the block's registers
-later than the registers that drive its inputs.
+top's clock tree should reach ``clk`` so that the block's registers line up
+with its own. A tree that took the midpoint of the earliest and latest
+arrival as the block's insertion delay (235 ps at SS) would clock the
+block's registers about 44 ps later than its own at SS, because the
+earliest sinks are the macros' clock pins, which hang on early taps. The
+block closed hold at FF with +14.8 ps, so there is little room for a clock
+that reaches the block's registers later than the registers that drive its
+inputs.
 
 ``make model-check`` compares every port of each model with flat timing of
 the routed block, on the final layout with the views' parasitics, at the
@@ -145,36 +137,36 @@ either side lacks, and on a difference over 4 ps.
 
 The tolerance covers the interpolation of the model's tables. The setup and
 hold tables have points at 20 ps on both axes, so they need none. The
-clock-to-output tables have load points at 2.88 fF and at 11.52 or
-23.04 fF, so the 5 fF falls between two points. The error of linear
-interpolation there is at most half the product of the distances to those
-points times the table's second derivative. With the largest second
+clock-to-output tables have no point at 5 fF, so that load falls between
+two points (mostly 1.44 or 2.88 fF and 5.76 or 11.52 fF). The error of
+linear interpolation there is at most half the product of the distances to
+those points times the table's second derivative. With the largest second
 derivative that the table shows on either side, the check found this bound
 at 3.1 ps at SS for Release 1.0. With 0 ps of slew and 0.04 fF of load,
 where the bound is zero, that model still differed from flat timing by up
 to 1.0 ps at SS. ``make model-zero``, which ``make views`` runs after the
-model check, repeats that measurement on every layout. On the Release 1.2
-layout the bound was 2.68 ps and the zero-load difference 1.13 ps at SS, a
-sum of 3.81 ps. On the Release 1.4 layout the bound is 3.09 ps and the
-zero-load difference 1.15 ps, a sum of 4.24 ps, so the tolerance of 4 ps is
-now 0.24 ps under what a right model may differ by. A tolerance under that
-sum can only fail a right model, never pass a wrong one, so it stays, and
-the largest difference found is 0.88 ps. Both figures are measured on the
-final layout, at every corner, as below.
+model check, repeats that measurement on every layout. At SS the bound and
+the zero-load difference added up to 3.81 ps on the Release 1.2 layout and
+to 4.24 ps on the Release 1.4 layout. On the Release 2.0 layout the bound
+is 3.40 ps and the zero-load difference 0.62 ps, a sum of 4.02 ps, so the
+tolerance of 4 ps is 0.02 ps under what a right model may differ by. A
+tolerance under that sum can only fail a right model, never pass a wrong
+one, so it stays, and the largest difference found is 0.92 ps (at FF). Both
+figures are measured on the final layout, at every corner, as below.
 
 =======  ========================  ========================  ========================
 corner   largest difference (ps)   interpolation bound (ps)  zero-load difference (ps)
 =======  ========================  ========================  ========================
-SS       0.88                      3.09                      1.15
-TT       0.49                      1.93                      0.54
-FF       0.52                      1.42                      0.52
+SS       0.79                      3.40                      0.62
+TT       0.86                      1.84                      0.47
+FF       0.92                      1.37                      0.33
 =======  ========================  ========================  ========================
 
 Both modes gave the same differences. ``make model-check-cases`` runs the
 check on edited copies of the SS model and requires it to fail with the
 messages that each case names. One case asks for the data at ``bdict_valid``
 25 ps earlier in its setup arc, which the check finds as a difference of
--25.09 ps. The other leaves out the hold arc of ``result_ready``.
+-24.99 ps. The other leaves out the hold arc of ``result_ready``.
 
 
 Integration test
@@ -203,25 +195,27 @@ the wire at an output. The test also fails where a slack is negative.
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +526.8 at ``bdict_valid``                 +78.7 at ``result_data[41]``
-               (block +115.3, unused 411.5)              (block +75.3, unused 3.8)
-SS      shift  +9276.8 at ``bdict_valid``                +78.7 at ``result_data[41]``
-               (block +8865.3, unused 411.5)             (block +75.3, unused 3.8)
-FF      func   +842.3 at ``bdict_valid``                 +30.0 at ``result_data[30]``
-               (block +388.7, unused 453.6)              (block +20.7, unused 9.6)
-FF      shift  +9592.3 at ``bdict_valid``                +30.0 at ``result_data[30]``
-               (block +9138.7, unused 453.6)             (block +20.7, unused 9.6)
+SS      func   +450.0 at ``bdict_valid``                 +71.5 at ``result_data[193]``
+               (block +40.7, unused 409.3)               (block +79.8, unused -7.6)
+SS      shift  +9450.0 at ``bdict_valid``                +71.5 at ``result_data[193]``
+               (block +9040.7, unused 409.3)             (block +79.8, unused -7.6)
+FF      func   +669.4 at ``bdict_valid``                 +31.6 at ``result_data[193]``
+               (block +217.4, unused 452.0)              (block +19.7, unused 12.3)
+FF      shift  +9669.4 at ``bdict_valid``                +31.6 at ``result_data[193]``
+               (block +9217.4, unused 452.0)             (block +19.7, unused 12.3)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 1.04 ps at SS and 0.58 ps at FF. The minimum
+Every port agreed within 1.09 ps at SS and 1.05 ps at FF. The minimum
 output delay of -30 ps in the budgets leaves 30 ps for the hold time of the
-chip's register, and ``result_data[30]`` kept +30.0 ps of hold at FF
-(Release 1.3: +22.4 ps at ``scan_out[5]``, Release 1.1: +25.5 ps at
-``result_data[86]``).
-With a minimum output delay of 0 ps, the first closing run of Release 1.1
-had left +2.0 ps there. A chip register that needs more than about 48 ps
-of hold and wire delay at FF, or that is clocked much later than the
-block's reference register, needs hold buffers on those outputs.
+chip's register, and ``result_data[193]`` kept +31.6 ps of hold at FF
+(Release 1.4: +30.0 ps at ``result_data[30]``, Release 1.1: +25.5 ps at
+``result_data[86]``). With a minimum output delay of 0 ps, the first
+closing run of Release 1.1 had left +2.0 ps there. A chip register that
+needs more than about 48 ps of hold and wire delay at FF, or that is
+clocked much later than the block's reference register, needs hold buffers
+on those outputs. At SS the wrapper's register and wire need 7.6 ps more
+than those 30 ps for falling data at ``result_data[193]``, which the
+block's own +79.8 ps covers.
 
 
 Clock
@@ -229,38 +223,40 @@ Clock
 
 ``clk`` enters on the west edge and drives one tree of SLVT buffers and
 clock gates to the 12,937 registers. The functional and BIST modes run it
-at 1.25 ns and the shift mode at 10 ns. The chip must time the block with a
+at 1.0 ns and the shift mode at 10 ns. The chip must time the block with a
 propagated clock, as the section Timing models explains, and should
 balance its own registers against the mean arrival at the block's
-registers, from which the port budgets count. Sign-off measured the arrivals with the
-``BUFx4_ASAP7_75t_L`` of the constraints in front of ``clk``, so they are a
-little later than the model's figures at 20 ps of slew.
+registers, from which the port budgets count. Sign-off measured the
+arrivals with the ``BUFx4_ASAP7_75t_L`` of the constraints in front of
+``clk``, so they differ a little from what the model gives at 20 ps of
+slew.
 
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      284                       26.5
-TT      216                       19.6
-FF      179                       15.6
+SS      278.7                     21.3
+TT      215.7                     14.3
+FF      180.9                     10.1
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,178 registers on port paths, against a limit of 62.5 ps (5% of
+of the 1,177 registers on port paths, against a limit of 50 ps (5% of
 the period). The largest is the reorder buffer's row count, which has a
 late clock of its own. Over all registers the final layout's clock report
-gives 263.3 to 308.9 ps at SS and 166.0 to 192.7 ps at FF, and sign-off
-gives a clock slew of 30 ps at the registers at TT.
+gives 266.1 to 298.7 ps at SS and 169.4 to 189.8 ps at FF, and sign-off
+gives a clock slew of 28.7 ps at the registers at TT.
 
 The macros are not on the register tree. The clock pins of each channel's
 two macros hang on a tap buffer of their own (``BUFx12f_ASAP7_75t_SL``) at
 the channel's mouth, on a net named after the channel, such as
 ``channel_map_bank_0_1_clock``. The clock-tree stage connects the tap's
 input to the tree net that puts the macros at least 25 ps ahead of every
-register that drives their inputs at FF. Clocking the macros early gives
-their inputs the hold time they need without a wall of hold buffers in
-the channels. In the final layout the macros lead those registers by 32.6
-to 82.5 ps at FF and by 54.4 to 129.6 ps at SS. The taps are internal, and
-the chip sees only ``clk``.
+register that drives their inputs at FF, which on its placement estimate
+gave leads of 28.8 to 56.8 ps. Clocking the macros early gives their inputs
+the hold time they need without a wall of hold buffers in the channels. In
+the final layout the macros lead those registers by 30.1 to 62.3 ps at FF
+and by 43.8 to 99.0 ps at SS. The taps are internal, and the chip sees only
+``clk``.
 
 
 Reset
@@ -305,10 +301,12 @@ ports               edge   position (um)       pins   outside the block
 The minimum external delay is 0 ps on every input. Every output holds its
 value for at least 30 ps past the mean arrival (a minimum output delay of
 -30 ps), which covers the hold time of a chip register such as
-``DFFHQNx1_ASAP7_75t_L``. In the shift mode the
-streams keep their budgets, which bind nothing at 10 ns. The budgets of
-``rst_n`` and the scan ports are 40% of the period and are our own choice,
-so they must be confirmed by the chip. The block was signed off with a
+``DFFHQNx1_ASAP7_75t_L``. Sign-off read the least output hold at
+``result_data[193]``, +31.8 ps at FF. In the shift mode the streams keep
+their budgets, which bind nothing at 10 ns. ``rst_n`` and the scan ports
+keep the budgets of the 800 MHz part, 500 ps at speed and 4 ns in shift,
+in place of a share of the shorter period. These budgets are our own
+choice and must be confirmed by the chip. The block was signed off with a
 ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output, and
 ``troyes_mje.sdc`` keeps both. Its port delays name the register nearest
 the mean arrival as their reference pin.
@@ -326,8 +324,9 @@ signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
 and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
-142.8 mW in the workload run at TT, about 204 mA, of which 130 mW are the
-SRAM macros as their Liberty states them.
+159.3 mW in the workload run at TT, about 228 mA. Of this, 143.4 mW are the
+SRAM macros as their Liberty states them, 4.59 mW the clock network and
+2.83 mW leakage.
 
 The block was analysed for static drop on an assumed array of copper
 micro-bumps at 40 um pitch with 20 um pads. Every bump over the block is a
@@ -339,8 +338,8 @@ net along the chord that it covers.
 =======  ===============  ==================================================
 net      static drop      worst place
 =======  ===============  ==================================================
-``VDD``  1.17%, 8.2 mV    ``u_merge.staging_probe[0]`` macro, south-west
-``VSS``  1.39%, 9.7 mV    ``u_merge.staging_build[0]`` macro, north-west
+``VDD``  1.34%, 9.35 mV   ``u_merge.staging_probe[0]`` macro, south-west
+``VSS``  1.58%, 11.1 mV   ``u_merge.staging_build[0]`` macro, north-west
 =======  ===============  ==================================================
 
 The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
@@ -384,13 +383,14 @@ matches the final layout. It has three kinds of line:
 A collar line ties a bit of ``BIST_FAIL`` to its macro and to the chain
 position of its fail flag, so a failing memory can be found from a scan
 dump as well as from a register read. For example, the line
-``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 96`` says that
-payload bank 0 reports in bit 8 and that its fail flag is flop 96 of
+``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 52`` says that
+payload bank 0 reports in bit 8 and that its fail flag is flop 52 of
 chain 3.
 
-The chains were stitched afresh for Release 1.4, so the test program of
-each release must follow the map committed with it (Release 1.3's is
-``views/troyes_mje_eco1.scan_chains.map`` at commit 324a44a).
+The chains were stitched afresh for Release 2.0, so the test program of
+each release must follow the map committed with it. Release 1.5's is
+``views/troyes_mje_eco2.scan_chains.map`` at commit afd0208, and Release
+1.3's is ``views/troyes_mje_eco1.scan_chains.map`` at commit 324a44a.
 
 
 
@@ -399,13 +399,14 @@ Memory test
 
 The block tests its 20 memories itself with one March C- run, started and
 read back by configuration packets on the probe stream, so the test program
-needs only the functional ports and ``clk`` at 800 MHz. The packets and the
+needs only the functional ports and ``clk`` at 1,000 MHz. The packets and the
 answers to expect are given in the memory test sequence, section Sequence,
 and the memory behind each ``BIST_FAIL`` bit in its section Fail flags. A
 run took 2,566 cycles from the start packet to done in the testbench, about
-3.2 us. It leaves every memory at zero and the map absent, so the payload
+2.6 us. It leaves every memory at zero and the map absent, so the payload
 table must be loaded and the map merged again before the next job. The BIST
-mode was signed off at 1.25 ns like the functional mode.
+mode was signed off at 1.0 ns like the functional mode, and both closed
+setup at SS with +55.7 ps.
 
 
 Checks
@@ -452,4 +453,5 @@ These figures rest on assumptions that the chip must confirm:
   with a 10% derate, so every path to or from a macro pin is an estimate.
   Their power is what their Liberty states.
 * The bump array is assumed, and with it the static drop.
-* The budgets of ``rst_n`` and the scan ports are our own choice.
+* The budgets of ``rst_n`` and the scan ports, kept from the 800 MHz part,
+  are our own choice.

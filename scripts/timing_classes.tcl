@@ -104,8 +104,14 @@ proc make_up {text} {
         }
       }
       clock_to_output {
-        set first $delay
-        set section data
+        # A clock gate's output is still clock. After an input path's
+        # reference register comes its external delay.
+        if {[string match {*/GCLK (*} $what]} {
+          set section launch_clock
+        } else {
+          set first $delay
+          set section data
+        }
       }
       data {
         if {[regexp {\(in\)|\(out\)} $what]} {
