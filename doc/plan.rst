@@ -1488,6 +1488,11 @@ spares fit under the limit either way.
 ECO 2: revision register
 ------------------------
 
+This section records Release 1.5. Release 2.0 takes the change into the
+RTL (section 1,000 MHz grade), and the ECO's patch, tables, steps, scripts
+and configuration are kept at commit afd0208, where ``make signoff`` still
+builds and signs off Release 1.5.
+
 Release 1.5 is Release 1.4 with one register more, ``REVISION`` at address
 0x12 (interface specification, section Registers). It reads 0x0000_0105:
 the release of the layers that the die carries, major number in bits 15:8

@@ -319,6 +319,78 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 29 nets routed, every other wire held
      - 0
      - core 41,019 um2, 55.7% without spares, 55.9% with
+   * - `closing_2_0`_ (measurement)
+     - f19dd2e (Release 1.5 layout)
+     - Release 1.5's final layout timed at 1.0 ns, sign-off's slack check
+     - -119.2 / -119.2
+     - -59,930 / -56,180
+     - +14.8 at FF
+     - 
+     - 
+     - core 41,019 um2, 55.7% without spares
+   * - `closing_2_0`_ (trial 1)
+     - c9ae38e
+     - synthesis at 1.0 ns, flow of Release 1.5; sign-off's slack and electrical
+     - +63.9 / +63.9
+     - 0
+     - +14.9 at FF
+     - 110 tracks over the router's reserve, none short
+     - not run (flow's check 0)
+     - core 41,019 um2, 56.10% without spares
+   * - `closing_2_0`_ (trial 2)
+     - c9ae38e with the margin of df16d7c (working build)
+     - repair on global routes at 30 ps; sign-off's slack and electrical
+     - +39.3 / +39.3
+     - 0
+     - +14.9 at FF
+     - 110
+     - not run (flow's check 0)
+     - core 41,019 um2, 55.89% without spares
+   * - `closing_2_0`_ (trial 3)
+     - df16d7c
+     - new spare groups; flow's own extraction only
+     - +52.7 (flow)
+     - 0
+     - +15.1 at FF (flow)
+     - 69
+     - not run (flow's check 0)
+     - core 41,019 um2, 56.02% without spares
+   * - `closing_2_0`_ (trial 4)
+     - 9683577
+     - repair after the tree at 0 ps; sign-off's slack
+     - +47.4 / +47.4
+     - 0
+     - +14.7 at FF
+     - 72
+     - not run (flow's check 0)
+     - core 41,019 um2, 55.95% without spares
+   * - `closing_2_0`_ (trial 5)
+     - 02c977f
+     - reset and scan budgets at 500 ps; sign-off's slack and electrical
+     - +55.7 / +55.7
+     - 0
+     - +14.8 at FF
+     - 87
+     - not run (flow's check 0)
+     - core 41,019 um2, 55.86% without spares
+   * - `closing_2_0`_
+     - a68b09f
+     - Release 2.0, GDS and views, SIGNOFF PASS from a clean checkout
+     - +55.7 / +55.7
+     - 0
+     - +14.8 at FF
+     - 87 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.86% without spares, 56.04% with
+   * - `closing_2_0`_ (release run)
+     - a68b09f
+     - release run on the closing build, SIGNOFF PASS
+     - +55.7 / +55.7
+     - 0
+     - +14.8 at FF
+     - 87 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.86% without spares, 56.04% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -332,3 +404,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _eco1: eco1.rst
 .. _closing_1_4: closing_1_4.rst
 .. _eco2: eco2.rst
+.. _closing_2_0: closing_2_0.rst
