@@ -1853,20 +1853,20 @@ gate's clock pin leads its registers by 76 to 117 ps, and the registers at
 the west edge are clocked about 37 ps before the mean arrival from which
 the port budgets count.
 
-================================================  =================================  ========  ======
-path class                                        arithmetic (ps)                    offset    budget
-================================================  =================================  ========  ======
-register to register                              1,000 - 35 - 20 setup - 70 to Q              875
-register to macro input (grant, collar)           1,000 - 35 - 55 - 70 - tap lead    39 to 97  743
-macro output to register (entry select)           1,000 - 35 - 240 + tap lead - 20   39 to 97  744
-register to clock gate enable                     1,000 - 35 - 50 - 70 - gate lead   76 to 117 728
-dictionary input to register                      1,000 - 500 - 35 - 20 - offset     37        408
-probe input to register                           1,000 - 550 - 35 - 20 - offset     37        358
-``result_ready`` to output register and retire    1,000 - 625 - 35 - 20 - offset     15        305
-register to ``result_*`` output                   1,000 - 625 - 35 - 70                        270
-register to ``bdict_ready``, ``pdict_ready``      1,000 - 500 - 35 - 70                        395
-register to ``probe_ready``                       1,000 - 550 - 35 - 70                        345
-================================================  =================================  ========  ======
+================================================  =================================  ==========  ======
+path class                                        arithmetic (ps)                    offset      budget
+================================================  =================================  ==========  ======
+register to register                              1,000 - 35 - 20 setup - 70 to Q                875
+register to macro input (grant, collar)           1,000 - 35 - 55 - 70 - tap lead    39 to 97    743
+macro output to register (entry select)           1,000 - 35 - 240 + tap lead - 20   39 to 97    744
+register to clock gate enable                     1,000 - 35 - 50 - 70 - gate lead   76 to 117   728
+dictionary input to register                      1,000 - 500 - 35 - 20 - offset     37          408
+probe input to register                           1,000 - 550 - 35 - 20 - offset     37          358
+``result_ready`` to output register and retire    1,000 - 625 - 35 - 20 - offset     15          305
+register to ``result_*`` output                   1,000 - 625 - 35 - 70                          270
+register to ``bdict_ready``, ``pdict_ready``      1,000 - 500 - 35 - 70                          395
+register to ``probe_ready``                       1,000 - 550 - 35 - 70                          345
+================================================  =================================  ==========  ======
 
 Wire across the macro array is the longest stretch: a map buffer in a map
 channel reaches the queue of any payload bank, up to about 150 um east in
