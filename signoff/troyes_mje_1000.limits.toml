@@ -1,7 +1,8 @@
 # Troyes-MJE, 1,000 MHz grade: the specification's limits. Flat block, ASAP7,
 # one clock. The function, ports, outline and per-cycle figures are those of
 # the 800 MHz grade; the period of the functional and BIST modes is 1.0 ns,
-# and the port budgets keep their values in ps.
+# and the port budgets keep their values in ps. From Release 2.1 the grade
+# also has a power goal.
 kind = "block"
 kit = "asap7"
 
@@ -86,3 +87,13 @@ max = 29999
 [[goal]]
 figure = "die_area_um2"
 max = 41022
+
+# power at TT on the sustained workload at 1.0 ns, as sign-off's power check
+# reports it (the fixed macro count above included): Release 2.0 gave
+# 159.3 mW, of which 76 mW is that fixed count and 64.6 mW the macros' clock
+# pins, which their views charge on every edge whatever the enable, while the
+# workload enables a map bank in 30% of its cycles, a payload bank in 21% and
+# a staging memory's read or write port in 10 to 20%
+[[goal]]
+figure = "power_mw"
+max = 125.0
