@@ -451,7 +451,7 @@ reset value.
    * - 0x12
      - ``REVISION``
      - RO
-     - 0x200
+     - 0x201
      - bits 15:8 major and bits 7:0 minor release number of the layers
        that the die carries (from Release 1.5)
 
@@ -475,8 +475,8 @@ Reset).
 ``REVISION`` is present from Release 1.5. Earlier releases refuse a read of
 0x12 with ``BAD_PACKET``. Bits 31:16 read 0. The value names the release of
 the die's layers, so a later metal-only change of the block brings its own
-value. Release 2.0 behaves at its ports exactly as Release 1.5 does, cycle
-for cycle, and this register is how the host tells the two apart.
+value. Releases 2.0 and 2.1 behave at their ports exactly as Release 1.5
+does, cycle for cycle, and this register is how the host tells them apart.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +491,9 @@ for cycle, and this register is how the host tells the two apart.
    * - 2.0
      - 0x0000_0200
      - 2, 0
+   * - 2.1
+     - 0x0000_0201
+     - 2, 1
 
 A read is answered like any other and moves no counter, and a write is
 refused with ``BAD_PACKET`` as for every read-only register. Addresses 0x07,

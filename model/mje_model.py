@@ -34,7 +34,7 @@ PROBE_STALL_COUNT = 0x10
 REVISION = 0x12
 
 # release of the layers that the die carries: major in bits 15:8, minor in 7:0
-REVISION_VALUE = 2 << 8 | 0
+REVISION_VALUE = 2 << 8 | 1
 
 REGISTER_NAMES = {
     CODE_BASE: "CODE_BASE",

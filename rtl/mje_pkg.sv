@@ -43,7 +43,7 @@ package mje_pkg;
   // Release of the layers that the die carries, read from REVISION: major
   // number in bits 15:8, minor in bits 7:0
   localparam logic [7:0] REVISION_MAJOR = 8'd2;
-  localparam logic [7:0] REVISION_MINOR = 8'd0;
+  localparam logic [7:0] REVISION_MINOR = 8'd1;
 
   // Error flag bits
   localparam int ERR_NO_MAP = 0;

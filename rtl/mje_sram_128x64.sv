@@ -1,10 +1,11 @@
 // 128x64 register file (one read, one write port) with its BIST collar.
 // The test bus carries 256-word addresses, so the collar stays idle while
 // address bit 7 is set; otherwise word 128 would alias word 0 and fail a
-// good macro.
+// good macro. Each port's clock is gated by that port's enable.
 module mje_sram_128x64 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        re,
   input  logic [6:0]  raddr,
@@ -24,6 +25,8 @@ module mje_sram_128x64 (
 );
 
   logic        bist_in_range;
+  logic        read_clk;
+  logic        write_clk;
   logic        macro_re;
   logic        macro_we;
   logic [6:0]  macro_raddr;
@@ -42,9 +45,24 @@ module mje_sram_128x64 (
   assign macro_waddr = bist_sel ? bist_addr[6:0] : waddr;
   assign macro_wdata = bist_sel ? {64{bist_data}} : wdata;
 
+  // port clocks
+  mje_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_re),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  mje_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_we),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_re),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),

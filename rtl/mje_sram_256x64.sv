@@ -1,10 +1,12 @@
 // 256x64 single-port bank with its BIST collar.
 // In BIST the collar drives the macro pins from the broadcast test bus and
 // compares every read against the expected background one cycle later. The
-// fail flag is sticky until the next BIST start.
+// fail flag is sticky until the next BIST start. The macro's clock is gated
+// by its own enable, because its view charges clock-pin power on every edge.
 module mje_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        ce,
   input  logic        we,
@@ -22,6 +24,7 @@ module mje_sram_256x64 (
   output logic        bist_fail
 );
 
+  logic        macro_clk;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_addr;
@@ -36,8 +39,17 @@ module mje_sram_256x64 (
   assign macro_addr  = bist_sel ? bist_addr : addr;
   assign macro_wdata = bist_sel ? {64{bist_data}} : wdata;
 
+  // Without an edge the macro keeps its last read word, where an edge with
+  // the enable low leaves it unknown, so no reader can tell the two apart.
+  mje_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -9,7 +9,7 @@ package mje_tb_revision_pkg;
   localparam logic [7:0] REG_REVISION = 8'h12;
 
   // Release 2.0: major number in bits 15:8, minor in bits 7:0
-  localparam logic [31:0] REVISION_VALUE = {16'd0, 8'd2, 8'd0};
+  localparam logic [31:0] REVISION_VALUE = {16'd0, 8'd2, 8'd1};
 
   class mje_tb_revision_bench extends mje_tb_bench;
     // lane 0 of every answer, by tag
