@@ -1,3 +1,3 @@
-# Functional mode at 1,000 MHz
+# Functional mode at the grade's clock
 set timing_mode func
 source [file join [file dirname [info script]] troyes_mje.sdc]

@@ -6,10 +6,19 @@ if {![info exists port_drivers]} {
 }
 
 # Clock
+# The layout is built for the 1,000 MHz grade, and the same die is signed off
+# as the 800 MHz part with clock_grade set to 800 (a variable of that part's
+# sign-off modes). Shift runs at 100 MHz in both.
+if {![info exists clock_grade]} {
+  set clock_grade 1000
+}
+if {$clock_grade ni {800 1000}} {
+  error "clock_grade $clock_grade is neither 800 nor 1000"
+}
 if {$timing_mode eq "shift"} {
   set period 10000
 } else {
-  set period 1000
+  set period [expr {1000000 / $clock_grade}]
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -96,8 +105,8 @@ set_output_delay {*}$outside -min -$output_hold $result_outputs
 
 # Reset and scan, west edge
 # These come from the chip's reset and test control, which keep the budgets
-# of the 800 MHz part (500 ps at speed, 4 ns in shift), so that the chip's
-# side of them does not change with the grade.
+# of the 800 MHz part (500 ps at speed, 4 ns in shift) in both grades, so
+# that the chip's side of them does not change with the grade.
 if {$timing_mode eq "shift"} {
   set control_budget 4000
 } else {
