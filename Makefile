@@ -212,13 +212,16 @@ FORCE:
 
 # Sign-off command
 # Each partial run gets its own folder, since a run empties the one it writes.
+# The die is signed off as the 1,000 MHz grade and as the 800 MHz part.
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/troyes_mje_1000.toml
+SIGNOFF_CONFIG_800 = signoff/troyes_mje_800.toml
 SIGNOFF_OUT = build/signoff
 
 .PHONY: function early signoff signoff-function model model-test ci power-sources
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_800) --only lock,design,bench --out $(SIGNOFF_OUT)/function_800
 
 early: $(FLOW_DIR)/place_detail.stamp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_OUT)/early
@@ -230,7 +233,7 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out $@
 
-# Whole sign-off of the routed block, then our own checks on it: the
+# Whole sign-off of the routed block in both parts, then our own checks on it: the
 # floorplan and scan targets, the macro tap offsets, equivalence of the
 # final netlist, and the hand-off views written from the same layout with
 # their checks and those checks' bad-input cases. Each runs even where an
@@ -238,6 +241,7 @@ $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_800) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-800"; \
 	$(MAKE) --no-print-directory flow-check CHECK_DEF=$(FLOW_DIR)/final.def CHECK_MAP=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed flow-check"; \
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_DEF=$(FLOW_DIR)/final.def \
