@@ -1,5 +1,5 @@
 # Sign-off settings that both parts of the die share: files, memories,
-# ports, scan, views and extra benches
+# ports, scan, views, extra benches and faults
 
 # Trials of the layout run into other folders: -D flow_dir=FOLDER
 [vars]
@@ -17,14 +17,17 @@ gds = "$flow_dir/final.gds"
 
 # Memories
 # Own behavioural models: the kit's fakeram model ORs writes and its register
-# file model has other pins than the LEF.
+# file model has other pins than the LEF. The clock check is bound into both
+# models and goes with them into every simulation, netlists included. It
+# stands here and not in the bench lists, because a bench may not bind into
+# the design.
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
+model = ["tb/macros/fakeram_256x64.sv", "tb/mje_tb_macro_clocks.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
+model = ["tb/macros/fakeregfile_128x64.sv", "tb/mje_tb_macro_clocks.sv"]
 
 # Fanout
 # The constraints limit every net to 32 loads, and sign-off must find that
@@ -104,9 +107,16 @@ top = "troyes_mje_tb_stall"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_stall.sv"]
 plusargs = ["+test=stall_count"]
 
-# The revision register's cases. Its expected value changes with every
-# release, so this bench is not held to a locked copy.
+# The revision register's cases, and the BIST_FAIL reads right behind a
+# BIST start. The expected revision changes with every release, so this
+# bench is not held to a locked copy.
 [[extra_bench]]
 top = "troyes_mje_tb_revision"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_revision.sv"]
-plusargs = ["+test=revision"]
+plusargs = ["+test=revision", "+test=bist_fail_read"]
+
+# Faults
+# An open gate changes no output, so only the macro clock check can see it.
+[[fault]]
+patch = "tests/cases/macro_clock_gate_open.patch"
+fails = "bench"

@@ -8,7 +8,7 @@ package mje_tb_revision_pkg;
   localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
   localparam logic [7:0] REG_REVISION = 8'h12;
 
-  // Release 2.0: major number in bits 15:8, minor in bits 7:0
+  // Release 2.1: major number in bits 15:8, minor in bits 7:0
   localparam logic [31:0] REVISION_VALUE = {16'd0, 8'd2, 8'd1};
 
   class mje_tb_revision_bench extends mje_tb_bench;
@@ -19,12 +19,13 @@ package mje_tb_revision_pkg;
     int words_checked = 0;
     int stalled_edges = 0;
     int unused_reads = 0;
+    int unused_writes = 0;
 
     // stalled edges since reset, counted as PROBE_STALL_COUNT counts them
     logic [31:0] probe_stalls = '0;
     bit stall_sampled = 1'b0;
 
-    // a run takes about 11,500 edges
+    // the revision run takes about 13,600 edges and the BIST run 10,400
     function new();
       super.new();
       max_cycles = 30000;
@@ -205,25 +206,40 @@ package mje_tb_revision_pkg;
       if (!write) check_word(name, tag, address, 32'd0);
     endtask
 
-    // Every address from 0x13 up is unused. Each read is followed by reads of
-    // ERRORS and REFUSED_COUNT and a clear of ERRORS, queued 16 addresses at a
-    // time. One wrong refusal puts every later count out by one and the run
-    // stops after 25 failures, so the groups are kept short to let the checks
-    // below name the address first.
-    task unused_addresses();
+    // a value for a write to an unused address
+    function logic [31:0] unused_value(int index, logic [7:0] address);
+      case (index % 3)
+        0: return 32'hffff_ffff;
+        1: return 32'(address);
+        default: return $urandom;
+      endcase
+    endfunction
+
+    // Every address from 0x13 up is unused. Each access is followed by reads
+    // of ERRORS and REFUSED_COUNT and a clear of ERRORS, queued 16 addresses
+    // at a time. One wrong refusal puts every later count out by one and the
+    // run stops after 25 failures, so the groups are kept short to let the
+    // checks below name the address first. A write that lands on a register
+    // shows in the reads of every register behind its group, because the
+    // values (all ones, the address and random ones) differ from the
+    // registers' own.
+    task unused_addresses(bit write);
       logic [7:0] addresses[$];
       int read_tags[$];
       int flag_tags[$];
       int count_tags[$];
       int first_tag;
+      int accesses;
       logic [31:0] first_count;
       logic [31:0] count;
       string name;
+      string kind;
 
       send_write(REG_ERRORS, 32'h3f);
       first_tag = send_read(REG_REFUSED_COUNT);
       wait_answer(first_tag, first_count);
       count = first_count;
+      accesses = 0;
 
       for (int group = 'h13; group <= 'hff; group += 16) begin
         addresses.delete();
@@ -234,16 +250,21 @@ package mje_tb_revision_pkg;
           addresses.push_back(8'(address));
         end
         foreach (addresses[i]) begin
-          read_tags.push_back(send_read(addresses[i]));
+          if (write) send_write(addresses[i], unused_value(i, addresses[i]));
+          else read_tags.push_back(send_read(addresses[i]));
           flag_tags.push_back(send_read(REG_ERRORS));
           send_write(REG_ERRORS, 32'h3f);
           count_tags.push_back(send_read(REG_REFUSED_COUNT));
         end
+        if (write) begin
+          read_all_registers();
+          void'(send_read(REG_REVISION));
+        end
         drain();
 
         foreach (addresses[i]) begin
-          name = $sformatf("read of unused %02h", addresses[i]);
-          check_word(name, read_tags[i], addresses[i], 32'd0);
+          name = $sformatf("%s unused %02h", write ? "write to" : "read of", addresses[i]);
+          if (!write) check_word(name, read_tags[i], addresses[i], 32'd0);
           if (answer_value[flag_tags[i]] !== 32'(1 << FLAG_BAD_PACKET)) begin
             fail($sformatf("%s left ERRORS at %02h", name, answer_value[flag_tags[i]]));
           end
@@ -251,10 +272,14 @@ package mje_tb_revision_pkg;
             fail($sformatf("%s moved REFUSED_COUNT from %0d to %0d", name, count, answer_value[count_tags[i]]));
           end
           count = answer_value[count_tags[i]];
-          unused_reads++;
+          accesses++;
         end
       end
-      $display("unused addresses 13 to ff: %0d reads refused, REFUSED_COUNT %0d to %0d", unused_reads,
+
+      if (write) unused_writes = accesses;
+      else unused_reads = accesses;
+      kind = write ? "writes" : "reads";
+      $display("unused addresses 13 to ff: %0d %s refused, REFUSED_COUNT %0d to %0d", accesses, kind,
                first_count, count);
     endtask
 
@@ -428,8 +453,9 @@ package mje_tb_revision_pkg;
       reads_leave_counters("after beats with no map", 3);
       revision_writes();
       revision_neighbours();
-      unused_addresses();
-      read_revision("after reads of every unused address");
+      unused_addresses(1'b0);
+      unused_addresses(1'b1);
+      read_revision("after accesses to every unused address");
 
       merge_with_reads(base, 1024);
       traffic_with_reads(base, 1024, 48);
@@ -466,18 +492,63 @@ package mje_tb_revision_pkg;
       read_all_registers();
     endtask
 
+    // Each BIST run here has a stuck cell in a new memory and leaves that
+    // memory's fail flag set. The next BIST_START must hide the flag at once,
+    // although the collars only clear it two edges later, so a BIST_FAIL read
+    // goes right behind the start, behind one other packet and behind two.
+    task test_bist_fail_read();
+      string targets[4] = '{"payload_bank[2]", "map_bank[6]", "staging_probe[1]", "payload_bank[7]"};
+      int done_edge;
+      int tag;
+      logic [31:0] value;
+      logic [19:0] left_set;
+
+      left_set = '0;
+      foreach (targets[run]) begin
+        model.stuck_fail_mask = 20'(1 << bist_fail_bit(targets[run]));
+        set_stuck_cell(targets[run], (41 * run + 3) % 128, (19 * run + 7) % 64, run[0]);
+
+        // the read right behind the start
+        send_bist_start();
+        if (run > 1) repeat (run - 1) send_write(REG_CODE_BASE, $urandom);
+        tag = send_read(REG_BIST_FAIL);
+        wait_answer(tag, value);
+        $display("BIST_FAIL %05h behind a start after a run that left %05h", value[19:0], left_set);
+        if (value != 0) fail($sformatf("BIST_FAIL read %05h behind BIST_START, expected 0", value[19:0]));
+        check_word("behind BIST_START", tag, REG_BIST_FAIL, 32'd0);
+
+        wait_bist_done(done_edge);
+        read_reg(REG_BIST_FAIL, value);
+        if (value[19:0] !== model.stuck_fail_mask) begin
+          fail($sformatf("stuck cell in %s: BIST_FAIL %05h, expected %05h", targets[run], value[19:0],
+                         model.stuck_fail_mask));
+        end
+        left_set = value[19:0];
+      end
+      if (left_set == 0) fail("bench: the last BIST run left no fail flag");
+
+      set_stuck_cell("", -1, 0, 1'b0);
+      model.stuck_fail_mask = '0;
+      send_write(REG_ERRORS, 32'h3f);
+      read_all_registers();
+    endtask
+
     task run_test();
       case (test_name)
         "revision": test_revision();
+        "bist_fail_read": test_bist_fail_read();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
       while (build_q.size() > 0 || pdict_q.size() > 0) @(tick);
       step(20);
       if (model.expect_q.size() != 0) fail($sformatf("%0d expected beats never came", model.expect_q.size()));
-      $display("REVISION reads taken %0d, answer words checked %0d", revision_reads, words_checked);
-      if (revision_reads < 40) fail($sformatf("only %0d REVISION reads were taken", revision_reads));
-      if (unused_reads != 237) fail($sformatf("%0d of the 237 unused addresses from 13 up were read", unused_reads));
+      if (test_name == "revision") begin
+        $display("REVISION reads taken %0d, answer words checked %0d", revision_reads, words_checked);
+        if (revision_reads < 40) fail($sformatf("only %0d REVISION reads were taken", revision_reads));
+        if (unused_reads != 237) fail($sformatf("%0d of the 237 unused addresses from 13 up were read", unused_reads));
+        if (unused_writes != 237) fail($sformatf("%0d of the 237 unused addresses from 13 up were written", unused_writes));
+      end
       summary();
     endtask
   endclass
