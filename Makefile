@@ -295,7 +295,7 @@ VIEWS_CORNERS = ss tt ff
 TYPICAL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(foreach flavour,LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))) $(MACRO_LIBS)
 export TYPICAL_LIBERTY
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc .v .gds $(VIEWS_CORNERS:%=_%.lib))
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc _800.sdc .v .gds $(VIEWS_CORNERS:%=_%.lib))
 
 views_layout_inputs = flow/views.tcl $(FLOW_COMMON) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_DIR)/final.odb
 views_ss_inputs = flow/views_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(VIEWS_DIR)/troyes_mje.spef
@@ -307,7 +307,7 @@ views_ss_after = $(FLOW_DIR)/views_layout.stamp
 views_tt_after = $(FLOW_DIR)/views_ss.stamp
 views_ff_after = $(FLOW_DIR)/views_tt.stamp
 
-views_layout_outputs = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc)
+views_layout_outputs = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc _800.sdc)
 $(foreach corner,$(VIEWS_CORNERS),$(eval views_$(corner)_outputs = $(VIEWS_DIR)/troyes_mje_$(corner).lib))
 
 views_layout_script = flow/views.tcl
@@ -371,3 +371,20 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 
 # Timing model check and integration test on the views
 include scripts/views.mk
+
+# Memory clock gates: enable setup at SS and hold at FF, gate delay and
+# clock arrivals, on the layout and parasitics of a sign-off run, as in
+# make memory-gates GATE_RUN=FOLDER. The tables go to FOLDER/memory_gates.
+GATE_RUN ?= $(SIGNOFF_OUT)/troyes_mje_1000
+.PHONY: memory-gates
+memory-gates:
+	@mkdir -p $(GATE_RUN)/memory_gates
+	@for pair in SS:setup FF:hold; do \
+	  corner=$${pair%%:*}; check=$${pair##*:}; \
+	  GATE_LIBS="$$(sed -n 's/^set ::so::libs \[list //p' $(GATE_RUN)/timing/func/$$corner/sta.tcl | tr -d '"]')" \
+	    GATE_ODB=$(GATE_RUN)/layout/final.odb GATE_SPEF=$(GATE_RUN)/parasitics/$$corner.spef GATE_SDC=constraints/func.sdc \
+	    GATE_CHECK=$$check GATE_OUT=$(GATE_RUN)/memory_gates/$$check.tsv \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/memory_gates.tcl > $(GATE_RUN)/memory_gates/$$check.log 2>&1 \
+	    || { tail -5 $(GATE_RUN)/memory_gates/$$check.log; exit 1; }; \
+	  tail -1 $(GATE_RUN)/memory_gates/$$check.log; \
+	done

@@ -294,6 +294,36 @@ proc macro_clock_pins {} {
   return $found
 }
 
+# The clock gate that drives a macro clock pin. Every macro pin has one.
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  stage_failed "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+}
+
+# Macro clock pins that a tap net reaches, straight or through their gates
+proc tap_macro_pins {tap_net} {
+  set found {}
+  foreach iterm [$tap_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$gated getInst] getMaster] isBlock]} {
+          lappend found $gated
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -361,13 +391,11 @@ proc launching_registers {macros} {
 proc tap_offset {tap_net corner} {
   set macros {}
   set macro_latency ""
-  foreach iterm [$tap_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macros [$iterm getInst]
-      set latency [mid_arrival [iterm_pin $iterm] $corner]
-      if {$macro_latency eq "" || $latency > $macro_latency} {
-        set macro_latency $latency
-      }
+  foreach iterm [tap_macro_pins $tap_net] {
+    lappend macros [$iterm getInst]
+    set latency [mid_arrival [iterm_pin $iterm] $corner]
+    if {$macro_latency eq "" || $latency > $macro_latency} {
+      set macro_latency $latency
     }
   }
   set launch_latency ""

@@ -9,12 +9,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# Macro clock pins off the tree
-set macro_pins [macro_clock_pins]
-foreach iterm $macro_pins {
-  $iterm disconnect
+# Macro clock gates off the tree
+# Each macro clock pin has a gate of its own in the channel. The gates' clock
+# inputs leave the tree here and hang on the channel taps below.
+set gate_pins {}
+foreach iterm [macro_clock_pins] {
+  set gate [macro_clock_gate $iterm]
+  set clock_input [$gate findITerm CLK]
+  $clock_input disconnect
+  dict set gate_pins $clock_input [$iterm getInst]
 }
-puts "macro clock pins taken off the tree: [llength $macro_pins]"
+puts "macro clock gates taken off the tree: [dict size $gate_pins]"
 
 # Register tree
 # Unbounded, the tree builder spends skew on timing, which the port budgets
@@ -288,8 +293,8 @@ proc tree_nets_above {register} {
 }
 
 # Macro taps
-# Each channel's macros hang on a buffer of their own between their clock
-# pins. Its input climbs the tree from the launching register nearest the
+# Each channel's macro clock gates hang on a buffer of their own between
+# their clock inputs. Its input climbs the tree from the launching register nearest the
 # pins until the macros lead every launching register by the offset at FF.
 set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
 set tap_nets {}
@@ -302,8 +307,8 @@ foreach {wall pairs} $walls {
     set pins {}
     set x 0
     set y 0
-    foreach iterm $macro_pins {
-      if {[$iterm getInst] in $macros} {
+    dict for {iterm macro} $gate_pins {
+      if {$macro in $macros} {
         lappend pins $iterm
         lassign [$iterm getAvgXY] found pin_x pin_y
         set x [expr {$x + $pin_x}]
