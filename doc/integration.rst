@@ -130,43 +130,56 @@ the routed block, on the final layout with the views' parasitics, at the
 same corner. It runs in the functional and the shift mode, and leaves
 ``scan_en`` free in shift on both sides, so that its arcs are compared too.
 Both sides time the ports from and to the edge at ``clk``, with 20 ps of
-slew on every input and the sign-off load of 5 fF on every output. At each
-pin the check compares, for rising and falling data, the required time of
-an input and the arrival at an output. It fails on a port or arc that
-either side lacks, and on a difference over 4 ps.
+slew on every input and the sign-off load of 5 fF on every output. The flat
+side runs in OpenROAD, the timer of sign-off, which reads the layout from
+the final DEF. At each pin the check compares, for rising and falling data,
+the required time of an input and the arrival at an output. It fails on a
+port or arc that either side lacks, and on a difference over the tolerance
+that it computes for each model.
 
-The tolerance covers the interpolation of the model's tables. The setup and
-hold tables have points at 20 ps on both axes, so they need none. The
-clock-to-output tables have no point at 5 fF, so that load falls between
-two points (mostly 1.44 or 2.88 fF and 5.76 or 11.52 fF). The error of
-linear interpolation there is at most half the product of the distances to
-those points times the table's second derivative. With the largest second
-derivative that the table shows on either side, the check found this bound
-at 3.1 ps at SS for Release 1.0. With 0 ps of slew and 0.04 fF of load,
-where the bound is zero, that model still differed from flat timing by up
-to 1.0 ps at SS. ``make model-zero``, which ``make views`` runs after the
-model check, repeats that measurement on every layout. At SS the bound and
-the zero-load difference added up to 3.81 ps on the Release 1.2 layout and
-to 4.24 ps on the Release 1.4 layout. On the Release 2.0 layout the bound
-is 3.40 ps and the zero-load difference 0.62 ps, a sum of 4.02 ps, so the
-tolerance of 4 ps is 0.02 ps under what a right model may differ by. A
-tolerance under that sum can only fail a right model, never pass a wrong
-one, so it stays, and the largest difference found is 0.92 ps (at FF). Both
-figures are measured on the final layout, at every corner, as below.
+The tolerance is the model's interpolation bound plus an allowance of
+2.5 ps for the model's own difference from flat timing. The setup and hold
+tables have points at 20 ps on both axes, so they need no interpolation.
+The clock-to-output tables have no point at 5 fF, so that load falls
+between two points (mostly 1.44 or 2.88 fF and 5.76 or 11.52 fF). The error
+of linear interpolation there is at most half the product of the distances
+to those points times the table's second derivative. The check takes the
+largest second derivative that a table shows on either side of the point,
+and the largest bound over all tables of the model.
 
-=======  ========================  ========================  ========================
-corner   largest difference (ps)   interpolation bound (ps)  zero-load difference (ps)
-=======  ========================  ========================  ========================
-SS       0.79                      3.40                      0.62
-TT       0.86                      1.84                      0.47
-FF       0.92                      1.37                      0.33
-=======  ========================  ========================  ========================
+The allowance covers what is left where the bound is zero. At 0 ps of slew
+and 0.04 fF of load the tables are read at their first points, and
+``make model-zero``, which ``make views`` runs after the model check,
+compares the model with flat timing there at every corner and fails on a
+difference over the allowance. On the Release 2.0 layout the largest such
+difference is 1.77 ps, at the hold arc of ``probe_data[3]`` at SS, and the
+allowance keeps 0.73 ps above it. With the flat side in the router's own
+timer, which also writes the models, it was 1.0 ps on Release 1.0 and
+0.62 ps on Release 2.0.
 
-Both modes gave the same differences. ``make model-check-cases`` runs the
-check on edited copies of the SS model and requires it to fail with the
-messages that each case names. One case asks for the data at ``bdict_valid``
-25 ps earlier in its setup arc, which the check finds as a difference of
--24.99 ps. The other leaves out the hold arc of ``result_ready``.
+Up to Release 2.0 the tolerance was a fixed 4 ps. At SS the bound and the
+zero-load difference added up to 3.81 ps on the Release 1.2 layout, 4.24 ps
+on the Release 1.4 layout and 4.02 ps on the Release 2.0 layout, so the
+fixed figure could fail a right model. Because the bound is read from the
+model's own tables, a bent table widens the tolerance of every arc. A model
+whose arcs are offset shows at zero load, where the bound adds nothing.
+
+The figures below are from the Release 2.0 layout (commit a68b09f) with the
+flat side in OpenROAD, and both modes gave the same differences.
+
+=======  =======================  ========================  =========================  ==============
+corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
+=======  =======================  ========================  =========================  ==============
+SS       1.67                     3.40                      1.77                       5.90
+TT       0.92                     1.84                      0.92                       4.34
+FF       0.57                     1.37                      0.56                       3.87
+=======  =======================  ========================  =========================  ==============
+
+``make model-check-cases`` runs the check on edited copies of the SS model
+and requires it to fail with the messages that each case names. One case
+asks for the data at ``bdict_valid`` 25 ps earlier in its setup arc, which
+the check finds as a difference of -25.01 ps against its tolerance of
+5.90 ps. The other leaves out the hold arc of ``result_ready``.
 
 
 Integration test
@@ -178,44 +191,72 @@ Integration test
 its abstract and timing model, and the wrapper is timed in OpenROAD at SS
 and FF in the functional and the shift mode, with ``scan_en`` free in shift
 as in the model check. The block's clock reaches ``clk`` at the edge with
-20 ps of slew. The wrapper's registers have an ideal clock where the
-block's constraints put the outside registers: at the late arrival of the
-register that the budgets count from for setup, and at its early arrival
-for hold.
+20 ps of slew. The wrapper's registers have an ideal clock whose latency is
+the early and late arrival of the reference register, the register that
+the budgets count from. The timer treats them as registers on the chip's
+own tree: a wrapper register launches at the late latency for setup and at
+the early one for hold, and captures at the early latency for setup and at
+the late one for hold.
 
-Each port's slack in the wrapper must equal the block's own slack at that
-port plus the part of its budget that the wrapper's register and wire leave
-unused, within the 4 ps of the model check. The block's own slack comes
-from flat timing of the routed block with its own constraints at the same
-corner and mode, with the slew and load that the wrapper gives the pin. The
-unused part of a budget is the budget less the register's clock-to-output
-and the wire at an input, and less the register's setup or hold time and
-the wire at an output. The test also fails where a slack is negative.
+The block's own slack at each port comes from flat timing of the routed
+block with its own constraints at the same corner and mode, in OpenROAD as
+in sign-off, with the slew and load that the wrapper gives the pin. The
+arrival or required time at every pin must agree with the wrapper's within
+6 ps, the model check's largest tolerance on this layout (5.90 ps at SS)
+rounded up. The rest of the wrapper's slack is the part of the budget that
+the wrapper leaves unused. At an input this is the budget less the
+register's clock-to-output and the wire. At an output it is the budget less
+the register's setup or hold time and the wire, and also less the spread
+between the reference register's early and late arrival (37.8 ps at SS and
+23.2 ps at FF in the functional mode). The spread appears because sign-off
+counts an output budget from the reference register's arrival on the
+data's side, late for setup and early for hold, where the wrapper's
+register captures on the other side. The test also fails where a slack is
+negative.
 
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +450.0 at ``bdict_valid``                 +71.5 at ``result_data[193]``
-               (block +40.7, unused 409.3)               (block +79.8, unused -7.6)
-SS      shift  +9450.0 at ``bdict_valid``                +71.5 at ``result_data[193]``
-               (block +9040.7, unused 409.3)             (block +79.8, unused -7.6)
-FF      func   +669.4 at ``bdict_valid``                 +31.6 at ``result_data[193]``
-               (block +217.4, unused 452.0)              (block +19.7, unused 12.3)
-FF      shift  +9669.4 at ``bdict_valid``                +31.6 at ``result_data[193]``
-               (block +9217.4, unused 452.0)             (block +19.7, unused 12.3)
+SS      func   +450.3 at ``bdict_valid``                 +71.8 at ``result_data[193]``
+               (block +41.1, unused 409.3)               (block +98.5, unused -26.0)
+SS      shift  +9452.4 at ``bdict_valid``                +73.9 at ``result_data[193]``
+               (block +9043.1, unused 409.3)             (block +98.5, unused -24.0)
+FF      func   +669.6 at ``bdict_valid``                 +31.8 at ``result_data[193]``
+               (block +217.6, unused 452.0)              (block +34.3, unused -2.1)
+FF      shift  +9671.3 at ``bdict_valid``                +33.4 at ``result_data[193]``
+               (block +9219.2, unused 452.0)             (block +34.6, unused -0.8)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 1.09 ps at SS and 1.05 ps at FF. The minimum
-output delay of -30 ps in the budgets leaves 30 ps for the hold time of the
-chip's register, and ``result_data[193]`` kept +31.6 ps of hold at FF
+Every port agreed within 1.71 ps at SS and 0.56 ps at FF. In the shift mode
+the flat session took other registers as reference, whose late arrival is
+2.0 ps earlier at SS and 1.6 ps earlier at FF, and that gives the wrapper as
+much more hold at the outputs. The block's own
+hold at ``result_data[193]`` matches sign-off's output hold check there
+(+96.9 ps at SS and +31.8 ps at FF for rising data) within 0.8 ps, which
+the sign-off parasitics and the driving cell on ``clk`` account for.
+
+Until Release 2.0 the block's side ran in the router's timer, which reads
+the budgets' reference pin differently. It takes the reference register's
+arrival on the capture side, late for hold, and credits the clock tree
+that this register shares with the port's own register. At
+``result_data[193]`` at FF it took the late arrival of
+``u_lookup.u_rob.row[2].lane[2].stored_data[24]`` (191.9 ps) less a credit
+of 8.8 ps, where sign-off took the early arrival of its own reference
+register (169.4 ps), and so read +19.7 ps of block hold against sign-off's
++31.8 ps. The credit depends on which register lies nearest the mean
+arrival, so the split between block and unused budget moved from release
+to release. The wrapper's own slack moved only with the reference
+register's late arrival, by 0.3 ps at most.
+
+The minimum output delay of -30 ps in the budgets leaves 30 ps for the hold
+time of the chip's register, counted from the reference register's early
+arrival. ``result_data[193]`` kept +31.8 ps of hold at FF in the wrapper
 (Release 1.4: +30.0 ps at ``result_data[30]``, Release 1.1: +25.5 ps at
-``result_data[86]``). With a minimum output delay of 0 ps, the first
-closing run of Release 1.1 had left +2.0 ps there. A chip register that
-needs more than about 48 ps of hold and wire delay at FF, or that is
-clocked much later than the block's reference register, needs hold buffers
-on those outputs. At SS the wrapper's register and wire need 7.6 ps more
-than those 30 ps for falling data at ``result_data[193]``, which the
-block's own +79.8 ps covers.
+``result_data[86]``), where the register needs 8.9 ps. With a minimum
+output delay of 0 ps, the first closing run of Release 1.1 had left
++2.0 ps there. A chip register that needs more than about 40 ps of hold
+and wire delay at FF, or that is clocked later than the reference
+register's late arrival, needs hold buffers on those outputs.
 
 
 Clock

@@ -40,12 +40,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $corner_libs {
   read_liberty $lib
 }
-read_db $build_dir/final.odb
+# Sign-off's timer can't read the router's database, which has a newer
+# schema, so the layout comes from the final DEF as in sign-off.
+read_def $build_dir/final.def
 read_spef $views_dir/$design.spef
 
 # The mode's own constraints, without driving cells, read after the
 # parasitics as sign-off reads them. Budgets count from the registers' mean
 # arrival only once the tree is built.
+# Sign-off's timer counts a budget from the reference register's arrival on
+# the data's side (late for setup, early for hold). The router's timer takes
+# the other side less the tree that the reference register shares with the
+# port's own register, and so disagreed with sign-off by 12 ps at FF.
 set port_drivers 0
 if {$boundary eq "budget"} {
   set ::clock_tree_built 1
@@ -134,9 +140,14 @@ proc inside {values direction check edge} {
   expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}
 }
 
+# The model check allows its interpolation bound on top of the tolerance
+# that it is given.
 set check_name $::env(PORTS_CHECK)
 set other_name $::env(PORTS_SIDE)
 set tolerance $::env(PORTS_TOLERANCE)
+if {[dict exists $facts bound]} {
+  set tolerance [expr {$tolerance + [dict get $facts bound]}]
+}
 set problems {}
 set compared 0
 set worst_difference 0.0
@@ -158,11 +169,16 @@ foreach port [get_ports *] {
     continue
   }
   set theirs [dict get $other $name]
+
+  # A port has no arrival property in this timer, but its pin has. A pin held
+  # by case analysis still shows a slack here, which sign-off does not time.
+  set pin [sta::get_port_pin $port]
+  set held [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
   set ours {}
   foreach side {max min} {
     foreach edge {rise fall} {
-      dict set ours slack_${side}_$edge [get_property $port slack_${side}_$edge]
-      dict set ours arrival_${side}_$edge [get_property $port arrival_${side}_$edge]
+      dict set ours slack_${side}_$edge [get_property $pin slack_${side}_$edge]
+      dict set ours arrival_${side}_$edge [get_property $pin arrival_${side}_$edge]
     }
   }
   incr compared
@@ -171,7 +187,7 @@ foreach port [get_ports *] {
     foreach edge {rise fall} {
       set flat_slack [dict get $ours slack_${side}_$edge]
       set other_slack [dict get $theirs slack_${side}_$edge]
-      set flat_time [inside $ours $direction $check $edge]
+      set flat_time [expr {$held ? "" : [inside $ours $direction $check $edge]}]
       set other_time [inside $theirs $direction $check $edge]
       if {$flat_time eq "" && $other_time eq ""} {
         continue
@@ -213,10 +229,10 @@ foreach name [dict keys $other] {
 close $report
 
 # Summary
-set summary [format "%s %s %s: %d ports, largest difference %+.2f ps (%s), tolerance %.1f ps" \
+set summary [format "%s %s %s: %d ports, largest difference %+.2f ps (%s), tolerance %.2f ps" \
   $check_name $corner $mode $compared $worst_difference $worst_name $tolerance]
 if {[dict exists $facts bound]} {
-  append summary [format ", interpolation bound %.2f ps" [dict get $facts bound]]
+  append summary [format " (interpolation bound %.2f ps, allowance %.2f ps)" [dict get $facts bound] $::env(PORTS_TOLERANCE)]
 }
 if {$boundary eq "budget"} {
   foreach check {setup hold} {

@@ -10,10 +10,14 @@ INTEGRATION_CORNERS = ss ff
 BLOCK_MODES = func shift
 
 # Comparison point (ps and fF): the slew at every input, clk too, and the load
-# on every output. The tolerance is derived in doc/integration.rst.
+# on every output. The model check allows each model's own interpolation bound
+# plus the allowance (ps) for what the model differs by where interpolation
+# adds nothing, and the integration test a fixed tolerance (ps). Both are
+# derived in doc/integration.rst.
 MODEL_CHECK_SLEW = 20
 MODEL_CHECK_LOAD = 5
-MODEL_TOLERANCE = 4
+MODEL_ZERO_ALLOWANCE = 2.5
+INTEGRATION_TOLERANCE = 6
 
 # The wrapper's registers, the wire on each of its port nets (fF) and the
 # slew of its clocks (ps)
@@ -23,9 +27,11 @@ INTEGRATION_CLOCK_SLEW = 20
 
 VIEWS_TIMING_SCRIPTS = scripts/flat_ports.tcl scripts/block_timing.tcl scripts/block_wrapper.py
 MODEL_CHECK_VIEWS = $(FLOW_DIR)/views_ff.stamp
-# Each session takes seconds, so one that runs ten minutes has hung.
-FLAT_PORTS = timeout 600 $(FLOW_PIN) $(PNR_RUN) scripts/flat_ports.tcl
+# Flat timing runs in sign-off's timer, because the router's timer reads the
+# budgets' reference pins differently. A session takes about two minutes, so
+# one that runs ten minutes has hung.
 BLOCK_SESSION = timeout 600 $(FLOW_PIN) $(OPENROAD) -no_init -no_splash -exit
+FLAT_PORTS = $(BLOCK_SESSION) scripts/flat_ports.tcl
 
 # $(call flat_clock,CORNER,MODE,BOUNDARY,SLEW,PREFIX): the block's clock
 # facts at a corner and mode, which the session of the model takes over
@@ -36,10 +42,10 @@ flat_clock = { PORTS_CORNER=$(1) PORTS_MODE=$(2) PORTS_BOUNDARY=$(3) PORTS_CLOCK
 model_session = { $(3) PORTS_CLOCK=$(2).clock PORTS_OTHER=$(2).pins \
   $(BLOCK_SESSION) $(1) > $(2).model.log 2>&1 || { grep -v '^ ' $(2).model.log | tail -5; false; }; }
 
-# $(call flat_compare,CORNER,MODE,BOUNDARY,CHECK,SIDE,PREFIX): flat timing of
-# the same ports, compared pin by pin, and the summary line
+# $(call flat_compare,CORNER,MODE,BOUNDARY,CHECK,SIDE,PREFIX,TOLERANCE): flat
+# timing of the same ports, compared pin by pin, and the summary line
 flat_compare = { PORTS_CORNER=$(1) PORTS_MODE=$(2) PORTS_BOUNDARY=$(3) PORTS_CHECK=$(4) PORTS_SIDE=$(5) \
-  PORTS_OTHER=$(6).pins PORTS_REPORT=$(6).txt PORTS_TOLERANCE=$(MODEL_TOLERANCE) $(FLAT_PORTS) > $(6).log 2>&1; \
+  PORTS_OTHER=$(6).pins PORTS_REPORT=$(6).txt PORTS_TOLERANCE=$(7) $(FLAT_PORTS) > $(6).log 2>&1; \
   status=$$?; grep -E '^$(4)(:| )' $(6).log; \
   [ $$status -eq 0 ] || grep -q '^$(4) ' $(6).log || grep -v '^ ' $(6).log | tail -5; \
   [ $$status -eq 0 ]; }
@@ -49,7 +55,7 @@ model_check = rm -f $(4).*; \
   $(call flat_clock,$(1),$(2),clock,$(MODEL_CHECK_SLEW),$(4)) && \
   $(call model_session,scripts/model_check.tcl,$(4),PORTS_MODE=$(2) MODEL_LIB=$(3) PORTS_SLEW=$(MODEL_CHECK_SLEW) \
     PORTS_LOAD=$(MODEL_CHECK_LOAD) PORTS_NETLIST=$(MODEL_CHECK_DIR)/troyes_mje_ports.v) && \
-  $(call flat_compare,$(1),$(2),clock,model-check,model,$(4))
+  $(call flat_compare,$(1),$(2),clock,model-check,model,$(4),$(MODEL_ZERO_ALLOWANCE))
 
 # $(call integration,CORNER,MODE,PREFIX)
 integration = rm -f $(3).*; \
@@ -58,7 +64,7 @@ integration = rm -f $(3).*; \
     MODEL_LIB=$(VIEWS_DIR)/troyes_mje_$(1).lib PORTS_NETLIST=$(INTEGRATION_DIR)/troyes_mje_wrapper.v \
     WRAPPER_REGISTER=$(INTEGRATION_REGISTER) WRAPPER_WIRE=$(INTEGRATION_WIRE) \
     WRAPPER_CLOCK_SLEW=$(INTEGRATION_CLOCK_SLEW)) && \
-  $(call flat_compare,$(1),$(2),budget,integration,wrapper,$(3))
+  $(call flat_compare,$(1),$(2),budget,integration,wrapper,$(3),$(INTEGRATION_TOLERANCE))
 
 $(MODEL_CHECK_DIR)/troyes_mje_ports.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
 	@mkdir -p $(MODEL_CHECK_DIR)
@@ -81,8 +87,8 @@ model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/
 # Zero-load difference
 # At 0 ps of slew and 0.04 fF of load the model's tables are read at their
 # first points, where interpolation adds nothing, so what is left is the
-# model's own difference from flat timing. With the interpolation bound that
-# the model check prints, it sets MODEL_TOLERANCE.
+# model's own difference from flat timing. It must stay within
+# MODEL_ZERO_ALLOWANCE, which the model check adds to its bound.
 MODEL_ZERO_DIR = $(FLOW_DIR)/model_zero
 model-zero: MODEL_CHECK_SLEW = 0
 model-zero: MODEL_CHECK_LOAD = 0.04
