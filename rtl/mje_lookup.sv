@@ -179,7 +179,6 @@ module mje_lookup
     mje_sram_256x64 u_ram (
       .clk         (clk),
       .rst         (rst),
-      .scan_en     (scan_en),
       .ce          (grant | write),
       .we          (write),
       .addr        (write ? map_wr_word : queue_head[7:0]),
@@ -291,7 +290,6 @@ module mje_lookup
     mje_sram_256x64 u_ram (
       .clk         (clk),
       .rst         (rst),
-      .scan_en     (scan_en),
       .ce          (grant | write),
       .we          (write),
       .addr        (write ? pay_wr_index[10:3] : queue_head[7:0]),

@@ -153,7 +153,6 @@ module mje_merge (
     mje_sram_128x64 u_ram (
       .clk         (clk),
       .rst         (rst),
-      .scan_en     (scan_en),
       .re          (build_ram_re),
       .raddr       (build_ram_raddr),
       .rdata       (build_ram_rdata[64*half +: 64]),
@@ -175,7 +174,6 @@ module mje_merge (
     mje_sram_128x64 u_ram (
       .clk         (clk),
       .rst         (rst),
-      .scan_en     (scan_en),
       .re          (probe_ram_re),
       .raddr       (probe_ram_raddr),
       .rdata       (probe_ram_rdata[64*half +: 64]),

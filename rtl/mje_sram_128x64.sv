@@ -5,7 +5,6 @@
 module mje_sram_128x64 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic        re,
   input  logic [6:0]  raddr,
@@ -45,18 +44,18 @@ module mje_sram_128x64 (
   assign macro_waddr = bist_sel ? bist_addr[6:0] : waddr;
   assign macro_wdata = bist_sel ? {64{bist_data}} : wdata;
 
-  // port clocks
+  // port clocks, with no test enable as the macro holds no scan state
   mje_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (macro_re),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (read_clk)
   );
 
   mje_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (macro_we),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (write_clk)
   );
 

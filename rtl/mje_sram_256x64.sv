@@ -6,7 +6,6 @@
 module mje_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic        ce,
   input  logic        we,
@@ -41,10 +40,12 @@ module mje_sram_256x64 (
 
   // Without an edge the macro keeps its last read word, where an edge with
   // the enable low leaves it unknown, so no reader can tell the two apart.
+  // The macro holds no scan state, so the gate has no test enable and shift
+  // does not clock the memories.
   mje_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (macro_ce),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (macro_clk)
   );
 
