@@ -293,9 +293,21 @@ proc tree_nets_above {register} {
 }
 
 # Macro taps
-# Each channel's macro clock gates hang on a buffer of their own between
-# their clock inputs. Its input climbs the tree from the launching register nearest the
-# pins until the macros lead every launching register by the offset at FF.
+# Each channel's macro clock gates hang on a buffer of their own. Its input
+# climbs the tree from the launching register nearest the gates until the
+# macros lead every launching register by the offset at FF. The tap stands
+# beside the driver of the tree net that feeds it, so that the tree net gains
+# a short stub and one pin. The tap's own net carries the wire to the
+# channel, and the tree stays balanced however high the tap climbs.
+proc move_tap {tap net} {
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  set driver [[driver_of $net] getInst]
+  set box [$driver getBBox]
+  $tap setLocation [$box xMax] [$box yMin]
+}
+
 set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
 set tap_nets {}
 foreach {wall pairs} $walls {
@@ -327,10 +339,6 @@ foreach {wall pairs} $walls {
     foreach iterm $pins {
       $iterm connect $net
     }
-    set group [$block findGroup $name]
-    if {$group ne "NULL"} {
-      $group addInst $tap
-    }
     lappend tap_nets $net
 
     set nearest ""
@@ -348,9 +356,7 @@ foreach {wall pairs} $walls {
     }
 
     foreach candidate [lrange [tree_nets_above $nearest] 1 end] {
-      set input [$tap findITerm A]
-      $input disconnect
-      $input connect $candidate
+      move_tap $tap $candidate
       estimate_parasitics -placement
       lassign [tap_offset $net fast] macro_latency launch_latency offset
       if {$offset >= $macro_tap_offset + $macro_tap_spare} {
@@ -412,8 +418,7 @@ foreach net $tap_nets {
     continue
   }
   set candidate [[[$upper getInst] findITerm A] getNet]
-  $input disconnect
-  $input connect $candidate
+  move_tap [$input getInst] $candidate
   puts [format "%s moved up to %s after repair (was %.1f ps ahead)" [$net getName] [$candidate getName] $offset]
   incr climbed
 }

@@ -11,14 +11,16 @@ global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
 # Macro clock gates
-# Each gate goes beside the clock pin that it drives, just off the macro's
-# halo in the channel, so that the gated net is a short stub. Detailed
+# Each gate takes the faster cell and goes beside the clock pin that it
+# drives, just off the macro's halo in the channel, so that the gated net is a short stub. Detailed
 # placement then takes it to the nearest free site.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $memory_gate_cell]
 set gates_placed 0
 foreach iterm [macro_clock_pins] {
   set gate [macro_clock_gate $iterm]
+  $gate swapMaster $gate_master
   set macro [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set width [[$gate getMaster] getWidth]

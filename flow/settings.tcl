@@ -273,13 +273,16 @@ set late_clock_registers {u_lookup.u_rob.rows*}
 set late_clock_buffer BUFx4_ASAP7_75t_SL
 
 # Macro clock taps
-# Each channel's macros hang on one buffer at the channel's mouth, fed from
-# the tree net that puts them at least macro_tap_offset (ps, FF) ahead of
-# every register that drives their inputs. The search climbs the tree from a
-# register in the channel, one level a step.
+# Each channel's macro clock gates hang on one buffer at the channel's mouth,
+# fed from the tree net that puts the macros at least macro_tap_offset (ps,
+# FF) ahead of every register that drives their inputs. The search climbs
+# the tree from a register in the channel, one level a step. Synthesis gives
+# each gate an ICGx2 LVT, which takes about 85 ps at SS into the pin's 25 fF.
+# The SLVT x4 takes about 45, so the tap need not climb as far.
 set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 set macro_tap_offset 25
 set macro_tap_spare 3
+set memory_gate_cell ICGx4_ASAP7_75t_SL
 
 # Scan links
 # A scan flop's QN needs about 1.5 fF at FF before its fall meets the next
