@@ -601,7 +601,11 @@ shift    10 ns     ``scan_en`` = 1                   scan chains from ``scan_in`
 =======  ========  ================================  =================================================
 
 The collar select changes at speed when a packet starts BIST, so it is timed
-in func and held only in mbist.
+in func and held only in mbist. From Release 2.1 the same die is also
+signed off as the 800 MHz part, with func and mbist at 1.25 ns. The
+constraints take the period from one variable, ``clock_grade`` (1000 by
+default, 800 in that part's sign-off configuration), so both parts read the
+same files.
 
 
 Floorplan
@@ -2027,6 +2031,222 @@ is in the source (commit 82728a1), and is frozen there. Timing needs no
 RTL change, so the reference and cycle models change only for
 ``REVISION``, and the locked benches pass unchanged. The closing run is one
 ``make signoff`` of this plan from a clean checkout.
+
+
+Power recovery
+--------------
+
+Release 2.1 is Release 2.0 with its memories clocked only in the cycles
+that use them. Ports, pins, outline and behaviour stay those of Release 2.0
+cycle for cycle (probe latency 8 edges, peak 8, sustained 6.79, merge 0.999,
+MBIST 2,566 cycles), and ``REVISION`` reads 0x0000_0201. The grade's power
+on the sustained workload at TT must come down from 159.3 mW to at most
+125 mW, with every other target of Release 2.0 held. The same die is also
+signed off as the 800 MHz part, at 1.25 ns, so that one layout serves both.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from sign-off's power report of Release 2.0 (the
+``power`` check of the closing build of a68b09f), split by
+``scripts/power_split.py``. The power check adds a fixed 4 mW for each
+256x64 macro and 3 mW for each 128x64 to what the macros' Liberty states,
+and that fixed part does not depend on the design.
+
+==============================  ========
+group                           mW
+==============================  ========
+total                           159.29
+memories, fixed count           76.00
+memories, their Liberty         67.38
+standard cells                  15.91
+of which registers              6.84
+of which clock network          4.59
+of which logic                  4.47
+leakage of everything           2.83
+==============================  ========
+
+The memories' Liberty charges 1.345 pJ on each rising and each falling
+edge at every clock pin, whatever the enable, so 2.69 mW a pin at 1 GHz.
+That is 64.6 mW for the 24 clock pins (``clk`` of each 256x64, ``rclk`` and
+``wclk`` of each 128x64). The rest of the 67.38 mW is leakage, 0.13 mW a
+macro. Over the 21,875 ns of the workload the enables are high far less
+often than that:
+
+=======================================  ==========  ===================
+memory                                   clock pin   enable high (share)
+=======================================  ==========  ===================
+code map banks (8 x 256x64)              ``clk``     0.296 to 0.314
+payload banks (8 x 256x64)               ``clk``     0.200 to 0.211
+build staging (2 x 128x64), read         ``rclk``    0.130
+build staging, write                     ``wclk``    0.100
+probe staging (2 x 128x64), read         ``rclk``    0.198
+probe staging, write                     ``wclk``    0.200
+=======================================  ==========  ===================
+
+Gating each pin by its enable leaves 2.69 mW times the duty: about 6.6 mW
+for the map banks, 4.5 for the payload banks and 3.4 for the staging
+memories, 14.5 mW against 64.6, a saving of about 50 mW. The standard
+cells are only a tenth of the total, and by unit (registers, clock gates
+and memory wrappers carry their unit's name, the rest of the logic does
+not) the largest shares are the clock tree (4.45 mW), the unnamed logic
+and buffers (4.29), the merge unit's registers (2.28) and the bank
+wrappers (2.38 for the 16 banks).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin gets a clock gate of its own in the SRAM wrapper,
+behind ``mje_clock_gate``. Its enable is the macro's own enable after the
+collar's multiplexer, so the gate follows the pin that the macro samples,
+in both functional and BIST operation.
+
+================  ==================================  ===========================================
+memory            gate                                enable
+================  ==================================  ===========================================
+256x64            ``u_ram.u_clock_gate``              ``macro_ce``: grant or write, or BIST read
+                                                      or write
+128x64, read      ``u_ram.u_read_gate``               ``macro_re``: staging read, or BIST read
+                                                      below address 128
+128x64, write     ``u_ram.u_write_gate``              ``macro_we``: staging write, or BIST write
+                                                      below address 128
+================  ==================================  ===========================================
+
+What a memory does without an edge. The kit's Verilog view of the 256x64
+acts only on a rising ``clk``: with ``ce_in`` high it writes and loads
+``rd_out``, with ``ce_in`` low it drives ``rd_out`` unknown and writes
+nothing. The project's models of both memories do the same on each port's
+clock. With no edge at all, nothing changes and ``rd_out`` keeps the last
+word read. So a gated cycle writes what an ungated one writes (nothing),
+and after a gated cycle the read data is the previous word where it used to
+be unknown. Every reader takes the read data only in the cycle after an
+enabled read (the map buffer's ``read_valid``, the payload result's read
+flag, the staging readers' landing flags, the collar's ``check_pending``),
+so no value that the design uses changes. A value held from an earlier
+read is one of the values that "unknown" already allowed, so the locked
+benches, which passed with unknown read data in those cycles, see the same
+results. An assertion bound into both memory models fails any edge at a
+clock pin whose enable was low before the edge, in every bench run, gate
+simulation and mutant, and a sign-off fault plants an open gate to show
+that it fails.
+
+BIST and scan. In BIST the collar's multiplexer drives the enables from the
+test bus, so each March C- operation opens the gate in exactly the cycle
+that used the macro before, and the sequence still takes 2,566 cycles. The
+128x64 collars keep their enables low while address bit 7 is set, so those
+cycles are gated too. The macros hold no scan state, so the gates get no
+test enable (``test_enable`` tied low). In shift a macro is then clocked
+only when the shifted enable happens to be high, where it used to see every
+edge. Either way shift leaves the memory contents undefined, as it did
+before. In capture the gates follow the enables, as in functional
+operation.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must meet the gate's own setup check at its clock pin,
+which lies ahead of the macro pin by the gate's delay. The budget line of
+the cycle table becomes:
+
+================================================  ======================================  ==========  ======
+path class                                        arithmetic (ps)                         lead        budget
+================================================  ======================================  ==========  ======
+register to memory gate enable                    1,000 - 35 - 53 - 70 - gate lead        150 to 240  602
+register to memory input (grant, collar)          1,000 - 35 - 55 - 70 - macro lead       40 to 150   690
+memory output to register (entry select)          1,000 - 35 - 240 + macro lead - 20      40 to 150   745
+================================================  ======================================  ==========  ======
+
+The gate lead is the macro's lead over its launching registers plus the
+gate's own delay, and 53 ps is the gating setup of the cell at SS. The
+enable cones are the grant and write terms, 17 to 19 gates deep, about
+500 ps at SS, so they meet the 602 ps with about 100 ps to spare. In trial 1
+the enables' worst setup was +94.7 ps at SS (payload bank 2, from the
+reorder buffer's head), against +81.5 ps for the same class's macro pins in
+Release 2.0.
+
+Placement. A script finds each gate by query, from the net of each memory
+clock pin, and puts it in the channel beside that pin, just off the macro's
+halo, before detailed placement (``flow/place_global.tcl``). The gate's
+output is then a stub of about 1 um, and the gate belongs to the channel's
+fence, as every cell on a macro pin does. The gates take the SLVT ICGx4 in
+place of synthesis's LVT ICGx2, because the gate now lies between the tree
+and the macro: into a macro clock pin of 25 fF the ICGx2 takes about 85 ps
+at SS and 37 at FF, and the ICGx4 about 45 and 20.
+
+Clock tree. The macros are still clocked early for their hold, at least
+25 ps ahead of every register that drives them at FF. The gates' clock pins
+leave the tree before clock tree synthesis, as the macro pins did, and each
+channel's gates hang on one tap buffer. The tap climbs the register tree
+from the launching register nearest the gates until the macros behind the
+gates lead by the offset. With the gate's delay added, the taps climb
+higher than at Release 2.0, up to the root for the staging memories. Trial
+1 left the tap in the channel's mouth, and a tap that climbs to a trunk net
+drags that net's wire across the die: the branch that fed the staging taps
+arrived 35 ps later than the rest, and register skew rose from 20 to 59 ps
+at FF. The tap therefore stands beside the driver of the tree net that
+feeds it, so that the tree net gains only a stub and one buffer input, and
+the tap's own net carries the wire to the channel. With that the skew came
+back to 27 ps at FF (trial 6).
+
+Hold at FF. At the gate's enable the data is launched by registers that
+are clocked after the gate's clock pin, so hold there has well over 100 ps.
+At the macro pins the rule of Release 1.0 holds: the macro clock leads its
+launching registers by at least 25 ps at FF, and hold repair covers the
+rest, as before.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+We add no register clock gating. The standard cells' 15.9 mW include
+4.6 mW of clock tree that drives 12,937 flops, 8,852 of them behind the 286
+clock gates of Release 1.0, and 6.8 mW of registers. Gating the remaining
+free-running registers would need new enables in the merge and decoder
+units, an RTL change with its own risk, for at most a few mW, where the
+memory gates alone bring the total well under the limit. SLVT cells stay
+where repair put them. At TT the standard cells leak about 0.25 mW in all,
+so swapping the SLVT cells back to LVT could return a fraction of a mW of
+leakage and some internal power, while it would cost the setup margin at
+SS that the repair keeps (30 ps on global routes, which covers what
+sign-off reads beyond the router's estimate).
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+Power about 159.3 - 50 = 109 mW at TT, with the gates' own power under
+0.1 mW. The drop analysis counts the fixed macro figure whatever the
+clock, so the drop barely moves, about 1.3% and 1.6% against 3%. The 24
+gates add 7.3 um2 (0.02 points of the core), and synthesis ties their test
+enables low. The outline stays 273.24 x 150.12 um, fixed from 56%
+utilization, and the own check holds the logic to 56%. The 800 MHz part is
+the same layout timed at 1.25 ns with the same constraints (the clock is
+chosen by one variable): each setup margin grows by 250 ps, hold and the
+port budgets in ps are unchanged, and its power is lower, since switching
+power scales with the clock.
+
+Routing reserve
+~~~~~~~~~~~~~~~
+
+The global router plans with three quarters of each layer's tracks (the
+routing adjustment of 0.25). Its overflow count is the number of tracks by
+which gcell edges exceed that planned capacity, and the "87 tracks over the
+router's reserve" of Release 2.0's run is that count after the router's
+extra passes, on 83 gcell edges of one area at the east end. Every one of
+those edges still had free tracks of the layer's full capacity ("all have
+free tracks", no edge short), 0.1% of the die was above what detailed
+routing can fill, and the detailed router then finished with no violation.
+So a count over the reserve means that the detailed router must use part of
+the quarter kept back there, which it did. The route stage runs the global
+router without leave to overflow, so it stops on any edge that lacks
+tracks of the full capacity, and detailed routing only starts where every
+edge has free tracks. The run record gives the count of each layout.
+
+RTL freeze and closing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of Release 2.1 differs from Release 2.0 in the gates of the SRAM
+wrappers and in ``REVISION``, and is frozen at commit 6b4792d. The closing
+run is one ``make signoff`` of this plan from a clean checkout, which signs
+off both parts on the one layout.
 
 
 Sizing
