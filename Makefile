@@ -155,7 +155,7 @@ GDS_FILES = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(
 GDS_ALLOW_EMPTY = fake.*
 KLAYOUT ?= klayout
 
-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_gates.png
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp flow/gds.py
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$@ GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
@@ -174,6 +174,13 @@ $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.stamp scripts/floorplan_picture.py
 	  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))" \
 	  $(KLAYOUT) -zz -r scripts/floorplan_picture.py > $(FLOW_DIR)/floorplan_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/floorplan_picture.log; rm -f $@; exit 1; }
+
+# Memory clock gates, their taps and the tree buffers that feed the taps
+$(FLOW_DIR)/clock_gates.png: $(FLOW_DIR)/final.stamp scripts/clock_gate_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))" \
+	  $(KLAYOUT) -zz -r scripts/clock_gate_picture.py > $(FLOW_DIR)/clock_gate_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/clock_gate_picture.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place_detail.stamp scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/placed.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
