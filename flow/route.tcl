@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 set_layout_rules
 
 # Global route
-# Without -allow_congestion the router stops on overflow, and so does the stage.
+# Without -allow_congestion the router stops where a gcell edge lacks tracks
+# of its full capacity, and so does the stage. Edges that only use part of
+# the quarter held in reserve are left to detailed routing.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -1,4 +1,4 @@
-// Integrated clock gate, test enable on scan_en
+// Integrated clock gate with a test enable
 module mje_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -40,8 +40,8 @@ module mje_sram_256x64 (
 
   // Without an edge the macro keeps its last read word, where an edge with
   // the enable low leaves it unknown, so no reader can tell the two apart.
-  // The macro holds no scan state, so the gate has no test enable and shift
-  // does not clock the memories.
+  // The macro holds no scan state, so the gate has no test enable, and in
+  // shift the macro sees an edge only when its shifted enable is high.
   mje_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (macro_ce),
