@@ -116,7 +116,13 @@ files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_revision.sv
 plusargs = ["+test=revision", "+test=bist_fail_read"]
 
 # Faults
-# An open gate changes no output, so only the macro clock check can see it.
+# An open gate changes no output, so only the memory clock check can see
+# it: one case holds the 256x64 banks' gates open, the other both port gates
+# of each 128x64 staging memory.
 [[fault]]
 patch = "tests/cases/macro_clock_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/regfile_clock_gates_open.patch"
 fails = "bench"
