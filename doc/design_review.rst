@@ -840,3 +840,103 @@ and four trial layouts and reviewed before the closing run.
      - The closing record gives the measurement, the trials and the
        closing run.
      - ``runs/closing_2_0.rst``
+
+
+Review of the power recovery
+----------------------------
+
+Release 2.1 changes the clock structure at the memory pins, so the plan's
+section Power recovery was reviewed afresh against the requirements, the
+interface specification, the integration notes and the locked testbenches.
+The review recomputed the power from the memories' Liberty and the
+workload's activity, followed every reader of the memories' read data
+through gated cycles, reset, BIST and scan, timed the gates' enables and
+the macro pins in short sessions of its own on the closing layout's
+sign-off parasitics, and read trial 1's and the closing layout's sign-off
+reports. It found two serious faults, R10-1 and R10-2, and seven minor
+ones. The section was written after trials 1 to 6 and reviewed during the
+rehearsal sign-off of trial 6, before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10-1
+     - The integration notes and the README still called Release 1.5 the
+       800 MHz part, gave Release 2.0's power, drop, leads and chain map,
+       placed the taps at the channels' mouths and named the macro pins
+       the earliest sinks (now the gates' clock pins, about 97 ps at SS).
+       Both parts read ``REVISION`` 0x0000_0201, so a host that told the
+       parts apart by that register can no longer do so.
+     - serious
+     - The plan lists the document changes, and the interface
+       specification says that ``REVISION`` names the release of the die,
+       not the part. The integration notes and the README are rewritten
+       from the closing run for both parts.
+     - ``doc/integration.rst``, README, closing run
+   * - R10-2
+     - The power and drop are workload figures. BIST enables every 256x64
+       in 2,560 of 2,566 cycles, so the memories' Liberty power in BIST is
+       about 48.4 mW against 14.5 mW, some 34 mW above the workload's
+       108.9 mW. The plan also said the drop counts a fixed macro figure
+       whatever the clock, while sign-off charges each macro its power in
+       the run (0.84% and 0.74% now).
+     - serious
+     - The plan and the integration notes give the BIST power (about
+       140 mW) and its drop (about Release 2.0's 1.3% and 1.6%) for
+       supply sizing, and the drop sentence is corrected.
+     - plan, section Power recovery; ``doc/integration.rst``
+   * - R10-3
+     - The plan said the gates add 0.02 points of utilization. The logic
+       went from 55.86% to 55.95%, 0.05 points under the limit, and trial
+       1 had failed at 56.15%.
+     - minor
+     - The plan gives the measured rise and the margin.
+     - utilization check in the closing run
+   * - R10-4
+     - Hold at FF fell from +14.8 to +10.8 ps and register skew rose from
+       20.4 to 27.4 ps at FF, which the plan did not say.
+     - minor
+     - The plan gives both, and the path.
+     - ``slack`` in the closing run
+   * - R10-5
+     - Gate delay (48 to 56 ps at SS, 24 to 29 at FF, not 45 and 20), gate
+       lead (96 to 175 ps, not 150 to 240) and the gates' power (0.104 mW)
+       were off.
+     - minor
+     - Corrected from the closing layout, budgets taken at the worst lead.
+     - ``make memory-gates`` on the closing run
+   * - R10-6
+     - Stale text: the 256x64 wrapper said shift does not clock the
+       memories, the clock gate's header named ``scan_en``, the testbench
+       notes said the check fails with ``scan_en`` high, and the route
+       stage said the router stops on any overflow.
+     - minor
+     - Each comment and note now says what the design and the router do.
+     - this review
+   * - R10-7
+     - The plan said every reader takes read data only after an enabled
+       read, but a staging reader's chunk 0 register loads the read data
+       on every cycle that the decision does not keep it.
+     - minor
+     - The plan names that register and why its value is never used (its
+       valid flag is low).
+     - locked benches, memory clock check
+   * - R10-8
+     - The plan cites trials 1 to 6, which had no record, and trial 1's
+       sign-off report is incomplete.
+     - minor
+     - The closing record gives every trial, and says that trial 1's run
+       lost its report to a full disk.
+     - ``runs/closing_2_1.rst``
+   * - R10-9
+     - The planted fault holds only the 256x64 gates open, so nothing shows
+       that the checks on the 128x64 read and write clocks can fail.
+     - minor
+     - A second fault holds both port gates of each 128x64 open.
+     - ``faults`` in the closing run

@@ -29,7 +29,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 1,000 MHz clock (800 MHz up to Release 1.5)
+     - 1,000 MHz clock, or 800 MHz for the 800 MHz part (the same die from
+       Release 2.1; Release 1.5 and earlier were 800 MHz only)
    * - ``rst_n``
      - in
      - 1
@@ -477,6 +478,9 @@ Reset).
 the die's layers, so a later metal-only change of the block brings its own
 value. Releases 2.0 and 2.1 behave at their ports exactly as Release 1.5
 does, cycle for cycle, and this register is how the host tells them apart.
+It names the release of the die, not the part: from Release 2.1 one die
+serves both the 1,000 MHz grade and the 800 MHz part, and both read
+0x0000_0201, so the host knows the part by the clock that it gives it.
 
 .. list-table::
    :header-rows: 1

@@ -2122,13 +2122,17 @@ and after a gated cycle the read data is the previous word where it used to
 be unknown. Every reader takes the read data only in the cycle after an
 enabled read (the map buffer's ``read_valid``, the payload result's read
 flag, the staging readers' landing flags, the collar's ``check_pending``),
-so no value that the design uses changes. A value held from an earlier
-read is one of the values that "unknown" already allowed, so the locked
-benches, which passed with unknown read data in those cycles, see the same
-results. An assertion bound into both memory models fails any edge at a
+so no value that the design uses changes. One register does load in such
+cycles: a staging reader's chunk 0 register takes the read data on every
+cycle that the decision does not keep it, read or not, but its valid flag is
+low in those cycles, so the value is never compared. A value held from an
+earlier read is one of the values that "unknown" already allowed, so the
+locked benches, which passed with unknown read data in those cycles, see the
+same results. An assertion bound into both memory models fails any edge at a
 clock pin whose enable was low before the edge, in every bench run, gate
-simulation and mutant, and a sign-off fault plants an open gate to show
-that it fails.
+simulation and mutant. Two sign-off faults plant open gates, one in the
+256x64 banks and one at both ports of the 128x64 memories, to show that it
+fails.
 
 BIST and scan. In BIST the collar's multiplexer drives the enables from the
 test bus, so each March C- operation opens the gate in exactly the cycle
@@ -2146,23 +2150,22 @@ Timing of the gates
 
 A gate's enable must meet the gate's own setup check at its clock pin,
 which lies ahead of the macro pin by the gate's delay. The budget line of
-the cycle table becomes:
+the cycle table becomes (leads as measured on the closing layout at SS):
 
 ================================================  ======================================  ==========  ======
 path class                                        arithmetic (ps)                         lead        budget
 ================================================  ======================================  ==========  ======
-register to memory gate enable                    1,000 - 35 - 53 - 70 - gate lead        150 to 240  602
-register to memory input (grant, collar)          1,000 - 35 - 55 - 70 - macro lead       40 to 150   690
-memory output to register (entry select)          1,000 - 35 - 240 + macro lead - 20      40 to 150   745
+register to memory gate enable                    1,000 - 35 - 53 - 70 - gate lead        96 to 175   667
+register to memory input (grant, collar)          1,000 - 35 - 55 - 70 - macro lead       48 to 121   719
+memory output to register (entry select)          1,000 - 35 - 240 + macro lead - 20      48 to 121   753
 ================================================  ======================================  ==========  ======
 
 The gate lead is the macro's lead over its launching registers plus the
-gate's own delay, and 53 ps is the gating setup of the cell at SS. The
-enable cones are the grant and write terms, 17 to 19 gates deep, about
-500 ps at SS, so they meet the 602 ps with about 100 ps to spare. In trial 1
-the enables' worst setup was +94.7 ps at SS (payload bank 2, from the
-reorder buffer's head), against +81.5 ps for the same class's macro pins in
-Release 2.0.
+gate's own delay, and 53 ps is the gating setup of the cell at SS. Each
+budget is taken at the worst lead. The enable cones are the grant and write
+terms, 17 to 19 gates deep, about 500 ps at SS. On the closing layout the
+enables' worst setup is +110.2 ps at SS (payload bank 3) and the macro
+inputs' +98.2 ps, against +81.5 ps for the macro pins in Release 2.0.
 
 Placement. A script finds each gate by query, from the net of each memory
 clock pin, and puts it in the channel beside that pin, just off the macro's
@@ -2170,8 +2173,8 @@ halo, before detailed placement (``flow/place_global.tcl``). The gate's
 output is then a stub of about 1 um, and the gate belongs to the channel's
 fence, as every cell on a macro pin does. The gates take the SLVT ICGx4 in
 place of synthesis's LVT ICGx2, because the gate now lies between the tree
-and the macro: into a macro clock pin of 25 fF the ICGx2 takes about 85 ps
-at SS and 37 at FF, and the ICGx4 about 45 and 20.
+and the macro: into a macro clock pin of 25 fF the ICGx2 took 85 ps at SS
+and 37 at FF (trial 1), and the ICGx4 takes 48 to 56 and 24 to 29.
 
 Clock tree. The macros are still clocked early for their hold, at least
 25 ps ahead of every register that drives them at FF. The gates' clock pins
@@ -2186,13 +2189,21 @@ arrived 35 ps later than the rest, and register skew rose from 20 to 59 ps
 at FF. The tap therefore stands beside the driver of the tree net that
 feeds it, so that the tree net gains only a stub and one buffer input, and
 the tap's own net carries the wire to the channel. With that the skew came
-back to 27 ps at FF (trial 6).
+back to 27.4 ps at FF (trial 6), against 20.4 ps in Release 2.0, where the
+taps stood lower in the tree. The leads at FF are 33.2 to 79.4 ps, the
+largest for the staging memories, whose taps hang on the root.
 
 Hold at FF. At the gate's enable the data is launched by registers that
-are clocked after the gate's clock pin, so hold there has well over 100 ps.
-At the macro pins the rule of Release 1.0 holds: the macro clock leads its
-launching registers by at least 25 ps at FF, and hold repair covers the
-rest, as before.
+are clocked after the gate's clock pin, so hold there has +162.9 ps or
+more. At the macro pins the rule of Release 1.0 holds: the macro clock
+leads its launching registers by at least 25 ps at FF, and hold repair
+covers the rest, as before (+35.7 ps or more). The block's worst hold at FF
+is +10.8 ps, an input path from ``probe_data`` into the configuration
+input's skid register, 0.8 ps over the 10 ps that Release 2.0 kept as its
+floor and 4.0 ps under Release 2.0's +14.8. The input paths' hold counts from
+the registers' mean arrival, and the wider register skew puts this skid
+register 13 ps after the register that sign-off takes for the mean. The
+flow's own timing of the final layout reads +12.8 ps of hold at FF.
 
 Standard cells
 ~~~~~~~~~~~~~~
@@ -2212,11 +2223,20 @@ sign-off reads beyond the router's estimate).
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-Power about 159.3 - 50 = 109 mW at TT, with the gates' own power under
-0.1 mW. The drop analysis counts the fixed macro figure whatever the
-clock, so the drop barely moves, about 1.3% and 1.6% against 3%. The 24
-gates add 7.3 um2 (0.02 points of the core), and synthesis ties their test
-enables low. The outline stays 273.24 x 150.12 um, fixed from 56%
+Power about 159.3 - 50 = 109 mW at TT on the workload, with the gates'
+own power about 0.1 mW. The drop analysis charges each macro its power in
+the run (Liberty and the fixed figure), so the drop falls with the power,
+to about 0.8% on each rail against 3%. BIST is another matter: March C-
+enables every 256x64 in 2,560 of its 2,566 cycles and each 128x64 port in
+about a quarter, so the memories' Liberty power in BIST is about 16 x 2.69
++ 8 x 2.69 x 0.25 = 48.4 mW against 14.5 mW in the workload, and the block
+draws about 34 mW more than the workload figure, some 140 mW. Its drop
+returns to about Release 2.0's, 1.3% and 1.6%, still within 3%. Chip
+integration sizes the supply for the BIST figure. The 24 gates add 7.3 um2
+(0.02 points of the core), and synthesis ties their test enables low. The
+layout moved more than that: the logic reads 55.95% against 55.86% at
+Release 2.0 (+0.09 points), 0.05 points (about 20 um2) under the limit, so
+the own check on the closing layout decides. The outline stays 273.24 x 150.12 um, fixed from 56%
 utilization, and the own check holds the logic to 56%. The 800 MHz part is
 the same layout timed at 1.25 ns with the same constraints (the clock is
 chosen by one variable): each setup margin grows by 250 ps, hold and the
@@ -2244,9 +2264,17 @@ RTL freeze and closing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of Release 2.1 differs from Release 2.0 in the gates of the SRAM
-wrappers and in ``REVISION``, and is frozen at commit 6b4792d. The closing
-run is one ``make signoff`` of this plan from a clean checkout, which signs
-off both parts on the one layout.
+wrappers and in ``REVISION``, and is frozen at commit 6b4792d (later
+commits change two of its comments only). The closing run is one ``make
+signoff`` of this plan from a clean checkout, which signs off both parts on
+the one layout.
+
+Both parts read ``REVISION`` 0x0000_0201, which names the release of the
+die, not the part: the host tells the parts apart by the clock that it
+gives them. With this release the 800 MHz part is built from Release 2.1,
+not Release 1.5, so the interface specification, the integration notes and
+the README name Release 2.1 for both parts, with its figures, its chain map
+and the BIST power above.
 
 
 Sizing
