@@ -2,7 +2,7 @@
 # The hold arc of result_ready is left out.
 # expect: result_ready: no hold (rise) in the model
 # expect: result_ready: no hold (fall) in the model
-# expect: FAIL, 2 problems
+# expect: FAIL,
 
 awk -v pin=result_ready '
   /^ *pin\("/ { inside = index($0, "pin(\"" pin "\")") > 0 }

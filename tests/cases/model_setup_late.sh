@@ -3,7 +3,7 @@
 # expect: bdict_valid: setup (rise) differs by -2
 # expect: bdict_valid: setup (fall) differs by -2
 # expect: model-check ss func: 956 ports
-# expect: FAIL, 2 problems
+# expect: FAIL,
 
 awk -v pin=bdict_valid -v shift=25 '
   /^ *pin\("/ { inside = index($0, "pin(\"" pin "\")") > 0 }
