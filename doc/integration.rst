@@ -2,7 +2,8 @@ Troyes-MJE integration
 ======================
 
 Troyes-MJE is handed to the chip as a hardened ASAP7 block of 273.24 x
-150.12 um with one clock, ``clk`` at 1,000 MHz (1.0 ns). Its ports are listed
+150.12 um with one clock, ``clk``. One die serves two parts: the 1,000 MHz
+grade (1.0 ns) and the 800 MHz part (1.25 ns). Its ports are listed
 in the interface specification, section Ports. All signal pins are on M4,
 the streams, clock, reset and scan on the west edge and the results on the
 east edge, and the supplies come in from above on M9.
@@ -13,19 +14,25 @@ of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
 both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 2.0, the final layout of its closing run
-(commit a68b09f, run ``closing_2_0``), unless a sentence names another
-release.
+this note belong to Release 2.1, the final layout of its closing run (run
+``closing_2_1``), unless a sentence names another release.
 
-Release 2.0 is the 1,000 MHz grade of the block. Its signal pins, outline,
-supply pins and straps are those of Releases 1.3, 1.4 and 1.5, so the
-chip's wiring to the block does not change. Everything inside the pins was
-laid out again, so the timing models, the chains and the clock arrivals are
-new. At its ports Release 2.0 differs from Release 1.5 only in the clock
-period and in the value of ``REVISION``, which reads 0x0000_0200 in place
-of 0x0000_0105 (interface specification, section Registers). Release 1.5
-(commit afd0208) stays the 800 MHz part, and its integration notes are
-those at that commit.
+Release 2.1 is Release 2.0 with each SRAM clock pin behind a clock gate of
+its own, so that a memory is clocked only in the cycles that use it. Its
+signal pins, outline, supply pins and straps are those of Releases 1.3 to
+2.0, so the chip's wiring to the block does not change. Everything inside
+the pins was laid out again, so the timing models, the chains and the clock
+arrivals are new. At its ports Release 2.1 behaves as Releases 1.5 and 2.0
+do, cycle for cycle, and ``REVISION`` reads 0x0000_0201 in both parts
+(interface specification, section Registers). The 800 MHz part is now built
+from Release 2.1 too, in place of Release 1.5, whose integration notes stay
+at commit afd0208.
+
+The two parts use the same views but for the constraints. The 1,000 MHz
+grade takes ``troyes_mje.sdc`` and the 800 MHz part ``troyes_mje_800.sdc``,
+which differ only in the period of ``clk`` in the functional mode. The
+timing models hold no period, and the port budgets keep their values in ps
+in both parts.
 
 
 Views
@@ -52,7 +59,9 @@ which is kept under version control in ``views``.
    * - ``troyes_mje.spef``
      - parasitics of the final layout, extracted with the kit's rules
    * - ``troyes_mje.sdc``
-     - the block's functional-mode constraints, as signed off
+     - the block's functional-mode constraints at 1.0 ns, as signed off
+   * - ``troyes_mje_800.sdc``
+     - the same at 1.25 ns, for the 800 MHz part
    * - ``troyes_mje.v``
      - final netlist, with the clock tree, repair buffers and scan chains
    * - ``troyes_mje.gds``
@@ -109,19 +118,19 @@ arrival, which the model does not carry.
 ======  =============  ===========
 corner  earliest (ps)  latest (ps)
 ======  =============  ===========
-SS      166            304
-TT      129            233
-FF      109            193
+SS      119            273
+TT      93             213
+FF      79             181
 ======  =============  ===========
 
 The figures are at 20 ps of slew on ``clk``. The mean arrival at the
 registers, from which the budgets count, is given in section Clock. The
 top's clock tree should reach ``clk`` so that the block's registers line up
 with its own. A tree that took the midpoint of the earliest and latest
-arrival as the block's insertion delay (235 ps at SS) would clock the
-block's registers about 44 ps later than its own at SS, because the
-earliest sinks are the macros' clock pins, which hang on early taps. The
-block closed hold at FF with +14.8 ps, so there is little room for a clock
+arrival as the block's insertion delay (196 ps at SS) would clock the
+block's registers about 75 ps later than its own at SS, because the
+earliest sinks are the memory clock gates, which hang on early taps. The
+block closed hold at FF with +10.8 ps, so there is little room for a clock
 that reaches the block's registers later than the registers that drive its
 inputs.
 
@@ -164,8 +173,8 @@ fixed figure could fail a right model. Because the bound is read from the
 model's own tables, a bent table widens the tolerance of every arc. A model
 whose arcs are offset shows at zero load, where the bound adds nothing.
 
-The figures below are from the Release 2.0 layout (commit a68b09f) with the
-flat side in OpenROAD, and both modes gave the same differences.
+On the Release 2.0 layout (commit a68b09f), with the flat side in
+OpenROAD, the check passed at every corner in both modes:
 
 =======  =======================  ========================  =========================  ==============
 corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
@@ -174,6 +183,32 @@ SS       1.67                     3.40                      1.77                
 TT       0.92                     1.84                      0.92                       4.34
 FF       0.57                     1.37                      0.56                       3.87
 =======  =======================  ========================  =========================  ==============
+
+On the Release 2.1 layout it fails at one arc, the setup of ``rst_n`` for
+falling data, in both modes and at every corner:
+
+=======  =======================  ========================  =========================  ==============
+corner   ``rst_n`` setup (ps)     interpolation bound (ps)  tolerance (ps)             largest other
+=======  =======================  ========================  =========================  ==============
+SS       -9.42                    2.83                      5.33                       4.73
+TT       -7.16                    1.82                      4.32                       0.74
+FF       -6.40                    1.35                      3.85                       0.96
+=======  =======================  ========================  =========================  ==============
+
+The model asks ``rst_n`` to arrive 9.42 ps earlier at SS than flat timing
+does. The model is written by the router's timer, and that timer puts
+68.6 ps on the OA331x1 in front of ``result_valid`` on ``rst_n``'s worst
+path, where sign-off's timer gives 59.1 ps for the same input slew (53 ps)
+and load (3.7 fF). Every other cell of the path agrees within 0.1 ps. The
+model is thus the more pessimistic side at this pin, and ``rst_n`` keeps
+151 ps of setup slack in sign-off, but the check stands as failed, with
+its figures in ``signoff/pending``. A model written by OpenROAD itself
+would share sign-off's timer, but its ``write_timing_model`` gives setup
+and hold as single values with no slew table, so we kept the router's
+model. The largest other difference, the hold
+of ``probe_valid`` for rising data at SS (4.73 ps, the model asking for
+less hold), is within its tolerance here and over the allowance in the
+zero-load run, where ``rst_n`` differs by 9.43 ps as well.
 
 ``make model-check-cases`` runs the check on edited copies of the SS model
 and requires it to fail with the messages that each case names. One case
@@ -202,7 +237,7 @@ The block's own slack at each port comes from flat timing of the routed
 block with its own constraints at the same corner and mode, in OpenROAD as
 in sign-off, with the slew and load that the wrapper gives the pin. The
 arrival or required time at every pin must agree with the wrapper's within
-6 ps, the model check's largest tolerance on this layout (5.90 ps at SS)
+6 ps, the model check's largest tolerance on the Release 2.0 layout (5.90 ps at SS)
 rounded up. The rest of the wrapper's slack is the part of the budget that
 the wrapper leaves unused. At an input this is the budget less the
 register's clock-to-output and the wire. At an output it is the budget less
@@ -217,23 +252,26 @@ negative.
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +450.3 at ``bdict_valid``                 +71.8 at ``result_data[193]``
-               (block +41.1, unused 409.3)               (block +98.5, unused -26.0)
-SS      shift  +9452.4 at ``bdict_valid``                +73.9 at ``result_data[193]``
-               (block +9043.1, unused 409.3)             (block +98.5, unused -24.0)
-FF      func   +669.6 at ``bdict_valid``                 +31.8 at ``result_data[193]``
-               (block +217.6, unused 452.0)              (block +34.3, unused -2.1)
-FF      shift  +9671.3 at ``bdict_valid``                +33.4 at ``result_data[193]``
-               (block +9219.2, unused 452.0)             (block +34.6, unused -0.8)
+SS      func   +466.2 at ``bdict_valid``                 +78.0 at ``bdict_ready``
+               (block +58.2, unused 408.2)               (block +104.4, unused -25.9)
+SS      shift  +9474.9 at ``bdict_valid``                +86.6 at ``bdict_ready``
+               (block +9066.9, unused 408.2)             (block +109.4, unused -22.3)
+FF      func   +682.3 at ``bdict_valid``                 +34.6 at ``result_data[283]``
+               (block +230.9, unused 451.6)              (block +37.4, unused -2.4)
+FF      shift  +9678.7 at ``scan_en``                    +38.7 at ``result_data[283]``
+               (block +5730.5, unused 3948.2)            (block +40.4, unused -1.3)
 ======  =====  ========================================  ========================================
 
-Every port agreed within 1.71 ps at SS and 0.56 ps at FF. In the shift mode
-the flat session took other registers as reference, whose late arrival is
-2.0 ps earlier at SS and 1.6 ps earlier at FF, and that gives the wrapper as
-much more hold at the outputs. The block's own
-hold at ``result_data[193]`` matches sign-off's output hold check there
-(+96.9 ps at SS and +31.8 ps at FF for rising data) within 0.8 ps, which
-the sign-off parasitics and the driving cell on ``clk`` account for.
+Every slack of the wrapper is positive, but the test fails at ``rst_n``,
+whose setup for falling data differs by 9.42 ps at SS and 6.40 ps at FF
+between the wrapper and flat timing, over the 6 ps tolerance. This is the
+arc of the model check's section: the model, from the router's timer, is
+the more pessimistic side (``signoff/pending``). Every other port agreed
+within the tolerance. In the shift mode the flat session took other
+registers as reference, which gives the wrapper a little more hold at the
+outputs. On the Release 2.0 layout every port had agreed within 1.71 ps at
+SS and 0.56 ps at FF, and the block's own hold at ``result_data[193]``
+matched sign-off's output hold check there within 0.8 ps.
 
 Until Release 2.0 the block's side ran in the router's timer, which reads
 the budgets' reference pin differently. It takes the reference register's
@@ -250,9 +288,10 @@ register's late arrival, by 0.3 ps at most.
 
 The minimum output delay of -30 ps in the budgets leaves 30 ps for the hold
 time of the chip's register, counted from the reference register's early
-arrival. ``result_data[193]`` kept +31.8 ps of hold at FF in the wrapper
-(Release 1.4: +30.0 ps at ``result_data[30]``, Release 1.1: +25.5 ps at
-``result_data[86]``), where the register needs 8.9 ps. With a minimum
+arrival. ``result_data[283]`` kept +34.6 ps of hold at FF in the wrapper
+(Release 2.0: +31.8 ps at ``result_data[193]``, Release 1.4: +30.0 ps at
+``result_data[30]``, Release 1.1: +25.5 ps at ``result_data[86]``), where
+the register needs about 9 ps. With a minimum
 output delay of 0 ps, the first closing run of Release 1.1 had left
 +2.0 ps there. A chip register that needs more than about 40 ps of hold
 and wire delay at FF, or that is clocked later than the reference
@@ -264,7 +303,9 @@ Clock
 
 ``clk`` enters on the west edge and drives one tree of SLVT buffers and
 clock gates to the 12,937 registers. The functional and BIST modes run it
-at 1.0 ns and the shift mode at 10 ns. The chip must time the block with a
+at 1.0 ns in the 1,000 MHz grade and at 1.25 ns in the 800 MHz part, and
+the shift mode at 10 ns in both. The arrivals below do not depend on the
+period. The chip must time the block with a
 propagated clock, as the section Timing models explains, and should
 balance its own registers against the mean arrival at the block's
 registers, from which the port budgets count. Sign-off measured the
@@ -275,29 +316,33 @@ slew.
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      278.7                     21.3
-TT      215.7                     14.3
-FF      180.9                     10.1
+SS      270.7                     15.6
+TT      206.9                     12.0
+FF      171.6                     10.3
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,177 registers on port paths, against a limit of 50 ps (5% of
-the period). The largest is the reorder buffer's row count, which has a
-late clock of its own. Over all registers the final layout's clock report
-gives 266.1 to 298.7 ps at SS and 169.4 to 189.8 ps at FF, and sign-off
-gives a clock slew of 28.7 ps at the registers at TT.
+of the 1,178 registers on port paths, against a limit of 50 ps (5% of
+the 1,000 MHz grade's period). The largest at SS is the reorder buffer's row
+count, which has a late clock of its own. Over all registers the final
+layout's clock report gives 254.2 to 286.1 ps at SS and 156.8 to 184.2 ps
+at FF, and sign-off gives a clock slew of 31.3 ps at the registers at TT.
 
-The macros are not on the register tree. The clock pins of each channel's
-two macros hang on a tap buffer of their own (``BUFx12f_ASAP7_75t_SL``) at
-the channel's mouth, on a net named after the channel, such as
-``channel_map_bank_0_1_clock``. The clock-tree stage connects the tap's
-input to the tree net that puts the macros at least 25 ps ahead of every
-register that drives their inputs at FF, which on its placement estimate
-gave leads of 28.8 to 56.8 ps. Clocking the macros early gives their inputs
-the hold time they need without a wall of hold buffers in the channels. In
-the final layout the macros lead those registers by 30.1 to 62.3 ps at FF
-and by 43.8 to 99.0 ps at SS. The taps are internal, and the chip sees only
-``clk``.
+The macros are not on the register tree. Each macro clock pin is driven
+by a clock gate of its own (``ICGx4_ASAP7_75t_SL``) beside it in the
+channel, enabled by the macro's own enable. The gates of each channel's
+two macros hang on a tap buffer (``BUFx12f_ASAP7_75t_SL``) on a net named
+after the channel, such as ``channel_map_bank_0_1_clock``. The clock-tree
+stage connects the tap's input to the tree net that puts the macros at
+least 25 ps ahead of every register that drives their inputs at FF, and
+places the tap beside that net's driver, so that the register tree keeps
+its balance. Clocking the macros early gives their inputs the hold time
+they need without a wall of hold buffers in the channels. In the final
+layout the macros lead those registers by 33.2 to 79.4 ps at FF and by
+47.6 to 121.0 ps at SS, the gates take 48 to 56 ps at SS, and the gates'
+clock pins are the block's earliest sinks (about 97 ps at SS for the
+staging memories, whose taps hang on the root). The gates and taps are
+internal, and the chip sees only ``clk``.
 
 
 Reset
@@ -343,7 +388,7 @@ The minimum external delay is 0 ps on every input. Every output holds its
 value for at least 30 ps past the mean arrival (a minimum output delay of
 -30 ps), which covers the hold time of a chip register such as
 ``DFFHQNx1_ASAP7_75t_L``. Sign-off read the least output hold at
-``result_data[193]``, +31.8 ps at FF. In the shift mode the streams keep
+``result_data[283]``, +35.4 ps at FF. In the shift mode the streams keep
 their budgets, which bind nothing at 10 ns. ``rst_n`` and the scan ports
 keep the budgets of the 800 MHz part, 500 ps at speed and 4 ns in shift,
 in place of a share of the shorter period. These budgets are our own
@@ -364,10 +409,22 @@ straps of the same width and pitch across them, and neither layer holds
 signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
-and FF models assume 0.63 and 0.77 V). Sign-off puts the block's power at
-159.3 mW in the workload run at TT, about 228 mA. Of this, 143.4 mW are the
-SRAM macros as their Liberty states them, 4.59 mW the clock network and
-2.83 mW leakage.
+and FF models assume 0.63 and 0.77 V). Sign-off puts the 1,000 MHz grade's
+power at 108.9 mW in the workload run at TT, about 156 mA. Of this, 76.0 mW
+is the specification's fixed count for the macros, 17.1 mW the macros as
+their Liberty states them, and 15.7 mW the standard cells (4.38 mW of it
+the clock network), with 2.83 mW of leakage in all.
+The 800 MHz part's workload run at 1.25 ns gives 102.9 mW (76.0, 14.2 and
+12.6 mW in the same split), since only the switching share follows the
+clock.
+
+The workload is not the block's heaviest case. March C- enables every
+256x64 memory in 2,560 of its 2,566 cycles and each 128x64 port in about a
+quarter of them, so in BIST the memories' Liberty power rises by about
+34 mW, to about 140 mW for the block at 1.0 ns (about 200 mA), and the drop
+returns to about Release 2.0's figures below. This is our own arithmetic
+from the memories' Liberty, not a sign-off run. Chip integration should
+size the supply for the BIST figure.
 
 The block was analysed for static drop on an assumed array of copper
 micro-bumps at 40 um pitch with 20 um pads. Every bump over the block is a
@@ -379,13 +436,14 @@ net along the chord that it covers.
 =======  ===============  ==================================================
 net      static drop      worst place
 =======  ===============  ==================================================
-``VDD``  1.34%, 9.35 mV   ``u_merge.staging_probe[0]`` macro, south-west
-``VSS``  1.58%, 11.1 mV   ``u_merge.staging_build[0]`` macro, north-west
+``VDD``  0.84%, 5.90 mV   clock buffer ``clkbuf_leaf_75_clk``, band, west
+``VSS``  0.74%, 5.18 mV   ``u_merge.staging_build[0]`` macro, north-west
 =======  ===============  ==================================================
 
-The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
-assumed array, on the workload run's activity and on the macros' power,
-which is an estimate. The phase of the real array against the block is not
+The limit is 3% of 0.7 V, or 21 mV, on each net. Release 2.0, whose
+memories drew their clock power on every edge, dropped 1.34% and 1.58%,
+about what BIST draws now. The drop rests on the assumed array, on the
+workload run's activity and on the macros' power, which is an estimate. The phase of the real array against the block is not
 known, and on the Release 1.0 layout a shift of half a pitch in x, y or
 both gave 1.14% to 2.54%. A
 chip whose bumps differ from this array, or that puts signal bumps over
@@ -397,7 +455,10 @@ Scan
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 shifted at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test
-enable of every clock gate, and it must be low in normal operation.
+enable of every register clock gate, and it must be low in normal
+operation. The memory clock gates have no test enable, because the memories
+hold no scan state, so in shift a memory sees an edge only when its
+shifted enable is high and its contents are undefined afterwards.
 
 ===============  =====  ==========================================
 port             width  use
@@ -428,8 +489,9 @@ dump as well as from a register read. For example, the line
 payload bank 0 reports in bit 8 and that its fail flag is flop 52 of
 chain 3.
 
-The chains were stitched afresh for Release 2.0, so the test program of
-each release must follow the map committed with it. Release 1.5's is
+The chains were stitched afresh for Release 2.1, and both parts use its
+map. The test program of each release must follow the map committed with
+it. Release 1.5's is
 ``views/troyes_mje_eco2.scan_chains.map`` at commit afd0208, and Release
 1.3's is ``views/troyes_mje_eco1.scan_chains.map`` at commit 324a44a.
 
@@ -440,14 +502,15 @@ Memory test
 
 The block tests its 20 memories itself with one March C- run, started and
 read back by configuration packets on the probe stream, so the test program
-needs only the functional ports and ``clk`` at 1,000 MHz. The packets and the
+needs only the functional ports and ``clk`` at the part's clock. The packets and the
 answers to expect are given in the memory test sequence, section Sequence,
 and the memory behind each ``BIST_FAIL`` bit in its section Fail flags. A
 run took 2,566 cycles from the start packet to done in the testbench, about
 2.6 us. It leaves every memory at zero and the map absent, so the payload
 table must be loaded and the map merged again before the next job. The BIST
-mode was signed off at 1.0 ns like the functional mode, and both closed
-setup at SS with +55.7 ps.
+mode was signed off with the functional mode, both closing setup at SS with
++67.3 ps at 1.0 ns and +317.3 ps at 1.25 ns. Each memory's clock gate opens
+in exactly the cycles in which March C- uses it.
 
 
 Checks
@@ -492,7 +555,8 @@ These figures rest on assumptions that the chip must confirm:
 
 * The SRAM macros have typical timing views only, which every corner uses
   with a 10% derate, so every path to or from a macro pin is an estimate.
-  Their power is what their Liberty states.
+  Their power is what their Liberty states, and the power in BIST is our
+  own arithmetic from it.
 * The bump array is assumed, and with it the static drop.
 * The budgets of ``rst_n`` and the scan ports, kept from the 800 MHz part,
   are our own choice.

@@ -1797,7 +1797,8 @@ whole 250 ps. ``rst_n`` and the scan ports keep their own budgets of the
 them does not change either.
 No pipeline stage is added on any path, since the locked benches hold every
 conflict-free beat to 8 edges. The sign-off configuration of the grade is
-``signoff/troyes_mje_1000.toml``, and the 800 MHz part stays Release 1.5.
+``signoff/troyes_mje_1000.toml``, and the 800 MHz part stayed Release 1.5
+until Release 2.1, which serves both parts (section Power recovery).
 
 Release 1.5 at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~

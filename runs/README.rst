@@ -5,7 +5,17 @@ One row per run that decided something. Setup slack is at SS with 5% OCV
 and 35 ps of uncertainty; before the clock tree it is taken with ideal
 clocks and placement parasitics. Overflow is the global router's count of
 congested cells (estimate after placement) or its overflow before detailed
-routing. DRC counts the kit deck's markers in sign-off.
+routing. From Release 2.0 on it is the number of tracks by which gcell
+edges exceed the capacity that the router plans with, three quarters of
+each layer's tracks, when detailed routing starts. "None short" means that
+every such edge still had free tracks of its full capacity, which the
+router requires before it hands over: the detailed router then uses part
+of the quarter held in reserve there, and each of these runs finished
+detailed routing with no violation. Release 2.0's rows give the count of
+the first global route (87 tracks on 83 edges in the closing run), which
+the repair's incremental route brought to 80 tracks on 79 edges before
+detailed routing. Release 2.1's rows give the count after the repair.
+DRC counts the kit deck's markers in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +401,69 @@ routing. DRC counts the kit deck's markers in sign-off.
      - 87 tracks over the router's reserve, none short
      - 0
      - core 41,019 um2, 55.86% without spares, 56.04% with
+   * - `closing_2_1`_ (trial 1)
+     - 05a35c3
+     - memory clock gates as synthesized (ICGx2 LVT, test enable on ``scan_en``), taps in the channels' mouths; sign-off without its report
+     - +59.3 / +59.3
+     - 0
+     - +13.1 at FF
+     - 32 tracks over the router's reserve, none short
+     - not run (flow's check 0)
+     - core 41,019 um2, 56.15% without spares (over 56%)
+   * - `closing_2_1`_ (trial 2)
+     - 05a35c3 with the SLVT ICGx4 (working build)
+     - gates swapped to the SLVT ICGx4; flow only
+     - +20.5 (flow)
+     - 0
+     - +13.9 at FF (flow)
+     - not read
+     - not run (flow's check 0)
+     - not read
+   * - `closing_2_1`_ (trial 3)
+     - 6b4792d with the SLVT ICGx4 (working build)
+     - test enables tied low; flow only
+     - +36.0 (flow)
+     - 0
+     - +15.1 at FF (flow)
+     - 148 tracks over the router's reserve, none short
+     - not run (flow's check 0)
+     - core 41,019 um2, 56.38% without spares (over 56%), register skew 58.8 ps at FF
+   * - `closing_2_1`_ (trial 4)
+     - 6b4792d with the gates on the tree nets (working build)
+     - no tap, gates on the tree nets; flow only
+     - -7.4 (flow)
+     - -11.3 (flow)
+     - +15.1 at FF (flow)
+     - 165 tracks over the router's reserve, none short
+     - not run (flow's check 0)
+     - core 41,019 um2, 56.60% without spares (over 56%), register skew 59.5 ps at FF
+   * - `closing_2_1`_ (trial 6)
+     - 44dd489
+     - tap beside the driver of its tree net; rehearsal sign-off of both parts
+     - +67.3 / +67.3
+     - 0
+     - +10.8 at FF
+     - 159 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.95% without spares
+   * - `closing_2_1`_
+     - b4b4a6b
+     - Release 2.1, GDS and views, SIGNOFF PASS for both parts from a clean checkout; views checks fail on one arc of ``rst_n``
+     - +67.3 / +67.3 (1.0 ns), +317.3 / +317.3 (1.25 ns)
+     - 0
+     - +10.8 at FF
+     - 159 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.95% without spares, 56.13% with
+   * - `closing_2_1`_ (release runs)
+     - b4b4a6b
+     - release run of each part on the closing build, SIGNOFF PASS
+     - +67.3 / +67.3 (1.0 ns), +317.3 / +317.3 (1.25 ns)
+     - 0
+     - +10.8 at FF
+     - 159 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.95% without spares, 56.13% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -405,3 +478,4 @@ routing. DRC counts the kit deck's markers in sign-off.
 .. _closing_1_4: closing_1_4.rst
 .. _eco2: eco2.rst
 .. _closing_2_0: closing_2_0.rst
+.. _closing_2_1: closing_2_1.rst

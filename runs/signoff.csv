@@ -25,18 +25,37 @@ troyes_mje_1000,bench_probe_latency_cycles,8
 troyes_mje_1000,bench_sustained_codes_per_cycle,6.794
 troyes_mje_1000,bench_workload_window_end_ns,9841.5
 troyes_mje_1000,bench_workload_window_start_ns,7486.5
-troyes_mje_1000,cell_area_um2,10462.5
+troyes_mje_1000,cell_area_um2,10500.6
 troyes_mje_1000,core_area_um2,41018.8
 troyes_mje_1000,die_area_um2,41018.8
 troyes_mje_1000,excepted_endpoints,0
 troyes_mje_1000,exceptions,3
-troyes_mje_1000,hold_slack_ns,0.01482
+troyes_mje_1000,hold_slack_ns,0.010786
 troyes_mje_1000,period_ns,1
-troyes_mje_1000,power_mw,159.289
-troyes_mje_1000,setup_slack_ns,0.055706
-troyes_mje_1000,synth_cells,54056
-troyes_mje_1000,timed_endpoints,84373
-troyes_mje_1000,wire_length_um,660891
+troyes_mje_1000,power_mw,108.855
+troyes_mje_1000,setup_slack_ns,0.067336
+troyes_mje_1000,synth_cells,53949
+troyes_mje_1000,timed_endpoints,84445
+troyes_mje_1000,wire_length_um,671868
+troyes_mje_800,bench_mbist_cycles,2566
+troyes_mje_800,bench_merge_entries_per_cycle,0.9993
+troyes_mje_800,bench_peak_codes_per_cycle,8
+troyes_mje_800,bench_probe_latency_cycles,8
+troyes_mje_800,bench_sustained_codes_per_cycle,6.794
+troyes_mje_800,bench_workload_window_end_ns,12301.9
+troyes_mje_800,bench_workload_window_start_ns,9358.1
+troyes_mje_800,cell_area_um2,10500.6
+troyes_mje_800,core_area_um2,41018.8
+troyes_mje_800,die_area_um2,41018.8
+troyes_mje_800,excepted_endpoints,0
+troyes_mje_800,exceptions,3
+troyes_mje_800,hold_slack_ns,0.010786
+troyes_mje_800,period_ns,1.25
+troyes_mje_800,power_mw,102.85
+troyes_mje_800,setup_slack_ns,0.317336
+troyes_mje_800,synth_cells,53949
+troyes_mje_800,timed_endpoints,84445
+troyes_mje_800,wire_length_um,671868
 troyes_mje_eco1,bench_mbist_cycles,2566
 troyes_mje_eco1,bench_merge_entries_per_cycle,0.9993
 troyes_mje_eco1,bench_peak_codes_per_cycle,8
