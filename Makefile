@@ -169,14 +169,14 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.stamp scripts/layout_picture.tcl
 	  || { tail -20 $(FLOW_DIR)/routed_picture.log; exit 1; }
 
 # Floorplan picture of the final layout: units in colour, no wires
-$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.stamp scripts/floorplan_picture.py
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.stamp scripts/floorplan_picture.py scripts/picture_layout.py
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))" \
 	  $(KLAYOUT) -zz -r scripts/floorplan_picture.py > $(FLOW_DIR)/floorplan_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/floorplan_picture.log; rm -f $@; exit 1; }
 
 # Memory clock gates, their taps and the tree buffers that feed the taps
-$(FLOW_DIR)/clock_gates.png: $(FLOW_DIR)/final.stamp scripts/clock_gate_picture.py
+$(FLOW_DIR)/clock_gates.png: $(FLOW_DIR)/final.stamp scripts/clock_gate_picture.py scripts/picture_layout.py
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %.lib %.lib.gz,$(FLOW_PLATFORM))" \
 	  $(KLAYOUT) -zz -r scripts/clock_gate_picture.py > $(FLOW_DIR)/clock_gate_picture.log 2>&1 \

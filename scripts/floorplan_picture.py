@@ -2,26 +2,14 @@
 
 import os
 import re
+import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-definition = os.environ["PICTURE_DEF"]
-output = os.environ["PICTURE_OUT"]
-lefs = os.environ["PICTURE_LEFS"].split()
-width_pixels = int(os.environ.get("PICTURE_PIXELS", "900"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_layout import Picture, die_of, settings
 
-# Cell sizes
-sizes = {}
-for path in lefs:
-    name = None
-    for line in open(path):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "MACRO":
-            name = words[1]
-        elif name and len(words) >= 4 and words[0] == "SIZE":
-            sizes[name] = (float(words[1]), float(words[3]))
-            name = None
+definition, output, sizes, width_pixels = settings()
 
 # Groups, first match wins
 # Only registers keep their unit's name after flat synthesis, so the other
@@ -45,26 +33,16 @@ macro_colours = [
 skipped = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 text = open(definition).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+units, die = die_of(text)
 
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("floorplan")
-layers = {}
-
-
-def layer(key):
-    if key not in layers:
-        layers[key] = layout.layer(len(layers) + 1, 0)
-    return layers[key]
+picture = Picture("floorplan")
 
 
 def box(x0, y0, x1, y1):
     return db.DBox(x0, y0, x1, y1)
 
 
-top.shapes(layer("die")).insert(box(*die))
+picture.shapes("die").insert(box(*die))
 
 # Cells and macros
 component = re.compile(r"^ *- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
@@ -84,16 +62,16 @@ for name, master, x, y, orientation in component.findall(section):
         for pattern, colour in macro_colours:
             if pattern.search(name):
                 key = "macro %06x" % colour
-        top.shapes(layer(key)).insert(shape)
-        top.shapes(layer("macro outline")).insert(shape)
+        picture.shapes(key).insert(shape)
+        picture.shapes("macro outline").insert(shape)
         continue
     for label, pattern, colour in groups:
         if pattern.search(name):
-            top.shapes(layer(label)).insert(shape)
+            picture.shapes(label).insert(shape)
             break
     # Spare cells are too small to see, so each gets a ring.
     if name.startswith("spare_"):
-        top.shapes(layer("spare ring")).insert(box(x0 - 2.5, y0 - 2.5, x0 + width + 2.5, y0 + height + 2.5))
+        picture.shapes("spare ring").insert(box(x0 - 2.5, y0 - 2.5, x0 + width + 2.5, y0 + height + 2.5))
 
 # Pins, drawn larger than they are so that the sides show
 pin = re.compile(r"^ *- (\S+) \+ NET \S+(?: \+ SPECIAL)? \+ DIRECTION \w+.*?\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M | re.S)
@@ -107,45 +85,17 @@ for entry in pin_section.split("\n    - ")[1:]:
     x = (int(match.group(6)) + (int(match.group(2)) + int(match.group(4))) / 2) / units
     y = (int(match.group(7)) + (int(match.group(3)) + int(match.group(5))) / 2) / units
     key = "pin result" if name.startswith("result_") else ("pin stream" if re.match(r"(bdict|pdict|probe)_", name) else "pin control")
-    top.shapes(layer(key)).insert(box(x - pin_size, y - pin_size / 2, x + pin_size, y + pin_size / 2))
+    picture.shapes(key).insert(box(x - pin_size, y - pin_size / 2, x + pin_size, y + pin_size / 2))
 
 # View
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.show_layout(layout, False)
-view.max_hier()
-
-
-def style(key, fill, frame=None, pattern=0, width=0):
-    properties = lay.LayerPropertiesNode()
-    properties.source = "%d/0@%d" % (layout.get_info(layers[key]).layer, index + 1)
-    properties.fill_color = fill
-    properties.frame_color = fill if frame is None else frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-
-
-view.clear_layers()
-style("die", 0xffffff, 0x000000, pattern=1, width=2)
-for label, pattern, colour in reversed(groups):
-    if label in layers:
-        style(label, colour)
-for key in sorted(layers):
+styles = [("die", 0xffffff, 0x000000, 1, 2)]
+styles += [(label, colour, None, 0, 0) for label, pattern, colour in reversed(groups)]
+for key in sorted(picture.layers):
     if key.startswith("macro ") and key != "macro outline":
         colour = int(key.split()[1], 16) if key != "macro other" else 0x909090
-        style(key, colour, 0x202020, pattern=0)
-style("macro outline", 0x202020, 0x202020, pattern=1, width=2)
-if "spare ring" in layers:
-    style("spare ring", 0xff00ff, 0xff00ff, pattern=1, width=2)
-for key, colour in (("pin stream", 0x000000), ("pin control", 0x7a5c00), ("pin result", 0x000000)):
-    if key in layers:
-        style(key, colour)
-
-margin = 4.0
-view.zoom_box(box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin))
-height_pixels = int(width_pixels * (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + 2 * margin))
-view.save_image(output, width_pixels, height_pixels)
-print("%s: %d x %d pixels, %d layers" % (output, width_pixels, height_pixels, len(layers)))
+        styles.append((key, colour, 0x202020, 0, 0))
+styles.append(("macro outline", 0x202020, 0x202020, 1, 2))
+styles.append(("spare ring", 0xff00ff, 0xff00ff, 1, 2))
+styles += [(key, colour, None, 0, 0) for key, colour in (("pin stream", 0x000000), ("pin control", 0x7a5c00), ("pin result", 0x000000))]
+height_pixels = picture.save(output, die, width_pixels, styles)
+print("%s: %d x %d pixels, %d layers" % (output, width_pixels, height_pixels, len(picture.layers)))

@@ -9,7 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+from clock_power import InputError, read_power
+
 GROUP_FIGURES = ("power_mw", "macro_power_mw", "sequential_power_mw", "clock_power_mw",
                  "combinational_power_mw", "leakage_power_mw", "workload_ns")
 INDEX = re.compile(r"\[\d+\]$")
@@ -26,10 +27,6 @@ MACRO_PORTS = {
 SPLIT_UNITS = ("u_lookup",)
 
 
-class InputError(Exception):
-    pass
-
-
 def read_figures(run):
     path = run / "report.json"
     if not path.is_file():
@@ -42,28 +39,8 @@ def read_figures(run):
 
 
 def read_instances(run):
-    path = run / "power" / "instances.tsv"
-    if not path.is_file():
-        raise InputError(f"{path}: no such file")
-    lines = path.read_text().splitlines()
-    if not lines:
-        raise InputError(f"{path}: empty")
-    header = lines[0].split("\t")
-    missing = [column for column in POWER_COLUMNS if column not in header]
-    if missing:
-        raise InputError(f"{path}: no column {', '.join(missing)}")
-    index = {column: header.index(column) for column in POWER_COLUMNS}
-    rows = []
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != len(header):
-            raise InputError(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
-        try:
-            watts = [float(fields[index[column]]) for column in POWER_COLUMNS[2:]]
-        except ValueError:
-            raise InputError(f"{path}:{number}: a power that is not a number: {line!r}") from None
-        rows.append((fields[index["instance"]], fields[index["cell"]], *watts))
-    return rows
+    table = read_power(run / "power" / "instances.tsv")
+    return [(instance, *values) for instance, values in table.items()]
 
 
 def read_activity(run):
