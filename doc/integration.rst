@@ -200,6 +200,10 @@ does. The model is written by the router's timer, and that timer puts
 68.6 ps on the OA331x1 in front of ``result_valid`` on ``rst_n``'s worst
 path, where sign-off's timer gives 59.1 ps for the same input slew (53 ps)
 and load (3.7 fF). Every other cell of the path agrees within 0.1 ps. The
+router's own delay report for that arc gives sign-off's table value
+(56.3 ps before the 5% derate), so the extra 9.6 ps comes from how its
+path timing treats this three-level OA gate, which we have not traced, and
+which its setting for tables alone did not remove. The
 model is thus the more pessimistic side at this pin, and ``rst_n`` keeps
 151 ps of setup slack in sign-off, but the check stands as failed, with
 its figures in ``signoff/pending``. A model written by OpenROAD itself
