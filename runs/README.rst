@@ -437,6 +437,15 @@ DRC counts the kit deck's markers in sign-off.
      - 165 tracks over the router's reserve, none short
      - not run (flow's check 0)
      - core 41,019 um2, 56.60% without spares (over 56%), register skew 59.5 ps at FF
+   * - `closing_2_1`_ (trial 5)
+     - 6b4792d with the SLVT ICGx4 (working build)
+     - trial 3 again in another folder; same final DEF
+     - (+36.0, flow)
+     - 0
+     - +15.1 at FF (flow)
+     - 148 tracks over the router's reserve, none short
+     - not run (flow's check 0)
+     - as trial 3
    * - `closing_2_1`_ (trial 6)
      - 44dd489
      - tap beside the driver of its tree net; rehearsal sign-off of both parts
@@ -446,6 +455,15 @@ DRC counts the kit deck's markers in sign-off.
      - 159 tracks over the router's reserve, none short
      - 0
      - core 41,019 um2, 55.95% without spares
+   * - `closing_2_1`_ (trial 7)
+     - 44dd489 with 50 rounds for the global router (working build)
+     - global route only, then stopped: same 167 tracks after six rounds, setting not kept
+     - 
+     - 
+     - 
+     - 167 tracks over the router's reserve, none short
+     - not run
+     - as trial 6
    * - `closing_2_1`_
      - b4b4a6b
      - Release 2.1, GDS and views, SIGNOFF PASS for both parts from a clean checkout; views checks fail on one arc of ``rst_n``
