@@ -305,7 +305,7 @@ export TYPICAL_LIBERTY
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc _800.sdc .v .gds $(VIEWS_CORNERS:%=_%.lib))
 
 views_layout_inputs = flow/views.tcl $(FLOW_COMMON) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_DIR)/final.odb
-views_ss_inputs = flow/views_timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(VIEWS_DIR)/troyes_mje.spef
+views_ss_inputs = flow/views_timing.tcl $(FLOW_COMMON) $(PNR_VIEWS_HOOK) $(FLOW_DIR)/final.odb $(VIEWS_DIR)/troyes_mje.spef
 views_tt_inputs = $(views_ss_inputs) $(TYPICAL_LIBERTY)
 views_ff_inputs = $(views_ss_inputs) $(FAST_LIBERTY)
 

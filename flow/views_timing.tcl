@@ -59,4 +59,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable_port]
 read_spef $views_dir/$design.spef
 
+# Timer settings of the router's own that the model needs to agree with
+# sign-off
+if {[info exists ::env(PNR_VIEWS_HOOK)]} {
+  source $::env(PNR_VIEWS_HOOK)
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

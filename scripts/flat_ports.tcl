@@ -53,6 +53,9 @@ read_spef $views_dir/$design.spef
 # the other side less the tree that the reference register shares with the
 # port's own register, and so disagreed with sign-off by 12 ps at FF.
 set port_drivers 0
+if {[info exists ::env(PORTS_GRADE)]} {
+  set clock_grade $::env(PORTS_GRADE)
+}
 if {$boundary eq "budget"} {
   set ::clock_tree_built 1
 }
@@ -229,8 +232,12 @@ foreach name [dict keys $other] {
 close $report
 
 # Summary
-set summary [format "%s %s %s: %d ports, largest difference %+.2f ps (%s), tolerance %.2f ps" \
-  $check_name $corner $mode $compared $worst_difference $worst_name $tolerance]
+set part {}
+if {[info exists ::env(PORTS_GRADE)]} {
+  set part "$::env(PORTS_GRADE) "
+}
+set summary [format "%s %s%s %s: %d ports, largest difference %+.2f ps (%s), tolerance %.2f ps" \
+  $check_name $part $corner $mode $compared $worst_difference $worst_name $tolerance]
 if {[dict exists $facts bound]} {
   append summary [format " (interpolation bound %.2f ps, allowance %.2f ps)" [dict get $facts bound] $::env(PORTS_TOLERANCE)]
 }

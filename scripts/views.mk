@@ -9,6 +9,11 @@ MODEL_CHECK_CORNERS = ss tt ff
 INTEGRATION_CORNERS = ss ff
 BLOCK_MODES = func shift
 
+# Both parts share the views, and the flat side takes each part's clock from
+# PORTS_GRADE. The parts run side by side, each in a shell of its own, and
+# each part's failures are collected in a file of its own.
+VIEWS_GRADES = 1000 800
+
 # Comparison point (ps and fF): the slew at every input, clk too, and the load
 # on every output. The model check allows each model's own interpolation bound
 # plus the allowance (ps) for what the model differs by where interpolation
@@ -75,14 +80,19 @@ $(MODEL_CHECK_DIR)/troyes_mje_ports.v: $(FLOW_DIR)/views_layout.stamp scripts/bl
 # timing of the routed block with the views' parasitics, at each corner and
 # mode. Each pair runs even where an earlier one failed.
 model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
-	@failed=""; \
-	for corner in $(MODEL_CHECK_CORNERS); do \
-	  for mode in $(BLOCK_MODES); do \
-	    { $(call model_check,$$corner,$$mode,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_CHECK_DIR)/$${corner}_$$mode); } \
-	      || failed="$$failed $$corner/$$mode"; \
-	  done; \
+	@rm -f $(MODEL_CHECK_DIR)/failed_*; \
+	for grade in $(VIEWS_GRADES); do \
+	  ( export PORTS_GRADE=$$grade; \
+	    for corner in $(MODEL_CHECK_CORNERS); do \
+	      for mode in $(BLOCK_MODES); do \
+	        { $(call model_check,$$corner,$$mode,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_CHECK_DIR)/$${grade}_$${corner}_$$mode); } \
+	          || echo "$$grade/$$corner/$$mode" >> $(MODEL_CHECK_DIR)/failed_$$grade; \
+	      done; \
+	    done ) & \
 	done; \
-	if [ -n "$$failed" ]; then echo "model-check failed:$$failed"; exit 1; fi
+	wait; \
+	failed=$$(cat $(MODEL_CHECK_DIR)/failed_* 2> /dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "model-check failed: $$failed"; exit 1; fi
 
 # Zero-load difference
 # At 0 ps of slew and 0.04 fF of load the model's tables are read at their
@@ -94,12 +104,17 @@ model-zero: MODEL_CHECK_SLEW = 0
 model-zero: MODEL_CHECK_LOAD = 0.04
 model-zero: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
 	@mkdir -p $(MODEL_ZERO_DIR)
-	@failed=""; \
-	for corner in $(MODEL_CHECK_CORNERS); do \
-	  { $(call model_check,$$corner,func,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_ZERO_DIR)/$$corner); } \
-	    || failed="$$failed $$corner"; \
+	@rm -f $(MODEL_ZERO_DIR)/failed_*; \
+	for grade in $(VIEWS_GRADES); do \
+	  ( export PORTS_GRADE=$$grade; \
+	    for corner in $(MODEL_CHECK_CORNERS); do \
+	      { $(call model_check,$$corner,func,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_ZERO_DIR)/$${grade}_$$corner); } \
+	        || echo "$$grade/$$corner" >> $(MODEL_ZERO_DIR)/failed_$$grade; \
+	    done ) & \
 	done; \
-	if [ -n "$$failed" ]; then echo "model-zero failed:$$failed"; exit 1; fi
+	wait; \
+	failed=$$(cat $(MODEL_ZERO_DIR)/failed_* 2> /dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "model-zero failed: $$failed"; exit 1; fi
 
 # Each case edits a copy of the slow model, and the check must fail on it in
 # the functional mode with the messages that the case names.
@@ -135,10 +150,16 @@ $(INTEGRATION_DIR)/troyes_mje_wrapper.v: $(FLOW_DIR)/views_layout.stamp scripts/
 	  --register $(INTEGRATION_REGISTER) --out $@
 
 integration: $(MODEL_CHECK_VIEWS) $(INTEGRATION_DIR)/troyes_mje_wrapper.v scripts/integration.tcl $(VIEWS_TIMING_SCRIPTS)
-	@failed=""; \
-	for corner in $(INTEGRATION_CORNERS); do \
-	  for mode in $(BLOCK_MODES); do \
-	    { $(call integration,$$corner,$$mode,$(INTEGRATION_DIR)/$${corner}_$$mode); } || failed="$$failed $$corner/$$mode"; \
-	  done; \
+	@rm -f $(INTEGRATION_DIR)/failed_*; \
+	for grade in $(VIEWS_GRADES); do \
+	  ( export PORTS_GRADE=$$grade; \
+	    for corner in $(INTEGRATION_CORNERS); do \
+	      for mode in $(BLOCK_MODES); do \
+	        { $(call integration,$$corner,$$mode,$(INTEGRATION_DIR)/$${grade}_$${corner}_$$mode); } \
+	          || echo "$$grade/$$corner/$$mode" >> $(INTEGRATION_DIR)/failed_$$grade; \
+	      done; \
+	    done ) & \
 	done; \
-	if [ -n "$$failed" ]; then echo "integration failed:$$failed"; exit 1; fi
+	wait; \
+	failed=$$(cat $(INTEGRATION_DIR)/failed_* 2> /dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "integration failed: $$failed"; exit 1; fi
