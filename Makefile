@@ -395,3 +395,22 @@ memory-gates:
 	    || { tail -5 $(GATE_RUN)/memory_gates/$$check.log; exit 1; }; \
 	  tail -1 $(GATE_RUN)/memory_gates/$$check.log; \
 	done
+
+# Power and drop during memory BIST, for each part on the final layout.
+# Each part's own configuration names the mbist run and its window, and
+# scripts/bist_power.py reads the report. Outside CI and make signoff.
+BIST_POWER_PARTS = 1000 800
+BIST_POWER_PIN ?= taskset -c 8-13
+.PHONY: bist-power
+bist-power:
+	@failed=""; \
+	for part in $(BIST_POWER_PARTS); do \
+	  start=$$(date +%s); \
+	  rm -f $(SIGNOFF_OUT)/bist_$$part/report.json; \
+	  $(BIST_POWER_PIN) $(SIGNOFF) run signoff/troyes_mje_$${part}_bist.toml -D flow_dir=$(FLOW_DIR) \
+	    --only power,ir --out $(SIGNOFF_OUT)/bist_$$part; \
+	  echo "bist_$$part: $$(( $$(date +%s) - start )) s"; \
+	  python3 scripts/bist_power.py --run $(SIGNOFF_OUT)/bist_$$part --config signoff/troyes_mje_$${part}_bist.toml \
+	    --limits signoff/troyes_mje_$$part.limits.toml || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make bist-power failed:$$failed"; exit 1; fi
