@@ -184,35 +184,34 @@ TT       0.92                     1.84                      0.92                
 FF       0.57                     1.37                      0.56                       3.87
 =======  =======================  ========================  =========================  ==============
 
-On the Release 2.1 layout it fails at one arc, the setup of ``rst_n`` for
-falling data, in both modes and at every corner:
+The check runs for both parts. The model is the same file for both, and
+the flat side differs only in its clock period, so the two parts give the
+same differences. On the Release 2.1 layout, which Release 2.2 keeps, it
+passes at every corner in both modes of both parts, and so does the
+zero-load run (``make model-check model-zero``, 2026-12-26, views of commit
+5faf9e9 on the final layout of commit b4b4a6b):
 
 =======  =======================  ========================  =========================  ==============
-corner   ``rst_n`` setup (ps)     interpolation bound (ps)  tolerance (ps)             largest other
+corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
 =======  =======================  ========================  =========================  ==============
-SS       -9.42                    2.83                      5.33                       4.73
-TT       -7.16                    1.82                      4.32                       0.74
-FF       -6.40                    1.35                      3.85                       0.96
+SS       0.44                     2.83                      0.45                       5.33
+TT       0.39                     1.82                      0.42                       4.32
+FF       0.42                     1.35                      0.39                       3.85
 =======  =======================  ========================  =========================  ==============
 
-The model asks ``rst_n`` to arrive 9.42 ps earlier at SS than flat timing
-does. The model is written by the router's timer, and that timer puts
-68.6 ps on the OA331x1 in front of ``result_valid`` on ``rst_n``'s worst
-path, where sign-off's timer gives 59.1 ps for the same input slew (53 ps)
-and load (3.7 fF). Every other cell of the path agrees within 0.1 ps. The
-router's own delay report for that arc gives sign-off's table value
-(56.3 ps before the 5% derate), so the extra 9.6 ps comes from how its
-path timing treats this three-level OA gate, which we have not traced, and
-which its setting for tables alone did not remove. The
-model is thus the more pessimistic side at this pin, and ``rst_n`` keeps
-151 ps of setup slack in sign-off, but the check stands as failed, with
-its figures in ``signoff/pending``. A model written by OpenROAD itself
-would share sign-off's timer, but its ``write_timing_model`` gives setup
-and hold as single values with no slew table, so we kept the router's
-model. The largest other difference, the hold
-of ``probe_valid`` for rising data at SS (4.73 ps, the model asking for
-less hold), is within its tolerance here and over the allowance in the
-zero-load run, where ``rst_n`` differs by 9.43 ps as well.
+Release 2.1's model failed at one arc. It asked ``rst_n`` for 9.42 ps more
+setup at SS than flat timing (7.16 ps at TT, 6.40 ps at FF), and in the
+zero-load run ``probe_valid`` for 4.73 ps more hold at SS. In both cases
+the model was the pessimistic side. The cause was one default of the
+router's timer, which writes the model. It times the inputs of a gate that
+carry one signal as switching together, where sign-off's timer takes them
+one at a time. ``rst_n`` reaches A1, A2 and A3 of the OA331x1 in front of
+``result_valid``, and the router added 8.8 ps for their joint fall. On
+``probe_valid``'s shortest path it made an AO32x1 4.6 ps faster for the
+same reason. The model's session now sets the router to time such inputs
+one at a time (the views hook, described with the tools), and every stage
+of both paths then agrees with sign-off's timer within 0.1 ps. The trace
+is in the runs record of Release 2.2.
 
 ``make model-check-cases`` runs the check on edited copies of the SS model
 and requires it to fail with the messages that each case names. One case
@@ -266,14 +265,15 @@ FF      shift  +9678.7 at ``scan_en``                    +38.7 at ``result_data[
                (block +5730.5, unused 3948.2)            (block +40.4, unused -1.3)
 ======  =====  ========================================  ========================================
 
-Every slack of the wrapper is positive, but the test fails at ``rst_n``,
-whose setup for falling data differs by 9.42 ps at SS and 6.40 ps at FF
-between the wrapper and flat timing, over the 6 ps tolerance. This is the
-arc of the model check's section: the model, from the router's timer, is
-the more pessimistic side (``signoff/pending``). Every other port agreed
-within the tolerance. In the shift mode the flat session took other
-registers as reference, which gives the wrapper a little more hold at the
-outputs. On the Release 2.0 layout every port had agreed within 1.71 ps at
+Every port agreed with flat timing within 0.85 ps at SS (the hold of
+``result_data[424]``) and 0.46 ps at FF. The 800 MHz part gives the same
+hold slacks and differences, and 250 ps more setup slack at every port in
+the functional mode (``bdict_valid`` +716.2 ps at SS and +932.3 ps at FF).
+In the shift mode the flat session took other registers as reference,
+which gives the wrapper a little more hold at the outputs. On Release
+2.1's views the test had failed at ``rst_n`` (setup for falling data 9.42 ps
+apart at SS and 6.40 ps at FF), from the model arc of the model check's
+section. On the Release 2.0 layout every port had agreed within 1.71 ps at
 SS and 0.56 ps at FF, and the block's own hold at ``result_data[193]``
 matched sign-off's output hold check there within 0.8 ps.
 
@@ -423,12 +423,27 @@ The 800 MHz part's workload run at 1.25 ns gives 102.9 mW (76.0, 14.2 and
 clock.
 
 The workload is not the block's heaviest case. March C- enables every
-256x64 memory in 2,560 of its 2,566 cycles and each 128x64 port in about a
-quarter of them, so in BIST the memories' Liberty power rises by about
-34 mW, to about 140 mW for the block at 1.0 ns (about 200 mA), and the drop
-returns to about Release 2.0's figures below. This is our own arithmetic
-from the memories' Liberty, not a sign-off run. Chip integration should
-size the supply for the BIST figure.
+256x64 memory in nearly every cycle of the BIST and each 128x64 port in a
+quarter of them, so the memories' own power is about three times the
+workload's. Sign-off's power and drop checks give the figures below over
+the BIST alone, at TT in the mbist mode, on the Release 2.1 layout that
+Release 2.2 keeps (``make bist-power``, which runs
+``signoff/troyes_mje_1000_bist.toml`` into ``build/signoff/bist_1000`` and
+``signoff/troyes_mje_800_bist.toml`` into ``build/signoff/bist_800``). The
+design plan, section Power recovery, gives the run and its window. Chip
+integration should size the supply for the BIST figure, 138.7 mW or about
+198 mA for the grade and 126.7 mW or about 181 mA for the part.
+
+=========================  ====================  ====================
+BIST at TT                 1,000 MHz grade       800 MHz part
+=========================  ====================  ====================
+power (mW)                 138.7                 126.7
+memories, fixed count      76.0                  76.0
+memories, their Liberty    51.2                  41.5
+standard cells             11.5                  9.3
+drop on ``VDD``            0.93%, 6.49 mV        0.85%, 5.96 mV
+drop on ``VSS``            0.90%, 6.28 mV        0.84%, 5.85 mV
+=========================  ====================  ====================
 
 The block was analysed for static drop on an assumed array of copper
 micro-bumps at 40 um pitch with 20 um pads. Every bump over the block is a
@@ -446,7 +461,7 @@ net      static drop      worst place
 
 The limit is 3% of 0.7 V, or 21 mV, on each net. Release 2.0, whose
 memories drew their clock power on every edge, dropped 1.34% and 1.58%,
-about what BIST draws now. The drop rests on the assumed array, on the
+more than BIST does now. The drop rests on the assumed array, on the
 workload run's activity and on the macros' power, which is an estimate. The phase of the real array against the block is not
 known, and on the Release 1.0 layout a shift of half a pitch in x, y or
 both gave 1.14% to 2.54%. A
@@ -559,8 +574,7 @@ These figures rest on assumptions that the chip must confirm:
 
 * The SRAM macros have typical timing views only, which every corner uses
   with a 10% derate, so every path to or from a macro pin is an estimate.
-  Their power is what their Liberty states, and the power in BIST is our
-  own arithmetic from it.
+  Their power is what their Liberty states, in the workload and in BIST.
 * The bump array is assumed, and with it the static drop.
 * The budgets of ``rst_n`` and the scan ports, kept from the 800 MHz part,
   are our own choice.

@@ -2202,9 +2202,11 @@ covers the rest, as before (+35.7 ps or more). The block's worst hold at FF
 is +10.8 ps, an input path from ``probe_data`` into the configuration
 input's skid register, 0.8 ps over the 10 ps that Release 2.0 kept as its
 floor and 4.0 ps under Release 2.0's +14.8. The input paths' hold counts from
-the registers' mean arrival, and the wider register skew puts this skid
-register 13 ps after the register that sign-off takes for the mean. The
-flow's own timing of the final layout reads +12.8 ps of hold at FF.
+the reference register that the budgets name, and the flow picks that
+register before it reads any wires, so its hold fix saw this path at
++15.5 ps and left it alone. The wider register skew plays no part in it
+(subsection Clock skew after the memory gates). The flow's own timing of the
+final layout reads +12.8 ps of hold at FF.
 
 Standard cells
 ~~~~~~~~~~~~~~
@@ -2227,13 +2229,7 @@ Expected figures
 Power about 159.3 - 50 = 109 mW at TT on the workload, with the gates'
 own power about 0.1 mW. The drop analysis charges each macro its power in
 the run (Liberty and the fixed figure), so the drop falls with the power,
-to about 0.8% on each rail against 3%. BIST is another matter: March C-
-enables every 256x64 in 2,560 of its 2,566 cycles and each 128x64 port in
-about a quarter, so the memories' Liberty power in BIST is about 16 x 2.69
-+ 8 x 2.69 x 0.25 = 48.4 mW against 14.5 mW in the workload, and the block
-draws about 34 mW more than the workload figure, some 140 mW. Its drop
-returns to about Release 2.0's, 1.3% and 1.6%, still within 3%. Chip
-integration sizes the supply for the BIST figure. The 24 gates add 7.3 um2
+to about 0.8% on each rail against 3%. The 24 gates add 7.3 um2
 (0.02 points of the core), and synthesis ties their test enables low. The
 layout moved more than that: the logic reads 55.95% against 55.86% at
 Release 2.0 (+0.09 points), 0.05 points (about 20 um2) under the limit, so
@@ -2243,6 +2239,45 @@ the same layout timed at 1.25 ns with the same constraints (the clock is
 chosen by one variable): each setup margin grows by 250 ps, hold and the
 port budgets in ps are unchanged, and its power is lower, since switching
 power scales with the clock.
+
+BIST draws more than the workload. March C- enables every 256x64 in
+nearly every cycle, where the workload enables a bank in 20 to 31% of its
+cycles, and each 128x64 port in a quarter of them. The memories' own power
+is then about three times the workload's, while the idle datapath takes less.
+We measured it with sign-off's power and drop checks on the Release 2.1
+layout, which Release 2.2 keeps (``make bist-power``, with
+``signoff/troyes_mje_1000_bist.toml`` into ``build/signoff/bist_1000`` and
+``signoff/troyes_mje_800_bist.toml`` into ``build/signoff/bist_800``).
+Each takes the main testbench's mbist run (``+test=mbist
++stuck_macro=payload_bank[5] +stuck_bit=17 +stuck_value=1``) in the mbist
+mode at TT. That run also loads and runs jobs around the BIST, so activity
+is counted only over edges 1,221 to 3,783, from the controller's start to
+done. The testbench prints no time for the BIST and the power check takes
+no run of the extra testbenches, so each configuration gives the window in
+ns, with edge N at N - 0.5 periods. The window holds all 2,560 operations,
+seen as 2,560 clock edges at every 256x64 and 640 at each 128x64 port, and
+``scripts/bist_power.py`` fails the target if it does not. The testbench's
+2,566 cycles also count the start packet's decoding and the ``STATUS`` read
+that sees done.
+
+=========================  ====================  ====================
+BIST at TT                 1,000 MHz grade       800 MHz part
+=========================  ====================  ====================
+window (ns)                1,220.5 to 3,782.5    1,525.6 to 4,728.1
+power (mW)                 138.68                126.72
+memories, fixed count      76.00                 76.00
+memories, their Liberty    51.17                 41.45
+standard cells             11.51                 9.26
+drop on ``VDD``            0.93%, 6.49 mV        0.85%, 5.96 mV
+drop on ``VSS``            0.90%, 6.28 mV        0.84%, 5.85 mV
+=========================  ====================  ====================
+
+That is 29.8 mW over the grade's workload figure (108.85 mW) and 23.9 mW
+over the part's (102.85 mW). The drop stays within 3% and under Release
+2.0's 1.34% and 1.58%, since the memories draw 127 mW here against 143 mW
+in Release 2.0's workload. The worst places are the macros of
+``u_lookup.map_bank[3]`` (``VDD``) and ``u_merge.staging_build[1]``
+(``VSS``). Chip integration sizes the supply for the BIST figure.
 
 Routing reserve
 ~~~~~~~~~~~~~~~
@@ -2276,6 +2311,92 @@ gives them. With this release the 800 MHz part is built from Release 2.1,
 not Release 1.5, so the interface specification, the integration notes and
 the README name Release 2.1 for both parts, with its figures, its chain map
 and the BIST power above.
+
+Clock skew after the memory gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register skew at FF rose from 20.4 ps on the closing layout of Release
+2.0 (commit a68b09f) to 27.4 ps on that of Release 2.1 (commit b4b4a6b). We
+traced it in sign-off's timer on the final DEF and extraction of each layout
+with the FF libraries, which gives both clock reports back to 0.1 ps. The
+clock-tree stage builds a new tree on every placement. The two trees share
+buffer names but not their nets, and we compare the registers at the two ends
+of the spread.
+
+The channel taps play no part in it. Seven of them hang on the trunk net that
+feeds the three branches (``clknet_1_0_0_clk``), two on the root net and one
+on the west branch, each beside the driver of its net. With their inputs
+taken off in the timer the skew stays at 27.4 ps and all registers arrive
+about 8 ps earlier, because these nets lie above all the registers or above
+neither end. The new tree is the cause. Its root buffer stands 76 um into the
+die instead of at the ``clk`` pin, and the registers hang 6.7 cells below the
+pin on average against 7.9. Most of them arrive sooner than at Release 2.0
+(16 ps sooner without the load of the taps). The registers behind the reorder
+buffer's row clock gates at the east end did not follow. Each row gate drives
+one buffer, which feeds all the leaf buffers of the row up to 67 um away, and
+the far leaves of rows 4 and 12 take 32 to 37 ps on that net
+(``clknet_0__014275_`` and ``clknet_0__014283_``, with 35 and 32 fF of
+wire) where a leaf stage elsewhere takes about 20 ps. The earliest registers
+are bank queues and lanes in the middle of the band, six cells below the pin.
+
+==================  ============================  ============================
+clock at FF (ps)    Release 2.0                   Release 2.1
+==================  ============================  ============================
+earliest register   169.4, map bank 7 queue       156.9, payload bank 5 queue
+mean                178.7                         170.3
+latest register     189.8, payload bank 3 collar  184.3, row 12 ``row_number``
+skew                20.4                          27.4
+builder's estimate  18.2                          24.6
+==================  ============================  ============================
+
+Counted from the mean, the early end moved out by 4.1 ps and the late end by
+2.9 ps. The far leaves of rows 4 and 12 stand 4.0 ps beyond the next latest
+register (180.2 ps). Without them the late end would lie 1.1 ps nearer the
+mean than at Release 2.0 and the skew would read 23.4 ps. The rise of 7.0 ps
+is thus 4.1 ps at the early end and 4.0 ps from those two rows, less 1.1 ps
+on the rest of the late end. The tree builder saw the imbalance in its
+estimate and passed it under its bound of 25 ps.
+
+The skew costs no hold at FF. Internal paths keep the repair margin (+14.7 ps
+against +14.8), and the worst path moved to the inputs, where the clock side
+even improved. On ``probe_data[59]`` into ``u_config.u_input.skid_data[59]``
+the skid register arrives 9.6 ps before sign-off's reference register
+(``u_merge.u_map.group[26][3]``), against 4.6 ps at Release 2.0. The 12.8 ps
+by which its late arrival follows the early arrival of the reference is the
+derate on both clock paths (22.4 ps) less that lead, and 11.4 ps of the
+derate lies on the tree that they share, which sign-off does not credit to a
+reference pin. The path fell from +38.0 to +10.8 ps because its three hold
+cells (31.4 ps) are gone. The hold fix repairs to 15 ps in the router's
+timer, which reads this path at +15.5 ps. The route, hold fix and final
+stages read the constraints before any wires, so they pick the reference
+register of the budgets on arrivals without wires. At Release 2.1 that
+register (``u_lookup.u_rob.row[10].row_number[18]``) arrives 4.5 ps later at
+FF than sign-off's once the wires are in, and at Release 2.0 the pick was
+1.8 ps earlier. That swing of 6.3 ps is the whole fall of the worst input hold,
+from +17.1 to +10.8 ps, and none of the 4.0 ps lost against the +14.8 ps of
+Release 2.0 comes from the skew.
+
+The next layout should bound the tree builder at 18 ps (``clock_max_skew``)
+instead of 25, and the taps can stay as they are. Run alone on a copy of the
+placed layout of Release 2.1, the builder then reports 17.7 ps at a latency
+of 283.9 to 301.7 ps (260.3 to 284.9 at 25 ps) with 24 more buffers, about
+2 um2. A bound of 20 ps leaves the tree unchanged. Timed at FF on the placement
+estimate the two trees read 21.9 and 30.4 ps, where the second reads 27.4 ps
+routed, so we expect 19 to 21 ps at FF and a mean arrival near 180 ps, as at
+Release 2.0. The routed skew at FF came out 2.2 and 2.8 ps over the figure of
+the builder on the two releases, and a new placement can move either end by a
+few ps.
+
+The bound alone leaves the input hold to wherever the reference picked
+without wires falls, anywhere from about +10 to +17 ps. The route, hold fix
+and final stages should therefore read their wires before the constraints, as
+sign-off does. With the final extraction read first, the router's timer picks
+another register and reads the skid path at +10.84 ps, as sign-off does. The
+hold fix would then add a delay cell to each of the 31 input ends that
+sign-off reads under 15 ps (29 bits of ``probe_data`` and two ends of
+``rst_n``, 52.7 ps short in all), about 2 um2, and we expect +13 to +15 ps of
+hold at FF, with the internal paths at +14.7 ps. Neither change has been laid
+out.
 
 
 Sizing
