@@ -188,8 +188,8 @@ The check runs for both parts. The model is the same file for both, and
 the flat side differs only in its clock period, so the two parts give the
 same differences. On the Release 2.1 layout, which Release 2.2 keeps, it
 passes at every corner in both modes of both parts, and so does the
-zero-load run (``make model-check model-zero``, 2026-12-26, views of commit
-5faf9e9 on the final layout of commit b4b4a6b):
+zero-load run (Release 2.2's closing run, commit d03d1ef, whose final DEF
+equals Release 2.1's):
 
 =======  =======================  ========================  =========================  ==============
 corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)

@@ -3,9 +3,55 @@ Troyes-MJE releases
 
 Troyes-MJE was first released as an 800 MHz block. Later releases cut its
 logic, laid it out in a smaller outline, added two registers by ECO,
-respun it with spare cells, signed it off at 1,000 MHz and brought its
-power down. The releases are listed newest first, each with its commit,
+respun it with spare cells, signed it off at 1,000 MHz, brought its
+power down and mended its timing model. The releases are listed newest first, each with its commit,
 what it changed, its closing run and how to rebuild it.
+
+
+Release 2.2
+-----------
+
+Release 2.2 is built from commit d03d1ef. It is Release 2.1's die with
+hand-off views that agree with sign-off at every arc. The layout, the RTL
+(``REVISION`` still reads 0x0000_0201), the lock and the locked testbenches
+are Release 2.1's, and the final DEF of a clean build equals Release 2.1's
+byte for byte. The timing model's session now has the router time the
+inputs of a gate that carry one signal one at a time, as sign-off's timer
+does. With its default it had timed them as switching together, and the
+model asked ``rst_n`` for 9.42 ps more setup and ``probe_valid`` for
+4.73 ps more hold at SS than the block needs. The model check, its
+zero-load run and the integration test now run for both parts. The power
+and static drop during the memory BIST are measured by the sign-off
+command's own checks (``make bist-power``): 138.7 mW and at most 0.93%
+for the grade, 126.7 mW and at most 0.85% for the part. The README was cut
+down, and this document took the history of the releases.
+
+One ``make signoff`` from a clean checkout of that commit, into an empty
+build folder, gave SIGNOFF PASS for both configurations with ``lock``,
+``rebuilt``, the planted faults and every goal judged and both records
+renewed, with every own check and every check of the views passing, and
+exit status 0. It took 5,178 s on this machine, with the layout stages
+on 8 threads and the sign-off command on all 15 cores. The sign-off
+command's release run on that build gave SIGNOFF PASS for each
+configuration, each into a folder of its own, in 1,100 s and 1,201 s
+(run record Release 2.2 closing run).
+
+``git checkout d03d1ef`` followed by ``make signoff`` rebuilds it, and
+``make bist-power`` then measures the BIST. Its limits and locked
+testbenches are the ones that the lock holds now, so its lock check passes.
+
+Closed in Release 2.2:
+
+* The timing model agrees with sign-off's timer at every arc, within
+  0.45 ps at every corner, and the integration test within 0.85 ps, in
+  both parts.
+* The BIST power and drop are measured, and the drop stays within 3% per
+  rail.
+* The rise of the register skew at FF is traced to its taps and registers,
+  and the plan names the next layout change.
+
+The figures of the layout, the timing and the workload's power are those
+of Release 2.1 below.
 
 
 Release 2.1
@@ -93,8 +139,8 @@ rows, from the testbench runs inside its sign-off runs.
      - closing run
    * - hold at a chip register behind each output (integration test)
      - 
-     - +34.6 ps at FF. The test fails on one arc of ``rst_n``
-       (``signoff/pending``).
+     - +34.6 ps at FF. The test failed on one arc of ``rst_n``,
+       listed as pending until Release 2.2.
      - the same views, hold does not depend on the period
      - closing run
    * - scan shift

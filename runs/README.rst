@@ -482,6 +482,42 @@ DRC counts the kit deck's markers in sign-off.
      - 159 tracks over the router's reserve, none short
      - 0
      - core 41,019 um2, 55.95% without spares, 56.13% with
+   * - `closing_2_2`_ (views trace)
+     - c1538cf on the Release 2.1 build (working build)
+     - timing model written with joint inputs timed one at a time; views checks of both parts pass (largest difference 0.45 ps, integration 0.85 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 2.1's layout
+   * - `closing_2_2`_
+     - d03d1ef
+     - clean checkout to GDS, SIGNOFF PASS for both parts with the record renewed, every own check and views check passing, exit 0; final DEF equal to Release 2.1's
+     - +67.3 / +67.3 (1.0 ns), +317.3 / +317.3 (1.25 ns)
+     - 0
+     - +10.8 at FF
+     - 159 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.95% without spares, 56.13% with
+   * - `closing_2_2`_ (BIST power)
+     - d03d1ef, on the closing build
+     - ``make bist-power``: power and drop checks on the BIST alone, both parts; 138.68 and 126.72 mW, drop at most 0.93%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `closing_2_2`_ (release runs)
+     - d03d1ef
+     - release run of each part on the closing build, SIGNOFF PASS for both (31 passed each, record 21 of 21)
+     - +67.3 / +67.3 (1.0 ns), +317.3 / +317.3 (1.25 ns)
+     - 0
+     - +10.8 at FF
+     - 159 tracks over the router's reserve, none short
+     - 0
+     - core 41,019 um2, 55.95% without spares, 56.13% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -497,3 +533,4 @@ DRC counts the kit deck's markers in sign-off.
 .. _eco2: eco2.rst
 .. _closing_2_0: closing_2_0.rst
 .. _closing_2_1: closing_2_1.rst
+.. _closing_2_2: closing_2_2.rst
