@@ -58,10 +58,10 @@ timer, with zero slew on the inputs and the clock edge at ``clk``.
 On ``rst_n`` both timers take the same path, pin for pin, and agree on the
 slew and load at every pin and on every stage but one. On ``probe_valid``
 they agree once the router leaves out the same term, which moved its
-shortest path to another endpoint. The router's delay report names the
-term "Inputs that switch together". By default the router
-times inputs of one gate that carry the same signal as switching together.
-Sign-off's timer times them one at a time.
+shortest path to another endpoint. The router's delay report shows that
+term apart from the table value, so it was read off there. By default the
+router times inputs of one gate that carry the same signal as switching
+together. Sign-off's timer times them one at a time.
 
 ``rst_n`` falling, setup, to ``u_lookup.u_output.result_valid``:
 
@@ -102,10 +102,11 @@ as at ``rst_n``: both differences made the model ask for more than the
 block needs.
 
 The fix is one setting of the router's timer in the model's session,
-``set_joint_inputs 0``, kept with the tools as the views hook. With it the
-router's own session gives 59.59 ps on the OA331x1 and 28.52 ps on the
-AO32x1, within 0.1 ps of sign-off's timer. Nothing else in the views
-changes: the abstract, the SPEF and the SDCs are the same files.
+which has it time such inputs one at a time. The setting is the router's
+own, so it stands with the tools as the views hook, where the tools' notes
+give it. With it the router's own session gives 59.59 ps on the OA331x1
+and 28.52 ps on the AO32x1, within 0.1 ps of sign-off's timer. Nothing else
+in the views changes.
 
 Views checks before and after
 -----------------------------
