@@ -2,6 +2,7 @@
   "top": "troyes_mje",
   "files": [
     "rtl/mje_pkg.sv",
+    "rtl/mje_part_pkg.sv",
     "rtl/mje_clock_gate.sv",
     "rtl/mje_config.sv",
     "rtl/mje_config_input.sv",

@@ -5,7 +5,7 @@
 // lookup is empty, so register writes, payload writes, merge and BIST starts
 // never meet rows in flight, and a read answer never overtakes a result.
 module mje_config
-  import mje_pkg::*;
+  import mje_pkg::*, mje_part_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
@@ -25,7 +25,7 @@ module mje_config
 
   output logic [CODE_BITS-1:0] code_base,
   output logic [13:0]  probe_size,
-  output logic [12:0]  build_size,
+  output logic [BUILD_SIZE_BITS-1:0] build_size,
   output logic         semi_join,
 
   output logic         answer_valid,
@@ -33,7 +33,7 @@ module mje_config
   output logic [63:0]  answer_data,
 
   output logic         pay_wr_valid,
-  output logic [10:0]  pay_wr_index,
+  output logic [PAIR_INDEX_BITS-1:0] pay_wr_index,
   output logic [63:0]  pay_wr_data,
 
   input  logic [3:0]   range_miss_inc,
@@ -185,7 +185,7 @@ module mje_config
     case (reg_address)
       REG_CODE_BASE:        read_value[15:0] = code_base;
       REG_PROBE_SIZE:       read_value[13:0] = probe_size;
-      REG_BUILD_SIZE:       read_value[12:0] = build_size;
+      REG_BUILD_SIZE:       read_value[BUILD_SIZE_BITS-1:0] = build_size;
       REG_JOIN_KIND:        read_value[0] = semi_join;
       REG_STATUS:           read_value[3:0] = {bist_done & ~bist_start, bist_busy, merge_pending, map_valid};
       REG_ERRORS:           read_value[ERROR_FLAGS-1:0] = errors;
@@ -207,13 +207,13 @@ module mje_config
     if (rst) begin
       code_base  <= 16'd0;
       probe_size <= 14'd0;
-      build_size <= 13'd0;
+      build_size <= '0;
       semi_join  <= 1'b0;
     end else if (accept && op_write) begin
       case (reg_address)
         REG_CODE_BASE:  code_base  <= value[15:0];
         REG_PROBE_SIZE: probe_size <= value[13:0];
-        REG_BUILD_SIZE: build_size <= value[12:0];
+        REG_BUILD_SIZE: build_size <= value[BUILD_SIZE_BITS-1:0];
         REG_JOIN_KIND:  semi_join  <= value[0];
         default: ;
       endcase
@@ -248,7 +248,7 @@ module mje_config
 
   always_ff @(posedge clk) begin
     if (accept && op_payload) begin
-      pay_wr_index <= head_data[26:16];
+      pay_wr_index <= head_data[16 +: PAIR_INDEX_BITS];
       pay_wr_data  <= head_data[127:64];
     end
   end

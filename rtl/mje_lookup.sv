@@ -5,7 +5,7 @@
 // and the reorder buffer puts the rows back in order before the compactor
 // packs each row's results into one beat.
 module mje_lookup
-  import mje_pkg::*;
+  import mje_pkg::*, mje_part_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
@@ -28,7 +28,7 @@ module mje_lookup
   input  logic [63:0]  answer_data,
 
   input  logic         pay_wr_valid,
-  input  logic [10:0]  pay_wr_index,
+  input  logic [PAIR_INDEX_BITS-1:0] pay_wr_index,
   input  logic [63:0]  pay_wr_data,
 
   output logic [3:0]   range_miss_inc,
@@ -61,7 +61,7 @@ module mje_lookup
   localparam int TAG_BITS = SLOT_BITS + LANE_BITS;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int MAP_REQUEST_BITS = TAG_BITS + 10;
-  localparam int PAYLOAD_REQUEST_BITS = TAG_BITS + 9;
+  localparam int PAYLOAD_REQUEST_BITS = TAG_BITS + PAYLOAD_ENTRY_BITS + 8;
 
   // rows into the lane stage
   logic                   row_valid;
@@ -145,7 +145,7 @@ module mje_lookup
   // crossbar 1 and the code-map banks
   logic [7:0]                map_head_valid;
   logic [7:0]                map_head_match;
-  logic [7:0][11:0]          map_head_code;
+  logic [7:0][BUILD_CODE_BITS-1:0] map_head_code;
   logic [7:0][TAG_BITS-1:0]  map_head_tag;
   logic [7:0]                map_head_pop;
 
@@ -237,7 +237,7 @@ module mje_lookup
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      payload_request_data[m] = {map_head_tag[m], map_head_code[m][0], map_head_code[m][11:4]};
+      payload_request_data[m] = {map_head_tag[m], payload_entry(map_head_code[m]), map_head_code[m][11:4]};
       map_done_valid[m] = map_head_valid[m] & ~map_head_match[m];
       map_head_pop[m] = map_done_valid[m];
       for (int q = 0; q < 8; q++) begin
@@ -260,7 +260,7 @@ module mje_lookup
     logic                            write;
     logic                            room;
     logic                            grant;
-    logic [63:0]                     read_data;
+    logic [PAYLOAD_WORD_BITS-1:0]    read_data;
 
     // The room offered leaves out the head that leaves this cycle, which
     // keeps the return buses' take off crossbar 2's accept. Requests beyond
@@ -311,8 +311,8 @@ module mje_lookup
       .clk           (clk),
       .rst           (rst),
       .grant         (grant),
-      .grant_tag     (queue_head[PAYLOAD_REQUEST_BITS-1:9]),
-      .grant_entry   (queue_head[8]),
+      .grant_tag     (queue_head[PAYLOAD_REQUEST_BITS-1:PAYLOAD_ENTRY_BITS+8]),
+      .grant_entry   (queue_head[8 +: PAYLOAD_ENTRY_BITS]),
       .room          (room),
       .read_data     (read_data),
       .semi_join     (semi_join),

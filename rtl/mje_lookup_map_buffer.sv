@@ -4,7 +4,7 @@
 // read in flight. The head leaves for crossbar 2, or as a done-only write
 // when the code has no match.
 module mje_lookup_map_buffer
-  import mje_pkg::*;
+  import mje_pkg::*, mje_part_pkg::*;
 #(
   parameter  int TAG_BITS = 7,
   localparam int COUNT_BITS = $clog2(MAP_OUT_DEPTH + 1)
@@ -22,14 +22,14 @@ module mje_lookup_map_buffer
 
   output logic                head_valid,
   output logic                head_match,
-  output logic [11:0]         head_code,
+  output logic [BUILD_CODE_BITS-1:0] head_code,
   output logic [TAG_BITS-1:0] head_tag,
   input  logic                pop
 );
 
   typedef struct packed {
     logic                match;
-    logic [11:0]         code;
+    logic [BUILD_CODE_BITS-1:0] code;
     logic [TAG_BITS-1:0] tag;
   } buffer_entry_t;
 
@@ -63,7 +63,7 @@ module mje_lookup_map_buffer
 
   // entry select
   assign selected = read_data[16*read_entry +: 16];
-  assign arriving = '{match: selected[15], code: selected[11:0], tag: read_tag};
+  assign arriving = '{match: selected[15], code: selected[BUILD_CODE_BITS-1:0], tag: read_tag};
 
   // shift buffer, head in entry 0
   assign kept = count - COUNT_BITS'(pop);

@@ -3,7 +3,9 @@
 // the buffer will hold at most one result at the end of the cycle, counting
 // the head that leaves now and the read in flight. The head leaves when its
 // return bus takes it.
-module mje_lookup_payload_result #(
+module mje_lookup_payload_result
+  import mje_part_pkg::*;
+#(
   parameter  int TAG_BITS = 7
 )
 (
@@ -12,9 +14,9 @@ module mje_lookup_payload_result #(
 
   input  logic                grant,
   input  logic [TAG_BITS-1:0] grant_tag,
-  input  logic                grant_entry,
+  input  logic [PAYLOAD_ENTRY_BITS-1:0] grant_entry,
   output logic                room,
-  input  logic [63:0]         read_data,
+  input  logic [PAYLOAD_WORD_BITS-1:0] read_data,
   input  logic                semi_join,
 
   output logic                head_valid,
@@ -32,7 +34,7 @@ module mje_lookup_payload_result #(
 
   logic                read_valid;
   logic [TAG_BITS-1:0] read_tag;
-  logic                read_entry;
+  logic [PAYLOAD_ENTRY_BITS-1:0] read_entry;
   logic [31:0]         selected;
   result_t             arriving;
 
@@ -57,7 +59,14 @@ module mje_lookup_payload_result #(
   end
 
   // entry select, payload cleared for a semi-join
-  assign selected = read_entry ? read_data[63:32] : read_data[31:0];
+  always_comb begin
+    selected = read_data[31:0];
+    for (int e = 1; e < PAYLOAD_ENTRIES; e++) begin
+      if (read_entry == PAYLOAD_ENTRY_BITS'(e)) begin
+        selected = read_data[32*e +: 32];
+      end
+    end
+  end
   assign arriving = '{tag: read_tag, presence: selected[31], payload: semi_join ? 31'd0 : selected[30:0]};
 
   // shift buffer, head in entry 0

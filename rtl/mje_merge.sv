@@ -4,7 +4,9 @@
 // and take one action: retire the probe entry (with the build code on equality),
 // retire the build entry, or step both to the next chunk. The map builder turns
 // the probe retires into map words.
-module mje_merge (
+module mje_merge
+  import mje_part_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         port_enable,
@@ -24,7 +26,7 @@ module mje_merge (
 
   input  logic         merge_start,
   input  logic [13:0]  probe_size,
-  input  logic [12:0]  build_size,
+  input  logic [BUILD_SIZE_BITS-1:0] build_size,
   output logic         merge_active,
   output logic [1:0]   dict_error_inc,
 
@@ -87,15 +89,15 @@ module mje_merge (
   logic         retire_pending;
   logic         any_advance;
   logic [13:0]  probe_left;
-  logic [12:0]  build_left;
+  logic [BUILD_SIZE_BITS-1:0] build_left;
   logic         probe_done;
   logic         build_done;
-  logic [11:0]  build_code;
+  logic [BUILD_CODE_BITS-1:0] build_code;
   logic         map_busy;
 
   // dictionary inputs
   mje_merge_input #(
-    .COUNT_WIDTH (13)
+    .COUNT_WIDTH (BUILD_SIZE_BITS)
   ) u_build_input (
     .clk           (clk),
     .rst           (rst),
@@ -287,9 +289,9 @@ module mje_merge (
         probe_done <= probe_left == 14'd1;
       end
       if (build_advance) begin
-        build_left <= build_left - 13'd1;
-        build_done <= build_left == 13'd1;
-        build_code <= build_code + 12'd1;
+        build_left <= build_left - BUILD_SIZE_BITS'(1);
+        build_done <= build_left == BUILD_SIZE_BITS'(1);
+        build_code <= build_code + BUILD_CODE_BITS'(1);
       end
     end
   end

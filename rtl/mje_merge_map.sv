@@ -3,14 +3,16 @@
 // is written as soon as entry 24+b of the group arrives, so the accumulator is
 // reused at once without a second buffer. After the last probe entry the rest of
 // a partial group is written with zeros in its unused entries.
-module mje_merge_map (
+module mje_merge_map
+  import mje_part_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
 
   input  logic        retire_valid,
   input  logic        retire_match,
-  input  logic [11:0] retire_code,
+  input  logic [BUILD_CODE_BITS-1:0] retire_code,
   input  logic        retire_last,
 
   output logic        map_wr_valid,
@@ -48,7 +50,7 @@ module mje_merge_map (
 
   always_ff @(posedge clk) begin
     if (retire_valid) begin
-      entry_value <= retire_match ? {4'b1000, retire_code} : 16'h0000;
+      entry_value <= retire_match ? {1'b1, (15 - BUILD_CODE_BITS)'(0), retire_code} : 16'h0000;
       entry_last <= retire_last;
     end
   end

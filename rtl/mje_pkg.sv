@@ -14,7 +14,6 @@ package mje_pkg;
 
   // Size limits
   localparam int PROBE_SIZE_MAX = 8192;
-  localparam int BUILD_SIZE_MAX = 4096;
 
   // Packet opcodes
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
@@ -39,11 +38,6 @@ package mje_pkg;
   localparam logic [7:0] REG_REFUSED_COUNT = 8'h0D;
   localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
   localparam logic [7:0] REG_REVISION = 8'h12;
-
-  // Release of the layers that the die carries, read from REVISION: major
-  // number in bits 15:8, minor in bits 7:0
-  localparam logic [7:0] REVISION_MAJOR = 8'd2;
-  localparam logic [7:0] REVISION_MINOR = 8'd1;
 
   // Error flag bits
   localparam int ERR_NO_MAP = 0;

@@ -1,6 +1,6 @@
 // Troyes-MJE top level
 module troyes_mje
-  import mje_pkg::*;
+  import mje_pkg::*, mje_part_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,14 +56,14 @@ module troyes_mje
   logic                 answer_ready;
   logic [63:0]          answer_data;
   logic                 pay_wr_valid;
-  logic [10:0]          pay_wr_index;
+  logic [PAIR_INDEX_BITS-1:0] pay_wr_index;
   logic [63:0]          pay_wr_data;
   logic [3:0]           range_miss_inc;
   logic [3:0]           result_lanes_inc;
 
   // Configuration to merge
   logic        merge_start;
-  logic [12:0] build_size;
+  logic [BUILD_SIZE_BITS-1:0] build_size;
   logic        merge_active;
   logic [1:0]  dict_error_inc;
 
