@@ -65,6 +65,7 @@ module mje_config
   logic         beat_drop;
   logic         beat_taken;
   logic         packet_go;
+  logic         payload_hold;
 
   logic [3:0]   opcode;
   logic [7:0]   reg_address;
@@ -116,12 +117,12 @@ module mje_config
   // Dispatch
   // Nothing leaves the head while an answer waits for the lookup, so later
   // rows cannot reach the output stage ahead of it.
-  assign beat_held  = head_valid & ~head_cfg & ~answer_valid;
+  assign beat_held  = head_valid & ~head_cfg & ~answer_valid & ~payload_hold;
   assign beat_valid = beat_held & map_valid;
   assign beat_sent  = beat_valid & beat_ready;
   assign beat_drop  = beat_held & ~map_valid & ~merge_pending;
   assign beat_taken = beat_sent | beat_drop;
-  assign packet_go  = head_valid & head_cfg & ~answer_valid & lookup_idle;
+  assign packet_go  = head_valid & head_cfg & ~answer_valid & lookup_idle & ~payload_hold;
   assign head_take  = beat_taken | packet_go;
 
   assign beat_codes = head_data;
@@ -156,6 +157,7 @@ module mje_config
       REG_RESULT_COUNT, REG_RANGE_MISS_COUNT, REG_NO_MAP_COUNT,
       REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT, REG_PROBE_STALL_COUNT,
       REG_REVISION: readable = 1'b1;
+      REG_BUILD_CAPACITY: readable = CAPACITY_REGISTER;
       default: readable = 1'b0;
     endcase
   end
@@ -198,6 +200,7 @@ module mje_config
       REG_REFUSED_COUNT:    read_value = refused_count;
       REG_PROBE_STALL_COUNT: read_value = probe_stall_count;
       REG_REVISION:         read_value[15:0] = {REVISION_MAJOR, REVISION_MINOR};
+      REG_BUILD_CAPACITY:   read_value = CAPACITY_REGISTER ? 32'(BUILD_SIZE_MAX) : 32'd0;
       default:              read_value = 32'd0;
     endcase
   end
@@ -251,6 +254,24 @@ module mje_config
       pay_wr_index <= head_data[16 +: PAIR_INDEX_BITS];
       pay_wr_data  <= head_data[127:64];
     end
+  end
+
+  // Payload read-modify-write
+  // A bank of four entries a word reads the word in the cycle after the
+  // write leaves here and writes it back in the next. Nothing is taken in
+  // the cycle after a payload write, so a second pair of the same word, a
+  // lookup or a BIST start never meets the word between read and write, and
+  // pay_wr_index and pay_wr_data hold until the write-back.
+  if (PAYLOAD_READ_MODIFY_WRITE) begin : payload_gap
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        payload_hold <= 1'b0;
+      end else begin
+        payload_hold <= accept & op_payload;
+      end
+    end
+  end else begin : payload_direct
+    assign payload_hold = 1'b0;
   end
 
   // Merge and BIST starts

@@ -249,13 +249,16 @@ module mje_lookup
   end
 
   // payload banks
+  localparam int TWO_ENTRY_BANKS = PAYLOAD_READ_MODIFY_WRITE ? 0 : 8;
+  localparam int WIDE_BANKS = PAYLOAD_READ_MODIFY_WRITE ? 8 : 0;
+
   logic [7:0]                payload_valid;
   logic [7:0][TAG_BITS-1:0]  payload_tag;
   logic [7:0]                payload_presence;
   logic [7:0][30:0]          payload_data;
   logic [7:0]                payload_taken;
 
-  for (genvar q = 0; q < 8; q++) begin : payload_bank
+  for (genvar q = 0; q < TWO_ENTRY_BANKS; q++) begin : payload_bank
     logic [PAYLOAD_REQUEST_BITS-1:0] queue_head;
     logic                            write;
     logic                            room;
@@ -294,6 +297,91 @@ module mje_lookup
       .we          (write),
       .addr        (write ? pay_wr_index[10:3] : queue_head[7:0]),
       .wdata       (pay_wr_data),
+      .rdata       (read_data),
+      .bist_sel    (bist_sel),
+      .bist_clear  (bist_clear),
+      .bist_we     (bist_we),
+      .bist_re     (bist_re),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_expect (bist_expect),
+      .bist_fail   (bist_fail_payload[q])
+    );
+
+    mje_lookup_payload_result #(
+      .TAG_BITS (TAG_BITS)
+    ) u_result (
+      .clk           (clk),
+      .rst           (rst),
+      .grant         (grant),
+      .grant_tag     (queue_head[PAYLOAD_REQUEST_BITS-1:PAYLOAD_ENTRY_BITS+8]),
+      .grant_entry   (queue_head[8 +: PAYLOAD_ENTRY_BITS]),
+      .room          (room),
+      .read_data     (read_data),
+      .semi_join     (semi_join),
+      .head_valid    (payload_valid[q]),
+      .head_tag      (payload_tag[q]),
+      .head_presence (payload_presence[q]),
+      .head_payload  (payload_data[q]),
+      .taken         (payload_taken[q])
+    );
+  end
+
+  // Banks of four entries a word have no write mask, so a pair is written
+  // by reading its word, merging the pair into its half and writing the word
+  // back in the next cycle. The decoder takes nothing in between.
+  for (genvar q = 0; q < WIDE_BANKS; q++) begin : wide_payload_bank
+    logic [PAYLOAD_REQUEST_BITS-1:0] queue_head;
+    logic                            write_read;
+    logic                            write_back;
+    logic [PAYLOAD_WORD_BITS-1:0]    write_word;
+    logic                            room;
+    logic                            grant;
+    logic [PAYLOAD_WORD_BITS-1:0]    read_data;
+
+    mje_xbar_queue #(
+      .PORTS         (8),
+      .PUSHES        (3),
+      .COUNT_LEAVING (1'b0),
+      .WIDTH         (PAYLOAD_REQUEST_BITS)
+    ) u_queue (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .push_enable  (1'b1),
+      .request      (payload_request[q]),
+      .request_data (payload_request_data),
+      .older        (payload_order),
+      .accept       (payload_accept[q]),
+      .free         (),
+      .grant_enable (room & ~write_read & ~write_back),
+      .grant        (grant),
+      .head_data    (queue_head)
+    );
+
+    // pair read-modify-write
+    assign write_read = pay_wr_valid & (pay_wr_index[2:0] == 3'(q));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_back <= 1'b0;
+      end else begin
+        write_back <= write_read;
+      end
+    end
+
+    always_comb begin
+      write_word = read_data;
+      write_word[64*pay_wr_index[PAIR_INDEX_BITS-1] +: 64] = pay_wr_data;
+    end
+
+    mje_sram_256x128 u_ram (
+      .clk         (clk),
+      .rst         (rst),
+      .ce          (grant | write_read | write_back),
+      .we          (write_back),
+      .addr        ((write_read | write_back) ? pay_wr_index[10:3] : queue_head[7:0]),
+      .wdata       (write_word),
       .rdata       (read_data),
       .bist_sel    (bist_sel),
       .bist_clear  (bist_clear),

@@ -12,6 +12,9 @@ package mje_part_pkg;
   localparam int PAYLOAD_ENTRY_BITS = $clog2(PAYLOAD_ENTRIES);
   localparam int PAYLOAD_WORD_BITS = 32 * PAYLOAD_ENTRIES;
 
+  // A word of more than two entries takes a pair by read-modify-write.
+  localparam bit PAYLOAD_READ_MODIFY_WRITE = PAYLOAD_ENTRIES > 2;
+
   // entry of a build code in its payload word
   function automatic logic [PAYLOAD_ENTRY_BITS-1:0] payload_entry(logic [BUILD_CODE_BITS-1:0] code);
     return code[0];
@@ -21,5 +24,8 @@ package mje_part_pkg;
   // number in bits 15:8, minor in bits 7:0
   localparam logic [7:0] REVISION_MAJOR = 8'd2;
   localparam logic [7:0] REVISION_MINOR = 8'd1;
+
+  // The released die has no BUILD_CAPACITY register.
+  localparam bit CAPACITY_REGISTER = 1'b0;
 
 endpackage

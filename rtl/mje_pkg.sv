@@ -38,6 +38,7 @@ package mje_pkg;
   localparam logic [7:0] REG_REFUSED_COUNT = 8'h0D;
   localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
   localparam logic [7:0] REG_REVISION = 8'h12;
+  localparam logic [7:0] REG_BUILD_CAPACITY = 8'h13;
 
   // Error flag bits
   localparam int ERR_NO_MAP = 0;
