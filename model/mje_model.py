@@ -5,6 +5,8 @@ from dataclasses import dataclass, field
 MASK32 = 0xFFFFFFFF
 PROBE_LIMIT = 8192
 BUILD_LIMIT = 4096
+PAYLOAD_BANKS = 8
+PAYLOAD_WORDS = 256
 MAX_ENTRY_BYTES = 64
 BEAT_BYTES = 16
 CODES_PER_BEAT = 8
@@ -32,6 +34,7 @@ DICT_ERROR_COUNT = 0x0C
 REFUSED_COUNT = 0x0D
 PROBE_STALL_COUNT = 0x10
 REVISION = 0x12
+BUILD_CAPACITY = 0x13
 
 # release of the layers that the die carries: major in bits 15:8, minor in 7:0
 REVISION_VALUE = 2 << 8 | 1
@@ -76,6 +79,46 @@ UNDEFINED = object()
 NO_MATCH = None
 
 
+# parts
+
+@dataclass(frozen=True)
+class Part:
+    """Sizes and identity of one die. Every other value is shared by all parts."""
+    name: str
+    build_limit: int
+    payload_entries: int
+    revision: int
+    capacity_register: bool = False
+
+    @property
+    def build_code_bits(self):
+        return (self.build_limit - 1).bit_length()
+
+    @property
+    def build_size_mask(self):
+        return (1 << self.build_code_bits + 1) - 1
+
+    @property
+    def pair_mask(self):
+        return (1 << self.build_code_bits - 1) - 1
+
+    def map_entry(self, build):
+        """The 16-bit map word, match in bit 15 and the build code in the low bits."""
+        if build is NO_MATCH:
+            return 0
+        return 1 << 15 | build & self.build_limit - 1
+
+    def payload_location(self, code):
+        """Bank b[3:1], word b[11:4] and entry {b[12], b[0]} of build code b."""
+        code &= self.build_limit - 1
+        return code >> 1 & 7, code >> 4 & 0xFF, code >> 12 << 1 | code & 1
+
+
+TROYES_MJE = Part("troyes_mje", BUILD_LIMIT, 2, REVISION_VALUE)
+TROYES_MJE_8K = Part("troyes_mje_8k", 8192, 4, 3 << 8 | 0, capacity_register=True)
+PARTS = {part.name: part for part in (TROYES_MJE, TROYES_MJE_8K)}
+
+
 # probe stream items
 
 @dataclass(frozen=True)
@@ -116,8 +159,8 @@ def reg_read(address):
     return Packet(REG_READ | (address & 0xFF) << 8)
 
 
-def payload_write(pair, even, odd):
-    return Packet(PAYLOAD_WRITE | (pair & 0x7FF) << 16 | (even & MASK32) << 64 | (odd & MASK32) << 96)
+def payload_write(pair, even, odd, part=TROYES_MJE):
+    return Packet(PAYLOAD_WRITE | (pair & part.pair_mask) << 16 | (even & MASK32) << 64 | (odd & MASK32) << 96)
 
 
 def merge_start():
@@ -261,17 +304,22 @@ class MergeJob:
 class MergeJoinEngine:
     """Feed run() with probe stream items; outputs collects the result stream."""
 
-    def __init__(self, lanes=8, build_dictionary=(), probe_dictionary=(), failing_memories=0):
+    def __init__(self, lanes=8, build_dictionary=(), probe_dictionary=(), failing_memories=0, part=TROYES_MJE):
         if not 6 <= lanes <= 8:
             raise ValueError("LANES is 6 to 8")
         self.lanes = lanes
+        self.part = PARTS[part] if isinstance(part, str) else part
+        self.register_names = dict(REGISTER_NAMES)
+        if self.part.capacity_register:
+            self.register_names[BUILD_CAPACITY] = "BUILD_CAPACITY"
+        self.field_mask = {**FIELD_MASK, BUILD_SIZE: self.part.build_size_mask}
         self.build_beats = list(build_dictionary)
         self.probe_beats = list(probe_dictionary)
         self.build_position = 0
         self.probe_position = 0
         self.failing_memories = failing_memories & 0xFFFFF
         self.code_map = [UNDEFINED] * PROBE_LIMIT
-        self.payload = [UNDEFINED] * BUILD_LIMIT
+        self.payload_words = self.blank_payload(UNDEFINED)
         self.map_defined = True
         self.outputs = []
         self.blocked = False
@@ -286,7 +334,7 @@ class MergeJoinEngine:
     def reset(self):
         if self.bist_running:
             self.code_map = [UNDEFINED] * PROBE_LIMIT
-            self.payload = [UNDEFINED] * BUILD_LIMIT
+            self.payload_words = self.blank_payload(UNDEFINED)
         job = self.merge
         if job is not None and job.complete:
             self.probe_position = job.probe_end
@@ -366,7 +414,7 @@ class MergeJoinEngine:
             return UNDEFINED
         if build is NO_MATCH:
             return None
-        entry = self.payload[build]
+        entry = self.payload_entry(build)
         if entry is UNDEFINED:
             return UNDEFINED
         if not entry >> 31:
@@ -401,17 +449,17 @@ class MergeJoinEngine:
             if address in (PROBE_SIZE, BUILD_SIZE):
                 if self.merge is not None:
                     refusals |= BUSY
-                limit = PROBE_LIMIT if address == PROBE_SIZE else BUILD_LIMIT
+                limit = PROBE_LIMIT if address == PROBE_SIZE else self.part.build_limit
                 if value > limit:
                     refusals |= SIZE_RANGE
             if not refusals:
                 if address == ERRORS:
                     self.registers[ERRORS] &= ~value & 0x3F
                 else:
-                    self.registers[address] = value & FIELD_MASK[address]
+                    self.registers[address] = value & self.field_mask[address]
 
         elif opcode == REG_READ:
-            if address not in REGISTER_NAMES:
+            if address not in self.register_names:
                 refusals |= BAD_PACKET
                 self.outputs.append(Answer(address, 0))
             else:
@@ -421,9 +469,8 @@ class MergeJoinEngine:
             if self.bist_running:
                 refusals |= BUSY
             else:
-                pair = data >> 16 & 0x7FF
-                self.payload[2 * pair] = data >> 64 & MASK32
-                self.payload[2 * pair + 1] = data >> 96 & MASK32
+                pair = data >> 16 & self.part.pair_mask
+                self.write_pair(pair, data >> 64 & MASK32, data >> 96 & MASK32)
 
         elif opcode == MERGE_START:
             if self.merge is not None or self.bist_running:
@@ -451,7 +498,7 @@ class MergeJoinEngine:
     def read(self, address):
         if address in FIELD_MASK or address == ERRORS:
             return self.registers[address]
-        return {
+        values = {
             STATUS: self.status(),
             BIST_FAIL: self.bist_fail,
             ROW_COUNT: self.row,
@@ -461,8 +508,11 @@ class MergeJoinEngine:
             DICT_ERROR_COUNT: self.dict_error_count,
             REFUSED_COUNT: self.refused_count,
             PROBE_STALL_COUNT: self.probe_stall_count,
-            REVISION: REVISION_VALUE,
-        }[address]
+            REVISION: self.part.revision,
+        }
+        if self.part.capacity_register:
+            values[BUILD_CAPACITY] = self.part.build_limit
+        return values[address]
 
     def status(self):
         return ((MAP_VALID if self.map_valid else 0) | (MERGE_ACTIVE if self.merge is not None else 0)
@@ -496,6 +546,37 @@ class MergeJoinEngine:
             if address == BIST_FAIL:
                 accepted.add(self.failing_memories)
         return Answer(address, value, frozenset(accepted))
+
+    # payload table
+
+    def blank_payload(self, entry):
+        word = (entry,) * self.part.payload_entries
+        return [[word] * PAYLOAD_WORDS for _ in range(PAYLOAD_BANKS)]
+
+    def payload_entry(self, code):
+        bank, word, entry = self.part.payload_location(code)
+        return self.payload_words[bank][word][entry]
+
+    @property
+    def payload(self):
+        """Payload entries by build code."""
+        return [self.payload_entry(code) for code in range(self.part.build_limit)]
+
+    def payload_word(self, bank, word):
+        """The whole word of a payload bank, entry 0 in bits 31:0, or UNDEFINED."""
+        entries = self.payload_words[bank][word]
+        if UNDEFINED in entries:
+            return UNDEFINED
+        return sum(entry << 32 * index for index, entry in enumerate(entries))
+
+    def write_pair(self, pair, even, odd):
+        # A pair fills only half of a 256x128 word and the macro has no write
+        # mask, so the bank reads the word, merges the pair into its half and
+        # writes it back. The other half is kept, undefined or not.
+        bank, word, entry = self.part.payload_location(2 * pair)
+        entries = list(self.payload_words[bank][word])
+        entries[entry:entry + 2] = even, odd
+        self.payload_words[bank][word] = tuple(entries)
 
     # merge
 
@@ -554,7 +635,7 @@ class MergeJoinEngine:
         if not self.bist_running:
             return
         self.code_map = [NO_MATCH] * PROBE_LIMIT
-        self.payload = [0] * BUILD_LIMIT
+        self.payload_words = self.blank_payload(0)
         self.bist_fail = self.failing_memories
         self.bist_running = False
         self.bist_done = True
@@ -562,4 +643,4 @@ class MergeJoinEngine:
     # register state
 
     def register_state(self):
-        return {REGISTER_NAMES[address]: self.read(address) for address in REGISTER_NAMES}
+        return {name: self.read(address) for address, name in self.register_names.items()}

@@ -3,10 +3,11 @@ import random
 import pytest
 
 from mje_model import (
-    BAD_PACKET, BIST_DONE, BIST_FAIL, BIST_RUNNING, BUILD_SIZE, BUSY, CODE_BASE, DICT_ERROR_COUNT,
-    DICT_FORMAT, ERRORS, JOIN_KIND, MAP_VALID, MERGE_ACTIVE, NO_MAP, NO_MAP_COUNT, PAYLOAD_LOST,
-    PROBE_SIZE, PROBE_STALL_COUNT, RANGE_MISS_COUNT, REFUSED_COUNT, RESULT_COUNT, REVISION, ROW_COUNT,
-    SIZE_RANGE, STATUS, Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Stall, Wait, bist_start,
+    BAD_PACKET, BIST_DONE, BIST_FAIL, BIST_RUNNING, BUILD_CAPACITY, BUILD_SIZE, BUSY, CODE_BASE,
+    DICT_ERROR_COUNT, DICT_FORMAT, ERRORS, JOIN_KIND, MAP_VALID, MERGE_ACTIVE, NO_MAP, NO_MAP_COUNT,
+    NO_MATCH, PAYLOAD_BANKS, PAYLOAD_LOST, PAYLOAD_WORDS, PROBE_SIZE, PROBE_STALL_COUNT, RANGE_MISS_COUNT,
+    REFUSED_COUNT, RESULT_COUNT, REVISION, ROW_COUNT, SIZE_RANGE, STATUS, TROYES_MJE, TROYES_MJE_8K,
+    UNDEFINED, Answer, DictBeat, MergeJoinEngine, Packet, Reset, ResultBeat, Stall, Wait, bist_start,
     dictionary_beats, merge_start, payload_entry, payload_write, probe_beat, read_entry,
     reg_read, reg_write, result_lane, string_beats,
 )
@@ -21,20 +22,20 @@ def configure(probe_size, build_size, code_base=0, semi=False):
     ]
 
 
-def load_payload(payloads):
+def load_payload(payloads, part=TROYES_MJE):
     """payloads maps build code to payload; unlisted codes are absent."""
     top = max(payloads, default=0)
     items = []
     for pair in range(top // 2 + 1):
         entries = [payload_entry(payloads[code]) if code in payloads else 0 for code in (2 * pair, 2 * pair + 1)]
-        items.append(payload_write(pair, *entries))
+        items.append(payload_write(pair, *entries, part=part))
     return items
 
 
-def job(probe_strings, build_strings, payloads, lanes=8, code_base=0, semi=False):
-    engine = MergeJoinEngine(lanes, dictionary_beats(build_strings), dictionary_beats(probe_strings))
+def job(probe_strings, build_strings, payloads, lanes=8, code_base=0, semi=False, part=TROYES_MJE):
+    engine = MergeJoinEngine(lanes, dictionary_beats(build_strings), dictionary_beats(probe_strings), part=part)
     engine.run(configure(len(probe_strings), len(build_strings), code_base, semi)
-               + load_payload(payloads) + [merge_start(), Wait()])
+               + load_payload(payloads, part) + [merge_start(), Wait()])
     assert engine.read(STATUS) == MAP_VALID
     return engine
 
@@ -476,3 +477,162 @@ def test_revision_neighbours_stay_unused():
     engine.run([reg_read(0x11), reg_read(0x13)])
     assert engine.outputs == [Answer(0x11, 0), Answer(0x13, 0)]
     assert engine.read(REFUSED_COUNT) == 2 and engine.read(ERRORS) == BAD_PACKET
+
+
+# derivative with 8,192 build codes
+
+def numbered(values):
+    return [b"%05d" % value for value in values]
+
+
+def beats_of(codes):
+    return [probe_beat(codes[start:start + 8]) for start in range(0, len(codes), 8)]
+
+
+def payloads_of(outputs):
+    return [lane & 0x7FFFFFFF for beat in outputs for lane in beat.lanes]
+
+
+def test_part_defaults_to_the_released_die():
+    assert MergeJoinEngine().part is TROYES_MJE
+    assert MergeJoinEngine(part="troyes_mje_8k").part is TROYES_MJE_8K
+    assert len(MergeJoinEngine().payload) == 4096
+    assert len(MergeJoinEngine(part=TROYES_MJE_8K).payload) == 8192
+
+
+def test_derivative_full_merge_of_8192_entries():
+    generator = random.Random(8)
+    build_values = range(0, 16384, 2)
+    probe_values = sorted(generator.sample(range(16382), 8191)) + [16382]
+    payloads = {code: generator.randrange(1 << 31) for code in range(8192) if code % 7}
+    engine = job(numbered(probe_values), numbered(build_values), payloads, part=TROYES_MJE_8K)
+
+    expected_map = [value // 2 if value % 2 == 0 else NO_MATCH for value in probe_values]
+    assert map_of(engine, 8192) == expected_map
+    assert expected_map[-1] == 8191 and sum(build is not None and build > 4095 for build in expected_map) > 1000
+
+    codes = list(range(8192))
+    engine.run(beats_of(codes))
+    expected = [result_lane(row, payloads[build]) for row, build in enumerate(expected_map) if build in payloads]
+    assert [lane for beat in engine.outputs for lane in beat.lanes] == expected
+    assert engine.read(RESULT_COUNT) == len(expected)
+
+
+HIGH_CODES = (0, 1, 1904, 4095, 4096, 4097, 6000, 8191)
+
+
+@pytest.mark.parametrize("semi", [False, True])
+def test_derivative_lookups_above_4095(semi):
+    build = numbered(range(8192))
+    payloads = {code: 1000 + code for code in HIGH_CODES if code != 6000}
+    engine = job([build[code] for code in HIGH_CODES], build, payloads, semi=semi, part=TROYES_MJE_8K)
+    engine.run([probe_beat(range(8))])
+    rows = [row for row, code in enumerate(HIGH_CODES) if code in payloads]
+    assert rows_of(engine.outputs) == rows
+    assert payloads_of(engine.outputs) == [0 if semi else payloads[HIGH_CODES[row]] for row in rows]
+
+
+@pytest.mark.parametrize("first, second", [(5, 2053), (2053, 5), (0, 2048), (4095, 2047)])
+def test_derivative_pairs_of_one_word_keep_each_other(first, second):
+    build = numbered(range(8192))
+    codes = [2 * first, 2 * first + 1, 2 * second, 2 * second + 1]
+    engine = job([build[code] for code in sorted(codes)], build, {}, part=TROYES_MJE_8K)
+    engine.run([payload_write(first, payload_entry(11), payload_entry(12), TROYES_MJE_8K),
+                payload_write(second, payload_entry(13), payload_entry(14), TROYES_MJE_8K)])
+    engine.run([probe_beat([sorted(codes).index(code) for code in codes] * 2)])
+    assert payloads_of(engine.outputs) == [11, 12, 13, 14] * 2
+
+    low, high = sorted([first, second])
+    values = {first: (11, 12), second: (13, 14)}
+    entries = [payload_entry(value) for value in values[low] + values[high]]
+    word = engine.payload_word(low & 7, low >> 3 & 0xFF)
+    assert word == sum(entry << 32 * index for index, entry in enumerate(entries))
+
+
+def test_derivative_write_keeps_an_undefined_half():
+    engine = MergeJoinEngine(part=TROYES_MJE_8K)
+    engine.run([bist_start(), Reset(), payload_write(9, payload_entry(1), payload_entry(2), TROYES_MJE_8K)])
+    assert engine.payload_entry(18) == payload_entry(1) and engine.payload_entry(19) == payload_entry(2)
+    assert engine.payload_entry(18 + 4096) is UNDEFINED and engine.payload_entry(19 + 4096) is UNDEFINED
+    assert engine.payload_word(1, 1) is UNDEFINED
+
+
+@pytest.mark.parametrize("part, value, refused", [
+    (TROYES_MJE_8K, 0, False), (TROYES_MJE_8K, 4097, False), (TROYES_MJE_8K, 8192, False),
+    (TROYES_MJE_8K, 8193, True), (TROYES_MJE_8K, 0x10000 | 100, True),
+    (TROYES_MJE, 4096, False), (TROYES_MJE, 4097, True), (TROYES_MJE, 8192, True),
+])
+def test_build_size_limit_of_each_part(part, value, refused):
+    engine = MergeJoinEngine(part=part)
+    engine.run([reg_write(BUILD_SIZE, 100), reg_write(BUILD_SIZE, value), reg_read(BUILD_SIZE)])
+    assert engine.outputs[-1].value == (100 if refused else value)
+    assert engine.read(ERRORS) == (SIZE_RANGE if refused else 0)
+    assert engine.read(REFUSED_COUNT) == int(refused)
+
+
+def test_derivative_identity_registers():
+    engine = MergeJoinEngine(part=TROYES_MJE_8K)
+    engine.run([reg_read(REVISION), reg_read(BUILD_CAPACITY), reg_write(BUILD_CAPACITY, 0),
+                reg_read(BUILD_CAPACITY)])
+    assert engine.outputs == [Answer(REVISION, 0x0300), Answer(BUILD_CAPACITY, 0x2000),
+                              Answer(BUILD_CAPACITY, 0x2000)]
+    assert engine.read(ERRORS) == BAD_PACKET and engine.read(REFUSED_COUNT) == 1
+
+    state = MergeJoinEngine(part=TROYES_MJE_8K).register_state()
+    assert state.pop("REVISION") == 0x300 and state.pop("BUILD_CAPACITY") == 8192
+    assert set(state.values()) == {0}
+
+
+def test_released_identity_registers():
+    engine = MergeJoinEngine(part=TROYES_MJE)
+    engine.run([reg_read(REVISION), reg_read(BUILD_CAPACITY)])
+    assert engine.outputs == [Answer(REVISION, 0x0201), Answer(BUILD_CAPACITY, 0)]
+    assert engine.read(ERRORS) == BAD_PACKET and engine.read(REFUSED_COUNT) == 1
+    assert "BUILD_CAPACITY" not in engine.register_state()
+
+
+@pytest.mark.parametrize("part, code, location", [
+    (TROYES_MJE, 37, (2, 2, 1)), (TROYES_MJE, 4095, (7, 255, 1)),
+    (TROYES_MJE_8K, 37, (2, 2, 1)), (TROYES_MJE_8K, 2048, (0, 128, 0)), (TROYES_MJE_8K, 4095, (7, 255, 1)),
+    (TROYES_MJE_8K, 4096, (0, 0, 2)), (TROYES_MJE_8K, 4097, (0, 0, 3)), (TROYES_MJE_8K, 4106, (5, 0, 2)),
+    (TROYES_MJE_8K, 6000, (0, 119, 2)), (TROYES_MJE_8K, 8191, (7, 255, 3)),
+])
+def test_payload_location(part, code, location):
+    assert part.payload_location(code) == location
+
+
+def test_derivative_payload_word_bits():
+    engine = MergeJoinEngine(part=TROYES_MJE_8K)
+    engine.run([bist_start(), Wait()])
+    assert all(engine.payload_word(bank, word) == 0
+               for bank in range(PAYLOAD_BANKS) for word in range(PAYLOAD_WORDS))
+
+    engine.run([payload_write(2053, 0x8000_0AAA, 0x8000_0BBB, TROYES_MJE_8K),
+                payload_write(13, 0x8000_0CCC, 0x8000_0DDD, TROYES_MJE_8K)])
+    assert engine.payload_word(5, 0) == 0x8000_0BBB_8000_0AAA << 64
+    assert engine.payload_word(5, 1) == 0x8000_0DDD_8000_0CCC
+    assert engine.payload_entry(4106) == 0x8000_0AAA and engine.payload_entry(27) == 0x8000_0DDD
+
+
+def test_pair_index_width_of_each_part():
+    assert payload_write(4095, 0, 0, TROYES_MJE_8K).data == 3 | 0xFFF << 16
+    assert payload_write(4095, 0, 0).data == 3 | 0x7FF << 16
+
+    engine = MergeJoinEngine(part=TROYES_MJE)
+    engine.run([payload_write(2053, payload_entry(7), payload_entry(8), TROYES_MJE_8K)])
+    assert engine.payload[10:12] == [payload_entry(7), payload_entry(8)]
+
+
+def test_map_entry_of_each_part():
+    assert TROYES_MJE.map_entry(4095) == 0x8FFF
+    assert TROYES_MJE_8K.map_entry(4096) == 0x9000
+    assert TROYES_MJE_8K.map_entry(8191) == 0x9FFF
+    assert TROYES_MJE_8K.map_entry(NO_MATCH) == 0
+
+
+def test_derivative_bist_clears_every_payload_word():
+    build = numbered(range(8192))
+    engine = job(build[-8:], build, {code: code for code in range(0, 8192, 3)}, part=TROYES_MJE_8K)
+    engine.run([bist_start(), Wait()])
+    assert set(engine.payload) == {0}
+    assert engine.read(ERRORS) == PAYLOAD_LOST
