@@ -940,3 +940,100 @@ rehearsal sign-off of trial 6, before the closing run.
      - minor
      - A second fault holds both port gates of each 128x64 open.
      - ``faults`` in the closing run
+
+Derivative with 8,192 build codes
+---------------------------------
+
+The plan's section Derivative with 8,192 build codes was reviewed against
+the requirements by a reviewer who had no part in it, reading the whole
+plan, the released interface specification, plan and RTL, and the kit's
+views of the 256x128. It found two serious faults, DV-1 and DV-2, and four
+minor ones, and the plan carries each fix. The macro area, the core and its
+band, the 256x128's pins and Liberty, the read-modify-write path's timing,
+the BIST cycles, the latency and the scan chains were recomputed and found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DV-1
+     - The units fix the build-code, size, pair and payload word widths as
+       literal numbers. With only the package's maximum raised, a size of
+       8,192 is stored as 0, a size of 5,000 numbers build entry 4,096 as
+       code 0, and pair 2,048 is written as pair 0.
+     - serious
+     - Every such width comes from package constants, first on the
+       released parts alone, and the change lands only if their netlists
+       and final DEF are unchanged. The derivative's logic and settings
+       follow as its own.
+     - equivalence of both released netlists (synthesized and final) and
+       the final DEF compared with Release 2.2's
+   * - DV-2
+     - The locked benches expect a size of 4,097 to be refused and never
+       write a pair above 2,047, send both pairs of one word back to back
+       or stick a bit above 63, so the derivative's new logic would reach
+       sign-off untested.
+     - serious
+     - A specification section for the derivative, and a testbench written
+       from it by someone other than the RTL's author, with a 256x128
+       model that has stuck bits and the memory clock check.
+     - the derivative testbench, whose runs are listed in the README of its
+       folder, and mutants on the derivative
+   * - DV-3
+     - The decoder takes a packet every cycle. A second pair of the same
+       word, or a BIST start, right behind a payload write would act while
+       the read-modify-write still reads, and the BIST would clear the word
+       under the write.
+     - minor
+     - The decoder takes nothing in the cycle after a payload write.
+     - derivative testbench: back-to-back pairs of one word, BIST start
+       behind payload writes
+   * - DV-4
+     - The section said that only the payload banks change, against its
+       own list, and gave no derivative value for the size field, the
+       pair field or the BIST flags.
+     - minor
+     - The plan lists every changed unit, and the specification gives each
+       differing value. BIST keeps one flag a macro in the released
+       positions.
+     - interface specification, section Derivative with 8,192 build codes,
+       and the derivative configuration run
+   * - DV-5
+     - The flow's settings (macro list, walls, channel members, macro
+       power) and the spare grid fit the 273 x 150 um die only.
+     - minor
+     - The derivative has settings of its own and a new spare grid within
+       the released reach.
+     - derivative floorplan check and spare check on its placed layout
+   * - DV-6
+     - At 7 mW a 256x128 the fixed macro power rises from 76 to 100 mW, and
+       the workload comes to about 133 mW at 1.0 ns, above the released
+       grade's 125 mW goal.
+     - minor
+     - The derivative carries no power goal. Its power and BIST drop are
+       reported from sign-off runs.
+     - derivative sign-off power and drop figures
+
+The rows of the table below come from the review of the derivative's RTL
+and first floorplan.
+
+.. list-table:: Review of the derivative RTL and floorplan
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * -
+     -
+     -
+     -
+     -

@@ -454,7 +454,14 @@ reset value.
      - RO
      - 0x201
      - bits 15:8 major and bits 7:0 minor release number of the layers
-       that the die carries (from Release 1.5)
+       that the die carries (from Release 1.5). The derivative reads
+       0x300.
+   * - 0x13
+     - ``BUILD_CAPACITY``
+     - RO
+     - 0x2000
+     - derivative only: build codes that the part takes, 8,192. Unused on
+       the released parts.
 
 Counters are 32 bits wide and wrap. ``RESULT_COUNT`` counts lanes one cycle
 after their beat is transferred, so a read can miss up to two result beats:
@@ -501,7 +508,8 @@ serves both the 1,000 MHz grade and the 800 MHz part, and both read
 
 A read is answered like any other and moves no counter, and a write is
 refused with ``BAD_PACKET`` as for every read-only register. Addresses 0x07,
-0x0E, 0x0F, 0x11, 0x13 and every address from 0x14 up stay unused.
+0x0E, 0x0F, 0x11 and every address from 0x14 up stay unused, and so does
+0x13 on the released parts.
 
 .. list-table::
    :header-rows: 1
@@ -685,3 +693,196 @@ word, one a cycle. A read whose data differs from the expected word in any
 bit sets that memory's fail flag. The run takes 2,560 operation cycles and a
 few cycles of pipeline; ``STATUS`` bit 3 rises at its end and the fail flags
 can then be read in ``BIST_FAIL``.
+
+
+Derivative with 8,192 build codes
+---------------------------------
+
+The derivative ``troyes_mje_8k`` is a second part of the block that takes
+build dictionaries of up to 8,192 entries, as many as the probe side. Its
+payload banks are 256x128 memories holding four entries a word, and a build
+code has 13 bits. The top module has the ports of section Ports, with the
+same names, widths and directions. Like the released die, it is signed off
+twice on one layout, as ``troyes_mje_8k_1000`` at 1.0 ns and as
+``troyes_mje_8k_800`` at 1.25 ns.
+
+This section gives every value of the derivative that differs from the
+released parts (``troyes_mje_1000`` and ``troyes_mje_800``). Everything
+else is as in the sections above, including the probe side, the result
+format, latency, peak and sustained rates, the merge rate, the MBIST cycle
+count, the ports and their budgets, the modes and scan.
+
+Codes and formats
+~~~~~~~~~~~~~~~~~
+
+Build entry ``j`` has build code ``j`` for ``j`` from 0 to 8,191. A merge
+takes up to 8,192 build entries, so a full-size merge retires 8,192 probe
+and 8,192 build entries. Lookups and semi-joins work as released for every
+build code from 0 to 8,191, and a semi-join reads the presence bit of the
+selected payload entry. The map entry keeps its 16 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - map entry field
+   * - 15
+     - match
+   * - 14:13
+     - zero
+   * - 12:0
+     - build code ``b``
+
+A payload entry is still ``{presence, payload[30:0]}``, presence in bit 31.
+The payload table is spread over eight banks of 256 words of 128 bits.
+Build code ``b`` lies in bank ``b[3:1]``, word ``b[11:4]`` and entry
+``e = {b[12], b[0]}`` of that word, and entry ``e`` occupies word bits
+``[32e+31 : 32e]``. The bank is still ``b[3:1]``, so consecutive pairs
+spread over all eight banks. For a code below 4,096 (``b[12]`` = 0), bank
+and word are those of the released parts, and the entry lies in bits 63:0
+of the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - ``b``
+     - binary
+     - bank
+     - word
+     - entry
+   * - 37
+     - ``0_0000_0010_0101``
+     - 2
+     - 2
+     - 1 (bits 63:32)
+   * - 4,096
+     - ``1_0000_0000_0000``
+     - 0
+     - 0
+     - 2 (bits 95:64)
+   * - 4,097
+     - ``1_0000_0000_0001``
+     - 0
+     - 0
+     - 3 (bits 127:96)
+   * - 8,191
+     - ``1_1111_1111_1111``
+     - 7
+     - 255
+     - 3 (bits 127:96)
+
+Codes 0, 1, 4,096 and 4,097 thus share word 0 of bank 0.
+
+Payload writes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - ``PAYLOAD_WRITE`` field
+   * - 3:0
+     - opcode 3
+   * - 27:16
+     - pair index ``w``, 12 bits
+   * - 95:64
+     - payload entry for build code ``2w``
+   * - 127:96
+     - payload entry for build code ``2w+1``
+
+Pair ``w`` lands in bank ``w[2:0]``, word ``w[10:3]``. It fills entries 0
+and 1 (bits 63:0) when ``w[11]`` is 0, and entries 2 and 3 (bits 127:64)
+when ``w[11]`` is 1. Pairs ``w`` and ``w`` + 2,048 therefore share one word.
+For example, pair 5 (codes 10 and 11) and pair 2,053 (codes 4,106 and
+4,107) both go to word 0 of bank 5, in the lower and the upper half.
+
+The memory has no write mask, so each payload write is a read-modify-write
+of one word in its bank. The block reads the word, merges the pair into its
+half and writes the word back, and the other half keeps its contents.
+
+In the cycle after a payload write is taken, the decoder takes neither a
+packet nor a probe beat. Payload writes are therefore taken at most one
+every two cycles. The next packet of any kind (a second pair into the same
+word, a register read, ``MERGE_START``, ``BIST_START``) or probe beat is
+taken two cycles after the payload write at the earliest. Loading all
+8,192 payload entries thus takes 4,096 packets and about 8,192 cycles. The
+hold follows only a payload write that is accepted. One refused while BIST
+runs holds nothing back. The hold changes timing only, and the results are
+those of every packet acting in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - taken right behind a ``PAYLOAD_WRITE``
+     - outcome
+   * - the other pair of the same word (``w`` + 2,048 or ``w`` - 2,048)
+     - both pairs are stored, and neither half is lost
+   * - the same pair again
+     - the later packet's entries remain
+   * - a probe beat with a code of the pair
+     - the lookup or semi-join sees the new entries
+   * - ``BIST_START``
+     - acts once the write is complete, as released: the map is marked
+       absent, ``PAYLOAD_LOST`` is set, and March C- leaves every payload
+       word at zero
+
+A reset that meets a read-modify-write leaves the word either with the new
+pair or as it was before the write. The other half of the word is kept in
+both cases. The reset rules of the released parts apply otherwise.
+
+Size and identity registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 8 54
+
+   * - addr
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x02
+     - ``BUILD_SIZE``
+     - RW
+     - 0
+     - bits 13:0, build dictionary entries, 0 to 8,192
+   * - 0x12
+     - ``REVISION``
+     - RO
+     - 0x300
+     - major 3 in bits 15:8, minor 0 in bits 7:0
+   * - 0x13
+     - ``BUILD_CAPACITY``
+     - RO
+     - 0x2000
+     - build codes that the part takes, 8,192
+
+A write to ``BUILD_SIZE`` is checked on its whole 32-bit value, as on the
+released parts. A value of 8,192 is accepted and reads back as 0x0000_2000.
+A value of 8,193 or more (16,384, for example) is refused with
+``SIZE_RANGE``, adds one to ``REFUSED_COUNT`` and leaves the register
+unchanged.
+
+The host tells the derivative from the released parts by reading address
+0x13, which answers 0x0000_2000 on the derivative. On the released parts
+0x13 stays unused, so the read is refused with ``BAD_PACKET``, counts in
+``REFUSED_COUNT`` and answers 0. A write to 0x13 is refused with
+``BAD_PACKET`` on every part, as for any read-only register. The released
+parts keep ``REVISION`` at 0x0000_0201.
+
+BIST flags
+~~~~~~~~~~
+
+BIST runs March C- over 256 words as released and takes as many cycles
+(2,566 in the testbench). ``BIST_START`` marks the map absent and sets
+``PAYLOAD_LOST`` as released, and March C- leaves every payload word at
+zero. ``BIST_FAIL`` keeps one flag for each of the 20 memories in the
+released positions: code-map banks in bits 7:0, payload banks 0 to 7 in
+bits 15:8 and staging memories in bits 19:16. A payload bank's flag covers
+all 128 bits of its words, so a stuck bit at bit 100 sets that bank's flag
+as a stuck bit below bit 64 does.

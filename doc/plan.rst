@@ -2399,6 +2399,140 @@ hold at FF, with the internal paths at +14.7 ps. Neither change has been laid
 out.
 
 
+Derivative with 8,192 build codes
+---------------------------------
+
+Some joins bring build dictionaries of more than 4,096 entries, which the
+released block refuses. The derivative ``troyes_mje_8k`` takes up to 8,192,
+as many as the probe side. Its payload banks are fakeram_256x128 macros
+(16.72 x 84.0 um, with the 256x64's access and setup but no write mask)
+that hold four entries a word, and the build code grows to 13 bits. It is
+one die, signed off as ``troyes_mje_8k_1000`` at 1.0 ns and as
+``troyes_mje_8k_800`` at 1.25 ns, and the released parts do not change at
+all. The interface specification, section Derivative with 8,192 build
+codes, gives every value that differs.
+
+What changes
+~~~~~~~~~~~~
+
+==========================  ================================  ==============================================
+unit                        released                          derivative
+==========================  ================================  ==============================================
+configuration decoder       13-bit size, 11-bit pair index    14-bit size, 12-bit pair index (bits 27:16),
+                                                              one-cycle hold after a payload write,
+                                                              ``BUILD_CAPACITY``, ``REVISION`` 0x0300
+merge unit                  build count up to 4,096           build count up to 8,192
+map builder, map entries    ``{match, 3'b0, code[11:0]}``     ``{match, 2'b0, code[12:0]}``
+map output buffers          12-bit build code                 13-bit build code
+payload requests            1-bit entry select                2-bit entry select
+payload banks               256x64, 64-bit collar             256x128, 128-bit collar, read-modify-write
+entry select at the bank    2:1                               4:1
+==========================  ================================  ==============================================
+
+The payload bank stays ``b[3:1]``, the word is ``b[11:4]`` and the entry
+``{b[12], b[0]}``, so consecutive pairs still spread over all eight banks
+and a code below 4,096 keeps its released bank and word. The entry select
+stays at the bank, so crossbar 2's return buses keep their 35 bits.
+
+A pair fills half a word and the macro has no write mask, so each payload
+write reads its word, merges the pair into its half and writes the word
+back. The packet acts only after every earlier row has left, so no lookup
+competes for the bank. The hazard is the packet behind it. The released
+decoder takes one every cycle once the lookup is idle, so a second pair of
+the same word would read the word before the first pair is written, and a
+BIST start would clear the word under the write. The decoder therefore
+takes nothing in the cycle after a payload write, and the table loads at
+one pair every two cycles. The read data goes from the macro's output
+through the merge back to its data input in one cycle, which leaves
+1,000 - 35 - 240 - 55 = 670 ps at SS in the grade.
+
+``LANES``, ``ROB_ROWS``, ``QUEUE_DEPTH``, the map banks, the staging
+memories, the streams, the port budgets, the pipeline with its 8 edges of
+latency, the rates, scan and the clock stay as released. BIST keeps its
+2,566 cycles, with 128-bit collars on the payload banks. A full-size merge
+is now 8,192 + 8,192 = 16,384 entries, which at 0.99 entries a cycle may
+take 16,384 / 0.99 = 16,549 cycles.
+
+RTL
+~~~
+
+The released units wrote the build-code width, the size field, the pair
+field and the payload word width as literal numbers, so a larger maximum in
+the package alone would store a size of 8,192 as 0 and wrap build code
+4,096 to 0. The common units now take every such width from package
+constants. Each part has its own part package, ``rtl/mje_part_pkg.sv`` for
+the released parts and ``rtl/8k/mje_part_pkg.sv`` for the derivative.
+``rtl/8k/`` also holds the derivative's top ``troyes_mje_8k``, which wraps
+the common top ``troyes_mje`` as ``u_core``, and the 256x128 bank wrapper.
+The lookup generates the released ``payload_bank`` only when a word holds
+two entries and ``wide_payload_bank`` only when it holds four, so the
+released netlist is unchanged. The derivative's payload banks are
+``u_core.u_lookup.wide_payload_bank[0..7]``.
+
+The width change lands first, on the released parts alone, once equivalence
+shows both released netlists (synthesized and final) unchanged and the
+rebuilt final DEF is the same file as Release 2.2's. The derivative's logic
+follows, and its flow settings (macro list, walls, channel members, spare
+grid, macro power) are its own. The locked testbenches check the released
+interface, so the derivative gets a testbench of its own, written from the
+interface specification by someone other than the RTL's author, with a
+256x128 model that has the stuck-bit options and the memory clock check.
+
+Cells and floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The wider collars, the read-modify-write path, the 4:1 select and one more
+code bit through the map stage, the queues and the merge add about 3,000 to
+4,000 logic cells to the released 53,641, and the limits plan 57,000.
+
+==================================  ======================================  ============
+item                                arithmetic                              result
+==================================  ======================================  ============
+map banks (256x64)                  8 x 16.72 x 42.0 um                     5,617.9 um2
+payload banks (256x128)             8 x 16.72 x 84.0 um                     11,235.8 um2
+staging memories (128x64)           4 x 8.36 x 33.6 um                      1,123.6 um2
+all macros                          5,617.9 + 11,235.8 + 1,123.6            17,977 um2
+standard cells                      estimate                                11,000 um2
+core at 56%                         (17,977 + 11,000) / 0.56                51,745 um2
+width at 1.8:1                      sqrt(1.8 x 51,745)                      305 um
+height                              51,745 / 305                            170 um
+band, payload banks in both walls   170 - 2 x 84.0                          2 um
+band, map north, payload south      170 - 42.0 - 84.0                       44 um
+wall length                         (2 x 8.36 + 16.2) + 4 x (2 x 16.72      231.48 um
+                                    + 16.2)
+room east of the walls              305 - 231.48                            73.5 um
+==================================  ======================================  ============
+
+The released die has two map pairs and two payload pairs in each wall, but
+84 um banks in both walls would leave no band. Every map pair therefore
+stands in the north wall behind the build staging pair, and every payload
+pair in the south wall behind the probe staging pair, as mirrored pairs on
+16.2 um channels. The band is a third narrower than the released 66.12 um.
+Crossbar 1 works along the north wall, crossbar 2 crosses the band from the
+map output buffers to the payload channels, and the reorder buffer and
+output stage take the full height of the east end. A payload channel is
+84 um deep and carries twice the pin escapes (2 x 267 = 534 against
+2 x 139 = 278) and the collar cells of a map channel, so the first trial
+reads the density and congestion maps of both walls before anything is
+fixed. The
+outline is fixed at the derivative's RTL freeze from its measured area at
+56% utilization and never grows. The spare groups get a new grid that keeps
+every register within the released 33 um of a spare of each kind.
+
+Power
+~~~~~
+
+Each 256x128 is counted at 7 mW when active, the 256x64's 4 mW scaled by
+its columns (bit lines, sense amplifiers and write drivers double, decoders
+and control do not). The fixed macro power is then 8 x 4 + 8 x 7 + 4 x 3 =
+100 mW against 76 mW, so the workload at TT comes to about 108.9 + 24 =
+133 mW at 1.0 ns. That is above the released grade's 125 mW goal, which the
+derivative does not carry, so its power is reported and not bounded. The
+payload banks put 56 mW into the south wall against 32 mW of map banks in
+the north wall, so we read the drop per wall, in the workload and in BIST.
+Sign-off will measure the power and the drop.
+
+
 Sizing
 ------
 
