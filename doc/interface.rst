@@ -803,15 +803,18 @@ The memory has no write mask, so each payload write is a read-modify-write
 of one word in its bank. The block reads the word, merges the pair into its
 half and writes the word back, and the other half keeps its contents.
 
-In the cycle after a payload write is taken, the decoder takes neither a
-packet nor a probe beat. Payload writes are therefore taken at most one
-every two cycles. The next packet of any kind (a second pair into the same
-word, a register read, ``MERGE_START``, ``BIST_START``) or probe beat is
-taken two cycles after the payload write at the earliest. Loading all
-8,192 payload entries thus takes 4,096 packets and about 8,192 cycles. The
-hold follows only a payload write that is accepted. One refused while BIST
-runs holds nothing back. The hold changes timing only, and the results are
-those of every packet acting in order:
+In the cycle after a payload write is taken, the block takes neither a
+packet nor a probe beat. At the port, ``probe_ready`` is low in the cycle
+after any ``PAYLOAD_WRITE`` transfers, and inside, the decoder takes
+nothing in the cycle after it accepts one, so that a beat already waiting
+in the input registers is held too. Payload writes are therefore taken at
+most one every two cycles. The next packet of any kind (a second pair into
+the same word, a register read, ``MERGE_START``, ``BIST_START``) or probe
+beat is taken two cycles after the payload write at the earliest. Loading
+all 8,192 payload entries thus takes 4,096 packets and about 8,192 cycles.
+A payload write refused while BIST runs still gets its idle cycle at the
+port, but not in the decoder. The hold changes timing only, and the
+results are those of every packet acting in order:
 
 .. list-table::
    :header-rows: 1

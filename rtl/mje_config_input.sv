@@ -2,7 +2,9 @@
 // The head register is the input register that the pipeline counts as edge
 // 0. A beat that arrives while the head cannot leave goes to the skid, and
 // probe_ready then drops for as long as the skid is full.
-module mje_config_input (
+module mje_config_input
+  import mje_pkg::*, mje_part_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         port_enable,
@@ -24,6 +26,7 @@ module mje_config_input (
   logic [127:0] skid_data;
   logic         skid_cfg;
   logic         skid_valid_next;
+  logic         payload_arrives;
 
   assign transfer  = probe_valid & probe_ready;
   assign head_free = ~head_valid | head_take;
@@ -76,9 +79,19 @@ module mje_config_input (
     end
   end
 
+  // Payload write at the port
+  // Where a payload write is a read-modify-write, the port also takes
+  // nothing in the cycle after one, so that the stream sees the same gap as
+  // the decoder.
+  if (PAYLOAD_READ_MODIFY_WRITE) begin : payload_gap
+    assign payload_arrives = transfer & probe_cfg & (probe_data[3:0] == OP_PAYLOAD_WRITE);
+  end else begin : payload_direct
+    assign payload_arrives = 1'b0;
+  end
+
   // Ready register
   always_ff @(posedge clk) begin
-    probe_ready <= port_enable & ~skid_valid_next;
+    probe_ready <= port_enable & ~skid_valid_next & ~payload_arrives;
   end
 
 endmodule
