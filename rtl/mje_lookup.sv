@@ -372,7 +372,11 @@ module mje_lookup
 
     always_comb begin
       write_word = read_data;
-      write_word[64*pay_wr_index[PAIR_INDEX_BITS-1] +: 64] = pay_wr_data;
+      if (pay_wr_index[PAIR_INDEX_BITS-1]) begin
+        write_word[PAYLOAD_WORD_BITS-1:64] = pay_wr_data;
+      end else begin
+        write_word[63:0] = pay_wr_data;
+      end
     end
 
     mje_sram_256x128 u_ram (
