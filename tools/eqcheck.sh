@@ -1,10 +1,11 @@
 #!/bin/sh
-# Equivalence of a netlist with the RTL (tools/eqcheck.sh NETLIST STAGES WORK RTL_FILES..)
+# Equivalence of a netlist with the RTL (tools/eqcheck.sh TOP NETLIST STAGES WORK RTL_FILES..)
 set -eu
 
-netlist=$1
-stages=$2
-shift 2
+top=$1
+netlist=$2
+stages=$3
+shift 3
 rm -rf "$1"
 mkdir -p "$1/in"
 # eqcheck refuses paths through links (build/ is one) and inputs in its own folder.
@@ -19,7 +20,7 @@ done
 # Reference
 # scan_out is tied low in the RTL and carries the chains in the layout, so it
 # is compared in neither. scan_en is held low in the job below.
-"${SYNTH:-gatesyn}" ref --top troyes_mje $(for file in $SLOW_LIBERTY; do echo --lib "$file"; done) \
+"${SYNTH:-gatesyn}" ref --top "$top" $(for file in $SLOW_LIBERTY; do echo --lib "$file"; done) \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 # Values that the RTL leaves open (unique case, a default of x) may take any
@@ -36,12 +37,15 @@ if grep -E '^z ' "$work/in/ref.findings"; then
 fi
 
 # Netlist without scan_out
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+python3 - "$top" "$netlist" "$work/in/net.v" <<'EOF'
 import re
 import sys
 
-text = open(sys.argv[1]).read()
-header = re.search(r"\bmodule\s+troyes_mje\s*\((.*?)\);", text, re.S)
+top, netlist, output = sys.argv[1:4]
+text = open(netlist).read()
+header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if not header:
+    sys.exit(f"eqcheck.sh: the netlist has no module {top}")
 ports = [port.strip() for port in header.group(1).split(",")]
 if "scan_out" not in ports:
     sys.exit("eqcheck.sh: the netlist has no port scan_out")
@@ -50,7 +54,7 @@ text = text[:header.start(1)] + kept + text[header.end(1):]
 text, count = re.subn(r"^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)", r"\1wire\2", text, flags=re.M)
 if count != 1:
     sys.exit("eqcheck.sh: no single declaration of scan_out")
-open(sys.argv[2], "w").write(text)
+open(output, "w").write(text)
 EOF
 
 cp -r "$stages" "$work/in/stages"
@@ -59,8 +63,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'troyes_mje'
-verilog_design2_top: 'troyes_mje'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${libraries%, }]
 mode: replace
 golden_x: $golden_x

@@ -1,6 +1,7 @@
-# Flat synthesis of troyes_mje at the slow corner, run from the repository root
-# (gatesyn tools/synth.tcl OUTPUT_FOLDER)
+# Flat synthesis at the slow corner, run from the repository root
+# (SYNTH_TOP=TOP SYNTH_SOURCES=FILES gatesyn tools/synth.tcl OUTPUT_FOLDER)
 set out [lindex $argv 0]
+set top $env(SYNTH_TOP)
 file mkdir $out
 
 set_thread_count 8
@@ -37,13 +38,8 @@ set_keep_registers
 set_reset_inputs rst_n
 
 # Design
-set sources [list rtl/mje_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
-  if {$file ni $sources} {
-    lappend sources $file
-  }
-}
-read_rtl -top troyes_mje {*}$sources
+# The Makefile lists the part's sources, packages first.
+read_rtl -top $top {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Fanout
@@ -102,5 +98,5 @@ puts $summary [format "%-12s %8.1f%%" slvt_share [expr {100.0 * [dict get $count
 puts $summary [format "%-12s %8.1f um2" cell_area $area]
 close $summary
 
-write_netlist $out/troyes_mje.v
+write_netlist $out/$top.v
 write_register_record -flat $out/registers.tsv

@@ -1,10 +1,10 @@
 # Setup timing of the synthesized netlist at SS in one mode, with ideal clocks and no wires
-# laypnr -exit tools/synth_timing.tcl, with SLOW_LIBERTY, NETLIST, MODE and REPORT in the environment
+# laypnr -exit tools/synth_timing.tcl, with SLOW_LIBERTY, NETLIST, SYNTH_TOP, MODE and REPORT in the environment
 foreach file $env(SLOW_LIBERTY) {
   read_liberty $file
 }
 read_verilog $env(NETLIST)
-link_design troyes_mje
+link_design $env(SYNTH_TOP)
 read_sdc constraints/$env(MODE).sdc
 
 set report [open $env(REPORT) w]
