@@ -1,5 +1,35 @@
 # Troyes-MJE build
 
+# Part
+# PART=troyes_mje_8k builds the derivative with 8,192 build codes into
+# build/8k. Its RTL is the released RTL with the derivative's part package
+# in place of the released one, plus its own top and payload bank wrapper
+# from rtl/8k. The flow reads the derivative's settings on top of the
+# released ones when FLOW_PART is 8k.
+PART ?= troyes_mje
+ifeq ($(PART),troyes_mje)
+TOP = troyes_mje
+BUILD_ROOT = build
+RTL_FILES = rtl/mje_pkg.sv $(filter-out rtl/mje_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MASTERS = fakeram_256x64 fakeregfile_128x64
+FLOW_PART =
+PART_SETTINGS =
+PIN_PLACES = views/troyes_mje.pins
+else ifeq ($(PART),troyes_mje_8k)
+TOP = troyes_mje_8k
+BUILD_ROOT = build/8k
+RTL_FILES = rtl/mje_pkg.sv rtl/8k/mje_part_pkg.sv \
+  $(filter-out rtl/mje_pkg.sv rtl/mje_part_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(filter-out rtl/8k/mje_part_pkg.sv,$(sort $(wildcard rtl/8k/*.sv)))
+MACRO_MASTERS = fakeram_256x64 fakeregfile_128x64 fakeram_256x128
+FLOW_PART = 8k
+PART_SETTINGS = flow/settings_8k.tcl
+PIN_PLACES =
+else
+$(error PART is troyes_mje or troyes_mje_8k, not $(PART))
+endif
+export FLOW_PART
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -14,13 +44,13 @@ all: place
 # keeps a stamp: the sha256 of every input. A stage runs again only when that
 # content changes, whatever the files' dates, so a stage that writes the same
 # checkpoint again leaves the later stages alone.
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD_ROOT)/flow
 export FLOW_BUILD_DIR = $(FLOW_DIR)
 FLOW_STAGES = floorplan pdn scan_swap spares place_global scan_stitch place_detail cts route fix final
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl tools/tools.mk
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl tools/tools.mk $(PART_SETTINGS)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
   $(SLOW_LIBERTY)
 FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = $(FLOW_SETTINGS) $(FLOW_PLATFORM) $(FLOW_SDC)
@@ -31,7 +61,7 @@ FLOW_CORNERS = $(FLOW_COMMON) $(FAST_LIBERTY) $(FLOW_HOME)/platforms/asap7/rcx_p
 # The long stages run on 8 cores of their own.
 FLOW_PIN ?= taskset -c 0-7
 
-floorplan_inputs = flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) views/troyes_mje.pins
+floorplan_inputs = flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(PIN_PLACES)
 pdn_inputs = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
 scan_swap_inputs = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.odb
 spares_inputs = flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb
@@ -221,9 +251,9 @@ FORCE:
 # Each partial run gets its own folder, since a run empties the one it writes.
 # The die is signed off as the 1,000 MHz grade and as the 800 MHz part.
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/troyes_mje_1000.toml
-SIGNOFF_CONFIG_800 = signoff/troyes_mje_800.toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_CONFIG = signoff/$(PART)_1000.toml
+SIGNOFF_CONFIG_800 = signoff/$(PART)_800.toml
+SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 
 .PHONY: function early signoff signoff-function model model-test ci power-sources
 function:
@@ -235,7 +265,11 @@ early: $(FLOW_DIR)/place_detail.stamp
 
 # Feed points of the drop analysis, at the bumps over the routed block's M9
 # straps
+ifeq ($(PART),troyes_mje)
 POWER_SOURCES = signoff/power_sources.toml
+else
+POWER_SOURCES = signoff/power_sources_8k.toml
+endif
 power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out $@
@@ -245,6 +279,7 @@ $(POWER_SOURCES): $(FLOW_DIR)/final.stamp scripts/power_sources.py
 # final netlist, and the hand-off views written from the same layout with
 # their checks and those checks' bad-input cases. Each runs even where an
 # earlier one failed.
+ifeq ($(PART),troyes_mje)
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -256,11 +291,33 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory lef-check-cases model-check-cases || failed="$$failed view-check-cases"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+else
+# The derivative signs off both of its parts on its own layout, each run
+# into a folder of its own, and then takes the own checks that hold for it.
+# It has no hand-off views or pin list yet. Its configurations read no
+# supply feed points until its first routed layout has them written
+# (make PART=troyes_mje_8k power-sources).
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp
+	@failed=""; \
+	for grade in 1000 800; do \
+	  $(SIGNOFF) run signoff/$(PART)_$$grade.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT)/$(PART)_$$grade \
+	    $(SIGNOFF_FLAGS) || failed="$$failed sign-off-$$grade"; \
+	done; \
+	$(MAKE) --no-print-directory flow-check CHECK_DEF=$(FLOW_DIR)/final.def CHECK_MAP=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed flow-check"; \
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_DEF=$(FLOW_DIR)/final.def \
+	  CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.map || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+endif
+
+.PHONY: signoff-8k
+signoff-8k:
+	$(MAKE) --no-print-directory PART=troyes_mje_8k signoff
 
 # Setup endpoints by path class, on the layout and parasitics of a sign-off
 # run and with its libraries, as in make timing-classes CLASS_RUN=FOLDER
 # CLASS_BOUND=100 (ps). The class table goes to FOLDER/classes.
-CLASS_RUN ?= $(SIGNOFF_OUT)/troyes_mje_1000
+CLASS_RUN ?= $(SIGNOFF_OUT)/$(PART)_1000
 CLASS_BOUND ?= 0
 CLASS_PERIOD ?= 1000
 .PHONY: timing-classes
@@ -283,10 +340,19 @@ model:
 
 # Continuous integration: function checks, the flow through detailed
 # placement with its target check, equivalence of the placed netlist and
-# the early sign-off run on the placed layout.
+# the early sign-off run on the placed layout. The derivative adds its
+# function checks and its flow through detailed placement with the target
+# check once CI_8K is yes, which waits for its RTL and testbench to pass.
+CI_8K ?= yes
 ci: model-test function place flow-check flow-check-cases checks checks-cases
 	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/placed.v
 	$(MAKE) early
+	if [ "$(CI_8K)" = yes ]; then $(MAKE) --no-print-directory ci-8k; fi
+
+.PHONY: ci-8k
+ci-8k:
+	$(SIGNOFF) run signoff/troyes_mje_8k_1000.toml --only lock,design,bench,mutants --out build/8k/signoff/function
+	$(MAKE) --no-print-directory PART=troyes_mje_8k place flow-check
 
 # Own checks: scan shift, reset from unknown, Vt share and utilization
 include tools/sim.mk
@@ -296,7 +362,7 @@ include scripts/checks.mk
 # Abstract, parasitics and constraints come from one session on the final
 # layout, then a Liberty model from a session of each corner, read back and
 # checked against the RTL top. Outside CI.
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD_ROOT)/views
 export VIEWS_BUILD_DIR = $(VIEWS_DIR)
 VIEWS_CORNERS = ss tt ff
 TYPICAL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -382,7 +448,7 @@ include scripts/views.mk
 # Memory clock gates: enable setup at SS and hold at FF, gate delay and
 # clock arrivals, on the layout and parasitics of a sign-off run, as in
 # make memory-gates GATE_RUN=FOLDER. The tables go to FOLDER/memory_gates.
-GATE_RUN ?= $(SIGNOFF_OUT)/troyes_mje_1000
+GATE_RUN ?= $(SIGNOFF_OUT)/$(PART)_1000
 .PHONY: memory-gates
 memory-gates:
 	@mkdir -p $(GATE_RUN)/memory_gates

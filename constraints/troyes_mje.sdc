@@ -37,9 +37,10 @@ if {$timing_mode in {func mbist}} {
 # The BIST mode holds the collar select at BIST, so only the test bus reaches
 # the macro pins. The select is free in func, which times both sides of every
 # collar mux and the select's own paths. The register stores the select and
-# drives its complement on QN (synthesis appends the kind of flop to its name).
+# drives its complement on QN (synthesis appends the kind of flop to its name,
+# and the derivative's top puts u_core. before it).
 if {$timing_mode eq "mbist"} {
-  set_case_analysis 0 [get_pins {u_mbist.bist_sel$*/QN}]
+  set_case_analysis 0 [get_pins {*u_mbist.bist_sel$*/QN}]
 }
 
 # On-chip variation
@@ -49,7 +50,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM views are typical only, so their delays and checks get 10% each way.
-set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+# The pattern fakeram_256x* also takes the derivative's 256x128 payload
+# banks. No other library that the flow reads has such a name.
+set memories [get_lib_cells {*/fakeram_256x* */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 set_timing_derate -early -cell_check 1.10 $memories

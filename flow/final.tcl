@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners fix
 set ::clock_tree_built 1
-read_mode_constraints $layout_sdc
-set_propagated_clock [all_clocks]
+if {!$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 set_layout_rules
 
 # Rule check
@@ -27,6 +29,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+if {$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 
 set report [open $build_dir/timing_final.txt w]
 puts $report "layout mode, extracted wires"

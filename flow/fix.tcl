@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners route
 set ::clock_tree_built 1
-read_mode_constraints $layout_sdc
-set_propagated_clock [all_clocks]
+if {!$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 set_layout_rules
 
 set block [ord::get_db_block]
@@ -15,6 +17,10 @@ set block [ord::get_db_block]
 # scan links come out lighter than their estimates. The wires are those of
 # sign-off's extraction of the routed DEF (flow/extract.tcl).
 read_spef $build_dir/route.spef
+if {$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 report_slack "routed"
 report_checks -path_delay min -scene fast -format end -group_path_count 10
 

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners cts
 set ::clock_tree_built 1
-read_mode_constraints $layout_sdc
-set_propagated_clock [all_clocks]
+if {!$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 set_layout_rules
 
 # Global route
@@ -15,6 +17,10 @@ set_layout_rules
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {$parasitics_first} {
+  read_mode_constraints $layout_sdc
+  set_propagated_clock [all_clocks]
+}
 
 # Repair on global routes
 global_route -start_incremental

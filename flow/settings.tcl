@@ -8,12 +8,16 @@ set layout_sdc constraints/layout.sdc
 set flow_threads 8
 
 # Trials may run the flow on another netlist or into another folder.
-if {[info exists ::env(FLOW_BUILD_DIR)]} {
-  set build_dir $::env(FLOW_BUILD_DIR)
+proc trial_paths {} {
+  global build_dir netlist
+  if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+  }
+  if {[info exists ::env(FLOW_NETLIST)]} {
+    set netlist $::env(FLOW_NETLIST)
+  }
 }
-if {[info exists ::env(FLOW_NETLIST)]} {
-  set netlist $::env(FLOW_NETLIST)
-}
+trial_paths
 
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -53,17 +57,22 @@ set macro_area 12359.4
 set cell_area 10607.9
 set target_utilization 0.56
 set aspect_ratio 1.8
-set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
-set height_goal [expr {sqrt($core_area / $aspect_ratio)}]
 
 # The row count is 4 more than a multiple of 8 (a height of 0.024 um more
 # than a multiple of the 0.048 um M4 pitch). Only then are the pins of both
 # walls on M4 tracks while each wall is flush with its core edge, because the
 # north wall is mirrored top to bottom.
-set core_rows [expr {8 * round(($height_goal / $row_height - 4) / 8.0) + 4}]
-set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {$core_sites * $site_width}]
+proc derive_outline {} {
+  global macro_area cell_area target_utilization aspect_ratio row_height site_width
+  global core_area height_goal core_rows core_sites core_height core_width
+  set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
+  set height_goal [expr {sqrt($core_area / $aspect_ratio)}]
+  set core_rows [expr {8 * round(($height_goal / $row_height - 4) / 8.0) + 4}]
+  set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+  set core_height [expr {$core_rows * $row_height}]
+  set core_width [expr {$core_sites * $site_width}]
+}
+derive_outline
 
 # Floorplan: macro walls
 # Each wall runs west to east as pairs whose pin edges face a shared channel,
@@ -320,6 +329,13 @@ set route_setup_margin 30
 set route_setup_tolerance 20
 set route_hold_tolerance 5
 
+# The port budgets count from a reference register that the constraints pick
+# when they are read. The route, hold fix and final stages read them before
+# any wires, which can pick a register that arrives a few ps off sign-off's
+# choice. With parasitics_first set they read the global routes or the
+# extraction first, as sign-off does.
+set parasitics_first 0
+
 # Fill must match the implant of the cells beside it, so each Vt flavour has
 # its own decaps and fillers.
 set fill_cells {}
@@ -327,4 +343,11 @@ foreach vt $vt_flavours {
   foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }
+}
+
+# Part
+# FLOW_PART names a part whose own file replaces the values above that
+# differ (FLOW_PART=8k reads flow/settings_8k.tcl).
+if {[info exists ::env(FLOW_PART)] && $::env(FLOW_PART) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_PART).tcl]
 }

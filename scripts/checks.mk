@@ -1,13 +1,13 @@
 # Project checks beside the sign-off command, included by the top Makefile
 # after tools/sim.mk
 
-CHECK_DIR = build/checks
+CHECK_DIR = $(BUILD_ROOT)/checks
 CHECK_NETLIST ?= $(FLOW_DIR)/placed.v
 CHECK_DEF ?= $(FLOW_DIR)/placed.def
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.map
 
 # Design facts
-CHECK_TOP = troyes_mje
+CHECK_TOP = $(TOP)
 CHECK_CLOCK = clk
 CHECK_RESET = rst_n
 CHECK_SCAN_ENABLE = scan_en
@@ -29,13 +29,15 @@ UTILIZATION_LIMIT = 56
 # the LVT and SLVT names that a netlist uses, clock gate included.
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
-MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
+MACRO_MODELS = $(MACRO_MASTERS:%=tb/macros/%.sv)
 CLOCK_GATE_MODEL = tb/macros/icg_cell.sv
 CHECK_LEFS = $(filter %.lef,$(FLOW_PLATFORM))
 
 .PHONY: checks scan-sim reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-check utilization-check checks-cases
 .PHONY: spare-check pin-check pins-reference
-checks: scan-sim reset-xcheck vt-check utilization-check spare-check pin-check
+# The pin check needs the part's committed pin list, which the derivative
+# does not have yet.
+checks: scan-sim reset-xcheck vt-check utilization-check spare-check $(if $(PIN_PLACES),pin-check)
 
 # $(call check_passed,NAME,LOG) follows the command that wrote LOG. A check
 # passes only when that command exited 0 and LOG holds its PASS line, so a

@@ -50,7 +50,8 @@ section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 for name, master, x, y, orientation in component.findall(section):
     if skipped.match(master) or master not in sizes:
         continue
-    name = name.replace("\\", "")
+    # The derivative's top holds the common top as u_core.
+    name = re.sub(r"^u_core\.", "", name.replace("\\", ""))
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width

@@ -1,5 +1,7 @@
 # Sign-off settings that both parts of the die share: files, memories,
-# ports, scan, views, extra benches and faults
+# views, extra benches and faults, and from signoff/block.toml the fanout,
+# ports and scan that the derivative's die keeps too
+include = ["signoff/block.toml"]
 
 # Trials of the layout run into other folders: -D flow_dir=FOLDER
 [vars]
@@ -28,63 +30,6 @@ model = ["tb/macros/fakeram_256x64.sv", "tb/mje_tb_macro_clocks.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv", "tb/mje_tb_macro_clocks.sv"]
-
-# Fanout
-# The constraints limit every net to 32 loads, and sign-off must find that
-# limit in them.
-[timing]
-max_fanout = 32
-
-# Ports in shift mode
-# The streams keep their budgets at the shift clock, where they bind nothing.
-[[timing.port]]
-name = ["bdict_*", "pdict_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["probe_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = ["result_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
-
-# Reset and scan ports
-# The specification gives them no budget. They keep the 800 MHz part's
-# 500 ps at speed and 4 ns in shift, as the chip's reset and test control
-# are registered near the block.
-[[timing.port]]
-name = ["rst_n", "scan_*"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["rst_n", "scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Drivers and loads of every port
-# A mid-size LVT buffer drives each input, and each output sees one buffer
-# input and about 20 um of wire.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # Hand-off views
 # The chain and collar map is written by the clock-tree stage of the flow.

@@ -1,0 +1,87 @@
+# Troyes-MJE 8K layout settings, read after flow/settings.tcl: the values that differ
+
+# Design
+set design troyes_mje_8k
+set build_dir build/8k/flow
+set netlist build/8k/synth/troyes_mje_8k.v
+trial_paths
+
+# Platform
+# The payload banks are 256x128 macros.
+lappend macro_masters fakeram_256x128
+set macro_lefs [lmap master $macro_masters {file join $platform_dir lef $master.lef}]
+set macro_libs [lmap master $macro_masters {file join $platform_dir lib NLDM $master.lib}]
+foreach corner {SLOW FAST} {
+  if {![info exists ::env(${corner}_LIBERTY)]} {
+    lappend [string tolower $corner]_libs [lindex $macro_libs end]
+  }
+}
+
+# Floorplan: outline
+# A trial until the derivative's RTL freeze. The macros take 17,977.3 um2
+# (eight 256x128 at 16.72 x 84.0 um, eight 256x64 and four 128x64), and the
+# cells are estimated at 11,000 um2 with scan, tree and repair. At 56% and
+# 1.8:1 that gives 628 rows of 5,652 sites, 305.208 x 169.56 um.
+set macro_area 17977.3
+set cell_area 11000
+derive_outline
+
+# Floorplan: macro walls
+# The map banks fill the north wall and the payload banks, twice as tall,
+# the south wall, so the band between the walls is 43.56 um tall and the
+# payload channels 84 um deep.
+set walls {
+  north {
+    {staging_build 0 staging_build 1}
+    {map_bank 0 map_bank 1}
+    {map_bank 2 map_bank 3}
+    {map_bank 4 map_bank 5}
+    {map_bank 6 map_bank 7}
+  }
+  south {
+    {staging_probe 0 staging_probe 1}
+    {wide_payload_bank 0 wide_payload_bank 1}
+    {wide_payload_bank 2 wide_payload_bank 3}
+    {wide_payload_bank 4 wide_payload_bank 5}
+    {wide_payload_bank 6 wide_payload_bank 7}
+  }
+}
+
+# Floorplan: pins
+# No earlier release fixes these pins, so the ranges place them. The west
+# ranges keep their released lengths about the middle of the band between
+# the staging macros, and the result pins keep 8 um from the corners.
+set pin_places ""
+set pin_middle [expr {round($core_height / 2)}]
+set pin_regions [list \
+  [list left [expr {$pin_middle - 39}] [expr {$pin_middle - 18}] pdict_*] \
+  [list left [expr {$pin_middle - 18}] [expr {$pin_middle - 10}] scan_*] \
+  [list left [expr {$pin_middle - 10}] [expr {$pin_middle + 17}] probe_* clk rst_n] \
+  [list left [expr {$pin_middle + 17}] [expr {$pin_middle + 39}] bdict_*] \
+  [list right 8 [expr {round($core_height) - 8}] result_*]]
+
+# Drop analysis
+set macro_power {fakeram_256x64 4.0e-3 fakeregfile_128x64 3.0e-3 fakeram_256x128 7.0e-3}
+
+# Spare cells
+# On the released reach the fields take 45 groups: 1 x 4 in the west field,
+# 6 x 2 in the band, 3 x 5 in the east field, one in each map and staging
+# channel and two in each payload channel. The group is unchanged, so the
+# bound stays 33 um.
+set spare_groups 45
+
+# Scan stitch
+set chain_map $build_dir/scan_chains.map
+set collar_fail_bits {map_bank 0 wide_payload_bank 8 staging_build 16 staging_probe 18}
+
+# Clock tree
+# The bound of 18 ps keeps the far leaves behind the reorder buffer's row
+# gates from setting the register skew, which reached 27.4 ps at FF under
+# the released bound of 25.
+set macro_clock_pin_names {fakeram_256x64 clk fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk}
+set clock_max_skew 18
+set late_clock_registers {u_core.u_lookup.u_rob.rows*}
+
+# Routing
+# The budgets' reference register is picked on wires, as in sign-off.
+set parasitics_first 1

@@ -1,0 +1,35 @@
+# Sign-off settings that both parts of the Troyes-MJE 8K die share: files
+# and memories, and from signoff/block.toml the fanout, ports and scan of
+# the released die
+include = ["signoff/block.toml"]
+
+# Trials of the layout run into other folders: -D flow_dir=FOLDER
+[vars]
+flow_dir = "build/8k/flow"
+
+[files]
+synth = "build/8k/synth/troyes_mje_8k.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
+
+# Supply feed points
+# They are written from the first routed layout
+# (make PART=troyes_mje_8k power-sources) into
+# signoff/power_sources_8k.toml, which both parts then include. Until then
+# the drop analysis feeds every top strap, which reads low.
+
+# Memories
+# Own behavioural models with the clock check bound into them, as on the
+# released die. The 256x128 payload banks add a model and a check of their
+# own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv", "tb/mje_tb_macro_clocks.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv", "tb/mje_tb_macro_clocks.sv", "tb/8k/mje_8k_tb_macro_clocks.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv", "tb/mje_tb_macro_clocks.sv"]
