@@ -212,6 +212,14 @@ $(FLOW_DIR)/clock_gates.png: $(FLOW_DIR)/final.stamp scripts/clock_gate_picture.
 	  $(KLAYOUT) -zz -r scripts/clock_gate_picture.py > $(FLOW_DIR)/clock_gate_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/clock_gate_picture.log; rm -f $@; exit 1; }
 
+# Routing congestion map of the placed layout, outside CI (make congestion-map)
+.PHONY: congestion-map
+congestion-map: $(FLOW_DIR)/congestion.png
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/place_detail.stamp scripts/congestion_picture.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/placed.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/congestion_picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/congestion_picture.log; rm -f $@; exit 1; }
+
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place_detail.stamp scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/placed.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
@@ -294,10 +302,8 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 else
 # The derivative signs off both of its parts on its own layout, each run
 # into a folder of its own, and then takes the own checks that hold for it.
-# It has no hand-off views or pin list yet. Its configurations read no
-# supply feed points until its first routed layout has them written
-# (make PART=troyes_mje_8k power-sources).
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp
+# It has no hand-off views or pin list yet.
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	for grade in 1000 800; do \
 	  $(SIGNOFF) run signoff/$(PART)_$$grade.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT)/$(PART)_$$grade \

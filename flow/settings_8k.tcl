@@ -18,12 +18,15 @@ foreach corner {SLOW FAST} {
 }
 
 # Floorplan: outline
-# A trial until the derivative's RTL freeze. The macros take 17,977.3 um2
-# (eight 256x128 at 16.72 x 84.0 um, eight 256x64 and four 128x64), and the
-# cells are estimated at 11,000 um2 with scan, tree and repair. At 56% and
-# 1.8:1 that gives 628 rows of 5,652 sites, 305.208 x 169.56 um.
+# Fixed at the derivative's RTL freeze from its first full pass (commit
+# 8e6f112 on the trial outline of 305.208 x 169.56 um): 11,206.9 um2 of
+# standard cells and 218.9 um2 of taps with the scan flops, clock tree and
+# repair in, spares left out, and 17,977.3 um2 of macros (eight 256x128 at
+# 16.72 x 84.0 um, eight 256x64 and four 128x64). At 56% and 1.8:1 that
+# gives 636 rows of 5,663 sites, 305.802 x 171.72 um (52,512 um2). The
+# outline never grows from here.
 set macro_area 17977.3
-set cell_area 11000
+set cell_area 11425.8
 derive_outline
 
 # Floorplan: macro walls
@@ -64,11 +67,11 @@ set pin_regions [list \
 set macro_power {fakeram_256x64 4.0e-3 fakeregfile_128x64 3.0e-3 fakeram_256x128 7.0e-3}
 
 # Spare cells
-# On the released reach the fields take 45 groups: 1 x 4 in the west field,
-# 6 x 2 in the band, 3 x 5 in the east field, one in each map and staging
-# channel and two in each payload channel. The group is unchanged, so the
-# bound stays 33 um.
-set spare_groups 45
+# On the released reach the fields of the frozen outline take 47 groups:
+# 1 x 5 in the west field, 6 x 2 in the band, 2 x 8 in the east field, one
+# in each map and staging channel and two in each payload channel. The group
+# is unchanged, so the bound stays 33 um.
+set spare_groups 47
 
 # Scan stitch
 set chain_map $build_dir/scan_chains.map
@@ -85,3 +88,8 @@ set late_clock_registers {u_core.u_lookup.u_rob.rows*}
 # Routing
 # The budgets' reference register is picked on wires, as in sign-off.
 set parasitics_first 1
+
+# Until the derivative closes, detailed routing starts with global-route
+# setup down to -60 ps, so that every layout reaches sign-off. Closing
+# brings this back to the released 20 ps.
+set route_setup_tolerance 60

@@ -13,10 +13,10 @@ def = "$flow_dir/final.def"
 gds = "$flow_dir/final.gds"
 
 # Supply feed points
-# They are written from the first routed layout
-# (make PART=troyes_mje_8k power-sources) into
-# signoff/power_sources_8k.toml, which both parts then include. Until then
-# the drop analysis feeds every top strap, which reads low.
+# The bumps over the block feed the M9 straps under their pads. The points
+# are written by scripts/power_sources.py from the routed DEF
+# (make PART=troyes_mje_8k power-sources) into signoff/power_sources_8k.toml,
+# which both parts include.
 
 # Memories
 # Own behavioural models with the clock check bound into them, as on the

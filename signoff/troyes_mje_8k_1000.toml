@@ -1,6 +1,6 @@
 # Sign-off configuration of Troyes-MJE 8K as the 1,000 MHz grade; the locked
 # limits come from the first included file
-include = ["signoff/troyes_mje_8k_1000.limits.toml", "signoff/die_8k.toml"]
+include = ["signoff/troyes_mje_8k_1000.limits.toml", "signoff/die_8k.toml", "signoff/power_sources_8k.toml"]
 design = "designs/troyes_mje_8k_1000.json"
 patience = 3
 

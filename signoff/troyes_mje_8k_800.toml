@@ -1,6 +1,6 @@
 # Sign-off configuration of Troyes-MJE 8K as the 800 MHz part, on the same
 # layout; the locked limits come from the first included file
-include = ["signoff/troyes_mje_8k_800.limits.toml", "signoff/die_8k.toml"]
+include = ["signoff/troyes_mje_8k_800.limits.toml", "signoff/die_8k.toml", "signoff/power_sources_8k.toml"]
 design = "designs/troyes_mje_8k_800.json"
 patience = 3
 
