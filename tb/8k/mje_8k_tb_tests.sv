@@ -593,6 +593,87 @@ package mje_8k_tb_tests_pkg;
       read_all_registers();
     endtask
 
+    // BIST_FAIL reads right behind BIST_START, in four runs in a row. The
+    // stuck cell moves from bit 100 of payload bank 6 to map bank 1, to probe
+    // staging memory 0 and then away, so every start after the first follows
+    // a run that left a flag set. The start clears every flag and March C-
+    // opens with 256 writes, so a read taken within 256 edges of the start
+    // must answer 0, even while the collars are still taking the clear. Later
+    // reads may show the run's own flag, and once set it stays set.
+    //
+    // Reads in a row do not reach the registers in consecutive cycles, so
+    // reads alone meet only the first cycle of the clear. The later starts
+    // therefore put no, one and two register writes ahead of the reads.
+    task run_bist_fail_reads();
+      string targets[4] = '{"wide_payload_bank[6]", "map_bank[1]", "staging_probe[0]", ""};
+      int addresses[4] = '{40, 101, 77, 0};
+      int bits[4] = '{100, 37, 12, 0};
+      int write_only_edges = 256;
+      logic [19:0] left_set;
+
+      left_set = '0;
+      foreach (targets[run]) begin
+        int tags[$];
+        int done_edge;
+        int offset;
+        int first_set;
+        string offsets;
+        logic [19:0] seen;
+        logic [31:0] value;
+
+        model.stuck_fail_mask = (targets[run] == "") ? '0 : 20'(1 << bist_fail_bit(targets[run]));
+        set_stuck_cell(targets[run], addresses[run], bits[run], !run[0]);
+
+        // the start, the writes and eight reads back to back
+        drain();
+        send_bist_start();
+        repeat ((run > 1) ? run - 1 : 0) send_write(REG_ERRORS, 32'd0);
+        repeat (8) tags.push_back(send_read(REG_BIST_FAIL));
+
+        // reads spread over the run
+        repeat (7) begin
+          step(320);
+          tags.push_back(send_read(REG_BIST_FAIL));
+        end
+        wait_bist_done(done_edge);
+
+        seen = '0;
+        first_set = -1;
+        offsets = "";
+        foreach (tags[i]) begin
+          wait_answer(tags[i], value);
+          offset = read_take_edge[tags[i]] - bist_start_edge;
+          if (i < 8) offsets = {offsets, $sformatf(" +%0d", offset)};
+          if (offset <= write_only_edges) begin
+            if (value[19:0] != 0) begin
+              fail($sformatf("BIST_FAIL read %0d edges behind BIST_START answered %05h, expected 0 (the last run left %05h)",
+                             offset, value[19:0], left_set));
+            end
+            continue;
+          end
+          if ((seen & ~value[19:0]) != 0) begin
+            fail($sformatf("BIST_FAIL read %0d edges behind BIST_START answered %05h, an earlier read of this run %05h",
+                           offset, value[19:0], seen));
+          end
+          if (value[19:0] != 0 && first_set < 0) first_set = offset;
+          seen |= value[19:0];
+        end
+
+        read_reg(REG_BIST_FAIL, value);
+        if (value[19:0] !== model.stuck_fail_mask) begin
+          fail($sformatf("BIST_FAIL %05h at the end of the run, expected %05h", value[19:0], model.stuck_fail_mask));
+        end
+        $display("BIST_FAIL behind a start after a run that left %05h: reads taken at%s, %s, %05h at the end",
+                 left_set, offsets, (first_set < 0) ? "no flag during the run" : $sformatf("flag first read at +%0d", first_set),
+                 value[19:0]);
+        left_set = value[19:0];
+      end
+
+      set_stuck_cell("", -1, 0, 1'b0);
+      send_write(REG_ERRORS, 32'h3f);
+      read_all_registers();
+    endtask
+
     task test_config();
       mje_tb_job job;
       int base;
@@ -745,6 +826,8 @@ package mje_8k_tb_tests_pkg;
       wait_bist_done(done_edge);
       send_write(REG_ERRORS, 32'h3f);
       read_all_registers();
+
+      run_bist_fail_reads();
 
       // a size is checked on the whole written value, so bits above its
       // field make it out of range
