@@ -346,9 +346,8 @@ model:
 
 # Continuous integration: function checks, the flow through detailed
 # placement with its target check, equivalence of the placed netlist and
-# the early sign-off run on the placed layout. The derivative adds its
-# function checks and its flow through detailed placement with the target
-# check once CI_8K is yes, which waits for its RTL and testbench to pass.
+# the early sign-off run on the placed layout, for the released die and
+# then for the derivative (CI_8K=no leaves the derivative out).
 CI_8K ?= yes
 ci: model-test function place flow-check flow-check-cases checks checks-cases
 	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/placed.v
@@ -357,8 +356,11 @@ ci: model-test function place flow-check flow-check-cases checks checks-cases
 
 .PHONY: ci-8k
 ci-8k:
-	$(SIGNOFF) run signoff/troyes_mje_8k_1000.toml --only lock,design,bench,mutants --out build/8k/signoff/function
+	$(SIGNOFF) run signoff/troyes_mje_8k_1000.toml --only lock,design,bench,coverage,mutants --out build/8k/signoff/function
+	$(SIGNOFF) run signoff/troyes_mje_8k_800.toml --only lock,design,bench --out build/8k/signoff/function_800
 	$(MAKE) --no-print-directory PART=troyes_mje_8k place flow-check
+	$(MAKE) --no-print-directory PART=troyes_mje_8k equivalence NETLIST=build/8k/flow/placed.v
+	$(MAKE) --no-print-directory PART=troyes_mje_8k early
 
 # Own checks: scan shift, reset from unknown, Vt share and utilization
 include tools/sim.mk
