@@ -1021,7 +1021,12 @@ sound.
      - derivative sign-off power and drop figures
 
 The rows of the table below come from the review of the derivative's RTL
-and first floorplan.
+and first floorplan, and from the first runs of its testbench and mutant
+check. The floorplan rows come from a review of the first full layout. The RTL review worked pairs of one word back to back, a pair
+followed at once by a lookup, a read, merge-start and BIST start, a reset
+in each cycle of a read-modify-write, build codes 4,095, 4,096 and 8,191
+through every stage, sizes around 8,192, and stuck bits on both sides of
+bit 63 through directed simulations, and found no fault of its own.
 
 .. list-table:: Review of the derivative RTL and floorplan
    :header-rows: 1
@@ -1032,8 +1037,70 @@ and first floorplan.
      - severity
      - fix
      - covered by
-   * -
-     -
-     -
-     -
-     -
+   * - R30-1
+     - A payload write that follows an idle cycle is followed at the port
+       by two more items on the next two edges, because the hold sat in the
+       decoder alone and the input register and skid kept taking beats. The
+       interface specification asks for two cycles after a payload write.
+     - minor
+     - ``probe_ready`` is low in the cycle after a payload write transfers,
+       on top of the decoder's hold.
+     - derivative testbench, hold check at the probe port in every run
+   * - R30-2
+     - The read-modify-write merged the pair with a variable part-select on
+       the left (offset 64 times the pair index's top bit). The synthesis
+       front end read the offset as 0, so the netlist wrote every upper-half
+       pair into the lower half while RTL simulation passed.
+     - serious
+     - An explicit select between the two halves.
+     - mutant check's run with no mutant on (the design as the synthesis
+       front end reads it) and the sign-off gate-level runs
+   * - R30-F1
+     - The bank queues are not at their channel mouths. The placer pulls
+       them east towards the reorder-buffer head that orders their
+       requests: payload queue 0 sits 140 um from its mouth, queues 4 to 7
+       and map queues 6 and 7 lie mostly east of the walls, where every
+       released queue was 15 to 56 um from its mouth. Crossbar paths then
+       run about 220 um where the direct distance is 89 um.
+     - serious
+     - Open for the closing layout: a region for each pair's queues in the
+       band slice at its channel mouth, then the head-to-enable paths timed
+       again.
+     - derivative floorplan record, placement timing by class
+   * - R30-F2
+     - The trial outline assumed 11,000 um2 of cells. The first full pass
+       measured 11,425.8 um2 with taps, which fills 56.82% of the trial core
+       against the 56% the outline is sized for.
+     - serious
+     - The outline is fixed from the measured area at the RTL freeze: 636
+       rows of 5,663 sites, 305.802 x 171.72 um.
+     - utilization check on the frozen outline's layout (55.96%)
+   * - R30-F3
+     - The mouths of payload channels 2/3 and 4/5 carry 769 and 759 wires
+       across their three vertical signal layers against 764 and 765 planned
+       tracks, where the released die's busiest mouth carried 635.
+     - minor
+     - Open for the closing layout: payload channels of 21.6 um, which the
+       south wall's length allows (253.08 um).
+     - derivative first full pass (detailed routing clean)
+   * - R30-F4
+     - The tree builder does not hold the 18 ps skew bound: register skew
+       is 28.4 ps at FF and 41.1 ps at SS after routing.
+     - minor
+     - Open: the early and late registers are traced on the frozen outline
+       before a bound is chosen.
+     - derivative first full pass, clock report
+   * - R30-F5
+     - The reset input register and the probe port's ready and skid
+       registers moved east, 292 and 265 um from their pins, where the plan
+       registers ``rst_n`` at the west edge. Both still meet setup.
+     - minor
+     - Open for the closing layout: a region in the west field for them.
+     - derivative first full pass, sign-off timing
+   * - R30-F6
+     - The plan reads the drop per wall in BIST too, but the derivative has
+       no BIST power configuration, and ``make bist-power`` serves the
+       released parts only.
+     - minor
+     - Open: BIST configurations for the derivative.
+     - none yet

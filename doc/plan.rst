@@ -2532,6 +2532,39 @@ payload banks put 56 mW into the south wall against 32 mW of map banks in
 the north wall, so we read the drop per wall, in the workload and in BIST.
 Sign-off will measure the power and the drop.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen as of commit 8e6f112, after its first full
+pass (record Derivative first full pass). That pass, on the trial outline
+of 305.208 x 169.56 um, measured the area that the outline is fixed from:
+
+==================================  ======================================  ============
+item                                arithmetic                              result
+==================================  ======================================  ============
+standard cells, spares aside        scan flops, tree and repair in          11,206.9 um2
+taps                                                                        218.9 um2
+macros                                                                      17,977.3 um2
+core at 56%                         (11,206.9 + 218.9 + 17,977.3) / 0.56    52,505.5 um2
+height at 1.8:1                     sqrt(52,505.5 / 1.8)                    170.79 um
+rows                                8 x 79 + 4, the row rule of the walls   636, 171.72 um
+sites                               52,505.5 / 171.72 / 0.054, rounded up   5,663, 305.802 um
+outline                             305.802 x 171.72 um, 1.78:1             52,512 um2
+==================================  ======================================  ============
+
+The first layout in this outline fills 55.96% of it without the spares
+(56.13% with them), and the spare grid takes 47 groups. The outline never
+grows from here. The band is now 45.72 um tall and 74.32 um of the core's
+width lie east of the walls.
+
+The plan's aim of setup within about 5% of the period at placement is not
+met (-159.2 ps on the frozen outline), because both crossbars run the full
+wall length and the placer draws the bank queues towards the reorder
+buffer (design review, rows R30-F1 to R30-F5). The routed layouts miss by
+about 25 ps at SS, on a port path, so the closing work is in the layout:
+queue regions at the channel mouths, the west registers held west, and
+wider payload channels.
+
 
 Sizing
 ------

@@ -518,6 +518,42 @@ DRC counts the kit deck's markers in sign-off.
      - 159 tracks over the router's reserve, none short
      - 0
      - core 41,019 um2, 55.95% without spares, 56.13% with
+   * - `part_package`_
+     - 6400301 to 8e6f112
+     - released flow to the final layout, equivalence
+     - as Release 2.2
+     - 
+     - 
+     - 
+     - 
+     - final DEF equal to Release 2.2's
+   * - `derivative_floorplan`_ (first placement)
+     - 8e6f112
+     - detailed placement, trial outline
+     - -176.1 / -145.4
+     - -75,424
+     - 
+     - 153 tracks over the plan, none short
+     - 
+     - core 51,751 um2, 54.93% without spares
+   * - `derivative_first_pass`_ (trial outline)
+     - 8e6f112
+     - sign-off of both parts, every mode; FAIL on slack (grade) and record
+     - -23.6 / -23.6 (1.0 ns), +226.4 (1.25 ns)
+     - -44.1 (1.0 ns)
+     - +14.8 at FF
+     - 294 tracks over the reserve, none short
+     - 0
+     - core 51,751 um2, 56.82% without spares
+   * - `derivative_first_pass`_ (frozen outline)
+     - b756de7
+     - sign-off of both parts, every mode; FAIL on slack (grade), PASS (part)
+     - -26.6 / -26.6 (1.0 ns), +223.4 (1.25 ns)
+     - -49.0 (1.0 ns)
+     - +14.6 at FF
+     - 199 tracks over the reserve, none short
+     - 0
+     - core 52,512 um2, 55.96% without spares, 56.13% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -534,3 +570,6 @@ DRC counts the kit deck's markers in sign-off.
 .. _closing_2_0: closing_2_0.rst
 .. _closing_2_1: closing_2_1.rst
 .. _closing_2_2: closing_2_2.rst
+.. _part_package: part_package.rst
+.. _derivative_floorplan: derivative_floorplan.rst
+.. _derivative_first_pass: derivative_first_pass.rst
