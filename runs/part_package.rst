@@ -31,7 +31,11 @@ RTL commit             synthesized netlist        final DEF (SHA-256)
 3f6ebe7 (derivative)   same file                  d7264321...b85528
 6fcdd33 (port hold)    same file                  not laid out
 8e6f112 (RMW select)   same file                  d7264321...b85528
+a664391 (records)      same file                  d7264321...b85528
 =====================  =========================  ===========================
+
+The last row is a clean clone of commit a664391, after its CI run, with the
+layout stages on 8 threads.
 
 Equivalence of commit 6400301's RTL ended EQUIVALENT (exit 0) against both
 of Release 2.2's netlists, with the 20 macros compared at their pins and
