@@ -60,21 +60,21 @@ patched netlist hold 517 gates and read 355 nets of the start. The cone
 step removed 382 gates of the old cones, which drove nothing once the
 changed registers took their new cones.
 
-============================  =====  =======
-kind                          added  removed
-============================  =====  =======
-cone: inverters               111    105
-cone: buffers                 2      21
-cone: AO and OA               193    152
-cone: AOI and OAI             20     9
-cone: AND, OR, NAND, NOR      188    94
-cone: XOR2                    3      1
-flops (``SDFHx1``)            32
-isolation buffers (``BUFx2``) 355
-hold delay cells              105
-repair buffers (slew, fanout) 16
-total                         1,025  382
-============================  =====  =======
+=============================  =====  =======
+kind                           added  removed
+=============================  =====  =======
+cone: inverters                111    105
+cone: buffers                  2      21
+cone: AO and OA                193    152
+cone: AOI and OAI              20     9
+cone: AND, OR, NAND, NOR       188    94
+cone: XOR2                     3      1
+flops (``SDFHx1``)             32
+isolation buffers (``BUFx2``)  355
+hold delay cells               105
+repair buffers (slew, fanout)  16
+total                          1,025  382
+=============================  =====  =======
 
 .. image:: eco1_area.png
 
