@@ -109,6 +109,14 @@ mutants, all / control        30 of 30 / 19 of 20    the same
 DRC markers                   0                      0
 ============================  =====================  =====================
 
+The own checks that ``make signoff-8k`` runs after the sign-off command
+passed on this layout: the floorplan and scan target check (13 of 13),
+equivalence of the final netlist with the RTL (EQUIVALENT), the scan shift
+simulation through all 16 chains, the four-state reset check of RTL and
+netlist, the SLVT share (18.2%), utilization (55.96%) and the spares (752
+cells in 47 groups, every register within 29.3 um of each kind). The pin
+check has no pin list to hold the derivative to.
+
 Setup at placement on this outline is -159.2 ps (record Derivative trial
 floorplan and first placement). The figures of both parts are in
 ``runs/signoff.csv``. Branch coverage rose to 312 of 313 afterwards, when
