@@ -2483,7 +2483,9 @@ Cells and floorplan
 
 The wider collars, the read-modify-write path, the 4:1 select and one more
 code bit through the map stage, the queues and the merge add about 3,000 to
-4,000 logic cells to the released 53,641, and the limits plan 57,000.
+4,000 logic cells to the released 53,641, and the limits plan 57,000. The
+first synthesis of the derivative counted 56,989 (commit 3f6ebe7), and the
+layouts of the RTL freeze count 56,519, so the planned size stands.
 
 ==================================  ======================================  ============
 item                                arithmetic                              result
