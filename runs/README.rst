@@ -527,6 +527,15 @@ DRC counts the kit deck's markers in sign-off.
      - 
      - 
      - final DEF equal to Release 2.2's
+   * - `part_package`_ (released sign-off)
+     - 5f277aa
+     - ``make signoff`` from a clean clone, SIGNOFF PASS for both released parts, exit 0
+     - +67.3 / +67.3 (1.0 ns), +317.3 / +317.3 (1.25 ns)
+     - 0
+     - +10.8 at FF
+     - as Release 2.2
+     - 0
+     - core 41,019 um2, 55.95% without spares, 56.13% with
    * - `derivative_floorplan`_ (first placement)
      - 8e6f112
      - detailed placement, trial outline

@@ -58,8 +58,14 @@ commit 3f6ebe7 (``--only lock,design,bench,coverage,mutants``, 7.6
 minutes): all passed, with 30 of 30 and 20 of 20 mutants caught and
 737 of 737 lines and 293 of 294 branches covered, as in Release 2.2.
 
-Not run
--------
+Released sign-off after the derivative
+--------------------------------------
 
-No sign-off of the released parts' layout ran, since the final DEF is
-Release 2.2's. The released views were not written again.
+Last, ``make signoff`` ran from a clean clone of commit 5f277aa, with the
+derivative's RTL, bench, flow and configurations all in: 80 minutes, exit
+status 0. Both released parts gave SIGNOFF PASS (31 checks passed each,
+record within its tolerance), every own check passed, the views were
+written and passed every check (abstract, model check at every corner and
+mode of both parts, zero-load run, integration test), and the bad-input
+cases of the abstract and model checks failed as they must. Its final DEF
+is again Release 2.2's file (d7264321...b85528).
