@@ -2,7 +2,7 @@
 # derivative of Troyes-MJE with 8,192 build codes, its payload banks 256x128
 # macros of four entries a word. Flat block, ASAP7, one clock; ports, modes,
 # port budgets and per-cycle figures are those of the released grade. The
-# outline is added at this part's RTL freeze.
+# outline was fixed at this part's RTL freeze.
 kind = "block"
 kit = "asap7"
 
@@ -81,3 +81,11 @@ min = 0.99
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 29999
+
+# outline fixed at the RTL freeze (RTL of commit 8e6f112): the first full
+# pass measured 11,206.9 um2 of standard cells, 218.9 um2 of taps and
+# 17,977.3 um2 of macros, which at 56% utilization and about 1.8:1 gives 636
+# rows of 5,663 sites, 305.802 x 171.72 um (52,512.3 um2). It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 52513
