@@ -79,4 +79,5 @@ equivalence: $(SYNTH_NETLIST)
 # Options that only laypnr has, kept out of the layout scripts
 export PNR_CTS_HOOK = tools/pnr_cts.tcl
 export PNR_FIX_HOOK = tools/pnr_hold.tcl
+export PNR_REPAIR_HOOK = tools/pnr_repair.tcl
 export PNR_VIEWS_HOOK = tools/pnr_views.tcl

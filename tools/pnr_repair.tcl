@@ -1,0 +1,4 @@
+# Setup repair options of laypnr's own, read before each setup repair
+if {$repair_every_end} {
+  set_opt_config -close_reachable 1
+}
