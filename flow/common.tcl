@@ -146,6 +146,15 @@ proc channel_cells {macro} {
   dict keys $found
 }
 
+# Width of a pair's channel, by the group of its west macro
+proc channel_width_of {group} {
+  global channel_width channel_widths
+  if {[dict exists $channel_widths $group]} {
+    return [dict get $channel_widths $group]
+  }
+  return $channel_width
+}
+
 # Place of every macro from the wall settings: {instance x y orientation},
 # in um from the die origin.
 proc macro_plan {} {
@@ -170,7 +179,7 @@ proc macro_plan {} {
         lappend plan [list $inst $x $y [dict get $wall_orientations $wall $side]]
         set x [expr {$x + $width}]
         if {$side eq "west"} {
-          set x [expr {$x + $channel_width}]
+          set x [expr {$x + [channel_width_of $west_group]}]
         }
       }
     }

@@ -393,6 +393,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
+if {[info exists ::env(PNR_REPAIR_HOOK)]} {
+  source $::env(PNR_REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 

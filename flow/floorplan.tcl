@@ -55,6 +55,98 @@ foreach {wall pairs} $walls {
 }
 puts "channel fences: $fenced cells"
 
+# Queue regions
+# Each pair's bank queue registers are held in the band at its channel's
+# mouth, between the macros' address pins and the crossbar buses. Left
+# free, the placer pulls them towards the reorder buffer's head at the east
+# end. Regions are fences (other cells stay out), so each is sized from its
+# registers' area: the mouth's width, and rows enough to fill it to
+# queue_region_fill. The queues' logic places freely around them.
+proc region_members {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc members_area {members} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  return $area
+}
+
+proc hold_in_region {name box members} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  if {[llength $members] == 0} {
+    stage_failed "region $name has no members"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box {expr {round($value * $units)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $name [llength $members] \
+    [members_area $members] {*}$box]
+}
+
+if {$queue_region_fill > 0} {
+  set units [$block getDbUnitsPerMicron]
+  foreach {wall pairs} $walls {
+    foreach pair $pairs {
+      lassign $pair west_group west_index east_group east_index
+      if {[string match staging* $west_group]} {
+        continue
+      }
+      set west [find_macro $west_group $west_index]
+      set east [find_macro $east_group $east_index]
+      set patterns {}
+      foreach macro [list $west $east] {
+        set bank [string range [plain_name $macro] 0 end-[string length u_ram.u_macro]]
+        lappend patterns [string map {\[ \\[ \] \\]} $bank]u_queue.*
+      }
+      set members [region_members $patterns]
+      set x1 [expr {double([[$west getBBox] xMax]) / $units - $queue_region_margin}]
+      set x2 [expr {double([[$east getBBox] xMin]) / $units + $queue_region_margin}]
+      set rows [expr {int(ceil([members_area $members] / $queue_region_fill / ($x2 - $x1) / $row_height))}]
+      set depth [expr {$rows * $row_height}]
+      if {$wall eq "north"} {
+        set y2 [expr {double(min([[$west getBBox] yMin], [[$east getBBox] yMin])) / $units}]
+        set y1 [expr {$y2 - $depth}]
+      } else {
+        set y1 [expr {double(max([[$west getBBox] yMax], [[$east getBBox] yMax])) / $units}]
+        set y2 [expr {$y1 + $depth}]
+      }
+      hold_in_region queue_${west_group}_${west_index}_${east_index} [list $x1 $y1 $x2 $y2] $members
+    }
+  }
+}
+
+# West registers
+# The registers of the probe port's handshake and the reset input register
+# stay at the west edge beside their pins. The decoder and the reset tree
+# draw them east otherwise.
+if {[llength $west_region]} {
+  hold_in_region west_registers $west_region [region_members $west_region_members]
+}
+
 # Pins
 # The chip wires to the signal pins where an earlier release placed them, so
 # each takes its layer, shape and place from that release's list. The

@@ -36,13 +36,44 @@ set out [open $report w]
 puts $out "clock $clock_port after $stage, $parasitics; mid arrival of the rising edge (ps)"
 puts $out ""
 puts $out [format "%-6s %-10s %6s %8s %8s %8s %8s" corner group sinks min mean max skew]
+set register_latencies {}
 foreach corner {slow fast} {
   foreach group {registers macros} pins [list $register_pins $macro_pins] {
     set latencies [lmap pin $pins {mid_arrival $pin $corner}]
+    if {$group eq "registers"} {
+      dict set register_latencies $corner $latencies
+    }
     set least [tcl::mathfunc::min {*}$latencies]
     set most [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $out [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $pins] $least $mean $most [expr {$most - $least}]]
+  }
+}
+
+# Earliest and latest registers
+# Each with the cell that drives its clock pin and the gate above that, if
+# any, so that the skew can be traced to its branches.
+proc clock_branch {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  set driver [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+  set branch "[plain_name $driver] ([[$driver getMaster] getName])"
+  set above [driver_of [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]]
+  set gate [$above getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    append branch " behind [plain_name $gate]"
+  }
+  return $branch
+}
+
+puts $out ""
+puts $out [format "%-6s %-6s %8s  %-60s %s" corner end arrival register "clock driver"]
+foreach corner {slow fast} {
+  set ordered [lsort -real -index 0 [lmap latency [dict get $register_latencies $corner] pin $register_pins {list $latency $pin}]]
+  foreach end {early late} entries [list [lrange $ordered 0 4] [lreverse [lrange $ordered end-4 end]]] {
+    foreach entry $entries {
+      lassign $entry latency pin
+      puts $out [format "%-6s %-6s %8.1f  %-60s %s" $corner $end $latency [get_full_name $pin] [clock_branch $pin]]
+    }
   }
 }
 

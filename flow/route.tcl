@@ -25,6 +25,9 @@ if {$parasitics_first} {
 # Repair on global routes
 global_route -start_incremental
 repair_design
+if {[info exists ::env(PNR_REPAIR_HOOK)]} {
+  source $::env(PNR_REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold
 global_connect

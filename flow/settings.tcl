@@ -108,6 +108,7 @@ set wall_orientations {
 # sides, or they get no taps.
 set channel_width 16.2
 set channel_width_min 15.0
+set channel_widths {}
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 
@@ -117,6 +118,16 @@ set macro_halo_y 0.54
 # clock, ties) pull no cell into a channel.
 set channel_members {u_ram u_buffer u_result}
 set channel_net_limit 4
+
+# Floorplan: regions
+# A part may hold each pair's bank queue registers in a fence at its
+# channel's mouth (queue_region_margin um past the channel on each side,
+# filled to queue_region_fill), and the west port registers in a box at the
+# west edge. The released die needs neither.
+set queue_region_fill 0
+set queue_region_margin 0
+set west_region {}
+set west_region_members {}
 
 # Floorplan: pins
 # Streams, clock, reset and scan come in at the west edge between the
@@ -314,6 +325,10 @@ set scan_enable_port_loads 4
 # the repair on global routes then kept.
 set setup_margin 0
 set hold_margin 15
+
+# Setup repair goes by the worst end. With repair_every_end set, it also
+# closes the ends that can meet when the worst cannot.
+set repair_every_end 0
 
 # Hold repair may use the delay cells that the xp pattern bars. At FF an
 # HB4xp67 gives about 30 ps on the footprint of a BUFx4, which gives 17.

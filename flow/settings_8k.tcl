@@ -50,6 +50,32 @@ set walls {
   }
 }
 
+# The payload channels are 21.6 um wide. At 16.2 um the mouths of channels
+# 2/3 and 4/5 carried more wires across their vertical layers than they
+# have tracks. The south wall is then 253.08 um long.
+set channel_widths {wide_payload_bank 21.6}
+
+# Floorplan: regions
+# Each pair's queue registers take the mouth of its channel and 12 um past
+# it on either side, in rows enough to fill that to 45% before the scan
+# swap (SDFH is a quarter wider than DFFHQN). Two queues' registers take
+# about 110 um2, so the fences are about 6 um deep and leave the middle of
+# the 45.7 um band to the lanes and the crossbar buses.
+set queue_region_fill 0.45
+set queue_region_margin 12
+
+# The probe port's handshake registers and the reset input register sit
+# in a fence at the west edge, level with the probe pins.
+set west_region {0.54 84.24 6.48 87.48}
+set west_region_members {
+  u_core.u_config.u_input.probe_ready*
+  u_core.u_config.u_input.skid_valid*
+  u_core.u_config.u_input.skid_cfg*
+  u_core.u_config.u_input.head_valid*
+  u_core.u_config.u_input.head_cfg*
+  u_core.u_reset.reset_in*
+}
+
 # Floorplan: pins
 # No earlier release fixes these pins, so the ranges place them. The west
 # ranges keep their released lengths about the middle of the band between
@@ -67,11 +93,11 @@ set pin_regions [list \
 set macro_power {fakeram_256x64 4.0e-3 fakeregfile_128x64 3.0e-3 fakeram_256x128 7.0e-3}
 
 # Spare cells
-# On the released reach the fields of the frozen outline take 47 groups:
-# 1 x 5 in the west field, 6 x 2 in the band, 2 x 8 in the east field, one
-# in each map and staging channel and two in each payload channel. The group
-# is unchanged, so the bound stays 33 um.
-set spare_groups 47
+# On the released reach the fields of the frozen outline take 49 groups:
+# 1 x 5 in the west field, 7 x 2 in the band, 2 x 6 in the east field, one
+# in each map and staging channel and three in each 21.6 um payload
+# channel. The group is unchanged, so the bound stays 33 um.
+set spare_groups 49
 
 # Scan stitch
 set chain_map $build_dir/scan_chains.map
@@ -84,6 +110,11 @@ set collar_fail_bits {map_bank 0 wide_payload_bank 8 staging_build 16 staging_pr
 set macro_clock_pin_names {fakeram_256x64 clk fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk}
 set clock_max_skew 18
 set late_clock_registers {u_core.u_lookup.u_rob.rows*}
+
+# Repair
+# The crossbar ends miss by more than the port paths, and a repair that
+# stops at the worst end left the port paths in weak cells.
+set repair_every_end 1
 
 # Routing
 # The budgets' reference register is picked on wires, as in sign-off.

@@ -72,7 +72,12 @@ foreach piece $pieces {
 if {$wall_end < $core_right} {
   lappend fields [list east [list $wall_end $core_bottom $core_right $core_top]]
 }
+# Channels are fields of their own. The other fences lie in the band or the
+# west field already.
 foreach region [$block getRegions] {
+  if {![string match channel_* [$region getName]]} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend fields [list [$region getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
   }
