@@ -36,6 +36,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 report_slack "global route"
+report_checks -path_delay max -group_path_count 10 -format end
 report_design_area
 
 # Detailed routing is the long step, so it starts only with timing nearly met.

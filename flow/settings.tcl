@@ -329,6 +329,7 @@ set hold_margin 15
 # Setup repair goes by the worst end. With repair_every_end set, it also
 # closes the ends that can meet when the worst cannot.
 set repair_every_end 0
+set repair_effort normal
 
 # Hold repair may use the delay cells that the xp pattern bars. At FF an
 # HB4xp67 gives about 30 ps on the footprint of a BUFx4, which gives 17.

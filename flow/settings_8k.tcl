@@ -93,11 +93,12 @@ set pin_regions [list \
 set macro_power {fakeram_256x64 4.0e-3 fakeregfile_128x64 3.0e-3 fakeram_256x128 7.0e-3}
 
 # Spare cells
-# On the released reach the fields of the frozen outline take 49 groups:
-# 1 x 5 in the west field, 7 x 2 in the band, 2 x 6 in the east field, one
-# in each map and staging channel and three in each 21.6 um payload
-# channel. The group is unchanged, so the bound stays 33 um.
-set spare_groups 49
+# On the released reach the fields of the frozen outline take 50 groups:
+# 1 x 5 in the west field, 6 x 2 in the band, 1 x 3 in the band's piece
+# east of the north wall (the south wall is 21.6 um longer), 2 x 6 in the
+# east field, one in each map and staging channel and three in each 21.6 um
+# payload channel. The group is unchanged, so the bound stays 33 um.
+set spare_groups 50
 
 # Scan stitch
 set chain_map $build_dir/scan_chains.map
@@ -116,11 +117,11 @@ set late_clock_registers {u_core.u_lookup.u_rob.rows*}
 # stops at the worst end left the port paths in weak cells.
 set repair_every_end 1
 
+# At the router's normal effort, setup on global routes came to -23.3 ps,
+# beyond the 20 ps within which detailed routing starts. At high effort it
+# came to +10.3 ps.
+set repair_effort high
+
 # Routing
 # The budgets' reference register is picked on wires, as in sign-off.
 set parasitics_first 1
-
-# Until the derivative closes, detailed routing starts with global-route
-# setup down to -60 ps, so that every layout reaches sign-off. Closing
-# brings this back to the released 20 ps.
-set route_setup_tolerance 60

@@ -34,6 +34,19 @@ foreach macro $macros {
 }
 set edges [lsort -real -unique $edges]
 
+# Past the end of the shorter wall, the piece reaches the core's edge on
+# that side.
+set south_end $core_left
+set north_end $core_left
+foreach macro $macros {
+  lassign $macro x1 y1 x2 y2
+  if {$y1 == $core_bottom} {
+    set south_end [expr {max($south_end, $x2)}]
+  } elseif {$y2 == $core_top} {
+    set north_end [expr {max($north_end, $x2)}]
+  }
+}
+
 set pieces {}
 set south_top $core_bottom
 set north_bottom $core_top
@@ -53,9 +66,13 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   }
   if {[llength $south]} {
     set south_top [tcl::mathfunc::max {*}$south]
+  } elseif {$middle > $south_end} {
+    set south_top $core_bottom
   }
   if {[llength $north]} {
     set north_bottom [tcl::mathfunc::min {*}$north]
+  } elseif {$middle > $north_end} {
+    set north_bottom $core_top
   }
   set last [lindex $pieces end]
   if {[llength $last] && [lindex $last 1] == $south_top && [lindex $last 3] == $north_bottom} {
