@@ -17,6 +17,13 @@ package mje_8k_tb_tests_pkg;
     int reset_after_payload = 0;
     int reset_countdown = 0;
 
+    // Answers leave in order, so an answered read shows that every probe
+    // beat and payload write taken before it has finished with the memories.
+    int memory_item_edge = -1;
+    int read_edges[$];
+    int answered_read_edge = -1;
+    longint answers_seen = 0;
+
     function new();
       super.new();
       model_8k = new();
@@ -37,6 +44,8 @@ package mje_8k_tb_tests_pkg;
       int merges;
       int bists;
       logic [31:0] refused;
+      bit bist_was_running;
+      bist_was_running = model_8k.bist_running;
       if (first_low) begin
         model_8k.lose_unconfirmed_payload();
         // A payload write taken at this edge is dropped, but its memory
@@ -47,6 +56,19 @@ package mje_8k_tb_tests_pkg;
       end
       super.edge_transfers(low, first_low, 1'b0, take_build, take_pdict, take_result,
                            seen_cfg, seen_count, seen_data, released);
+
+      // A BIST run ends where the bench reads its done bit or where a reset
+      // cuts it short.
+      if (bist_was_running && !model_8k.bist_running) mje_8k_tb_bist_runs::finish(edge_count, first_low);
+
+      while (answers_seen < answers) begin
+        answers_seen++;
+        if (read_edges.size() > 0) answered_read_edge = read_edges.pop_front();
+      end
+      if (first_low) begin
+        memory_item_edge = -1;
+        read_edges.delete();
+      end
 
       if (take_probe && !low && probe_q.size() > 0) begin
         item = probe_q.pop_front();
@@ -66,15 +88,21 @@ package mje_8k_tb_tests_pkg;
         end
 
         note_probe_item(item);
+        if (!item.cfg) memory_item_edge = edge_count;
+        if (item.cfg && item.data[3:0] == OP_REG_READ) read_edges.push_back(edge_count);
         merges = model_8k.merges_accepted;
         bists = model_8k.bists_accepted;
         refused = model_8k.refused;
         model_8k.process_item(item.cfg, item.data, edge_count, lanes_since_reset);
         if (model_8k.merges_accepted != merges) merge_start_edge = edge_count;
-        if (model_8k.bists_accepted != bists) bist_start_edge = edge_count;
+        if (model_8k.bists_accepted != bists) begin
+          bist_start_edge = edge_count;
+          mje_8k_tb_bist_runs::start(edge_count, memory_item_edge < answered_read_edge || memory_item_edge < 0);
+        end
 
         if (item.cfg && item.data[3:0] == OP_PAYLOAD_WRITE && model_8k.refused == refused) begin
           payload_write_edge = edge_count;
+          memory_item_edge = edge_count;
           payload_writes_taken++;
           if (reset_after_payload > 0) begin
             reset_countdown = reset_after_payload;
