@@ -32,13 +32,30 @@ foreach inst [$block getInsts] {
 }
 set macro_pins [lmap iterm [macro_clock_pins] {iterm_pin $iterm}]
 
+# The tree's own registers leave out those with a late clock on purpose and
+# the spare flops, which carry no function. Their skew is the one that the
+# tree is built to bound.
+set tree_pins {}
+foreach pin $register_pins {
+  set name [get_full_name $pin]
+  set own 1
+  foreach pattern [concat $late_clock_registers [list $spare_prefix*]] {
+    if {[string match $pattern $name]} {
+      set own 0
+    }
+  }
+  if {$own} {
+    lappend tree_pins $pin
+  }
+}
+
 set out [open $report w]
 puts $out "clock $clock_port after $stage, $parasitics; mid arrival of the rising edge (ps)"
 puts $out ""
 puts $out [format "%-6s %-10s %6s %8s %8s %8s %8s" corner group sinks min mean max skew]
 set register_latencies {}
 foreach corner {slow fast} {
-  foreach group {registers macros} pins [list $register_pins $macro_pins] {
+  foreach group {registers tree macros} pins [list $register_pins $tree_pins $macro_pins] {
     set latencies [lmap pin $pins {mid_arrival $pin $corner}]
     if {$group eq "registers"} {
       dict set register_latencies $corner $latencies

@@ -105,9 +105,11 @@ set chain_map $build_dir/scan_chains.map
 set collar_fail_bits {map_bank 0 wide_payload_bank 8 staging_build 16 staging_probe 18}
 
 # Clock tree
-# The bound of 18 ps keeps the far leaves behind the reorder buffer's row
-# gates from setting the register skew, which reached 27.4 ps at FF under
-# the released bound of 25.
+# The bound of 18 ps is for the tree's own registers, the clock report's
+# group tree. Traced on the frozen outline, the spread over all registers
+# at FF came from the reorder buffer's row count, which is clocked late on
+# purpose, at one end, and from spare flops and far channel leaves at the
+# other, so neither end belongs to the tree's balance.
 set macro_clock_pin_names {fakeram_256x64 clk fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk}
 set clock_max_skew 18
 set late_clock_registers {u_core.u_lookup.u_rob.rows*}
