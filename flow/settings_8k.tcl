@@ -115,6 +115,11 @@ set clock_max_skew 18
 set late_clock_registers {u_core.u_lookup.u_rob.rows*}
 
 # Repair
+# Sign-off's extraction of the routed layout read hold at FF up to 0.4 ps
+# below the flow's final timing, which left two ends at +14.6 ps against
+# the 15 ps that the flow repairs to. The derivative repairs hold to 16 ps.
+set hold_margin 16
+
 # The crossbar ends miss by more than the port paths, and a repair that
 # stops at the worst end left the port paths in weak cells.
 set repair_every_end 1
