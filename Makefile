@@ -472,19 +472,21 @@ memory-gates:
 
 # Power and drop during memory BIST, for each part on the final layout.
 # Each part's own configuration names the mbist run and its window, and
-# scripts/bist_power.py reads the report. Outside CI and make signoff.
-BIST_POWER_PARTS = 1000 800
+# scripts/bist_power.py reads the report. PART=troyes_mje_8k takes the
+# derivative's parts into build/8k/signoff. Outside CI and make signoff.
+BIST_POWER_PARTS = $(PART)_1000 $(PART)_800
 BIST_POWER_PIN ?= taskset -c 8-13
 .PHONY: bist-power
 bist-power:
 	@failed=""; \
 	for part in $(BIST_POWER_PARTS); do \
+	  grade=$${part##*_}; \
 	  start=$$(date +%s); \
-	  rm -f $(SIGNOFF_OUT)/bist_$$part/report.json; \
-	  $(BIST_POWER_PIN) $(SIGNOFF) run signoff/troyes_mje_$${part}_bist.toml -D flow_dir=$(FLOW_DIR) \
-	    --only power,ir --out $(SIGNOFF_OUT)/bist_$$part; \
-	  echo "bist_$$part: $$(( $$(date +%s) - start )) s"; \
-	  python3 scripts/bist_power.py --run $(SIGNOFF_OUT)/bist_$$part --config signoff/troyes_mje_$${part}_bist.toml \
-	    --limits signoff/troyes_mje_$$part.limits.toml || failed="$$failed $$part"; \
+	  rm -f $(SIGNOFF_OUT)/bist_$$grade/report.json; \
+	  $(BIST_POWER_PIN) $(SIGNOFF) run signoff/$${part}_bist.toml -D flow_dir=$(FLOW_DIR) \
+	    --only power,ir --out $(SIGNOFF_OUT)/bist_$$grade; \
+	  echo "bist_$$grade: $$(( $$(date +%s) - start )) s"; \
+	  python3 scripts/bist_power.py --run $(SIGNOFF_OUT)/bist_$$grade --config signoff/$${part}_bist.toml \
+	    --limits signoff/$$part.limits.toml || failed="$$failed $$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make bist-power failed:$$failed"; exit 1; fi
