@@ -301,8 +301,10 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png 
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 else
 # The derivative signs off both of its parts on its own layout, each run
-# into a folder of its own, and then takes the own checks that hold for it.
-# It has no hand-off views or pin list yet.
+# into a folder of its own, and then takes the own checks that hold for it,
+# the pin check against views/troyes_mje_8k.pins among them. Its hand-off
+# views are built and checked by make PART=troyes_mje_8k views, which this
+# recipe does not run yet.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/clock_final.stamp $(POWER_SOURCES)
 	@failed=""; \
 	for grade in 1000 800; do \
@@ -369,17 +371,20 @@ include scripts/checks.mk
 # Hand-off views
 # Abstract, parasitics and constraints come from one session on the final
 # layout, then a Liberty model from a session of each corner, read back and
-# checked against the RTL top. Outside CI.
+# checked against the RTL top. Each part's views carry its top's name, so
+# PART=troyes_mje_8k writes troyes_mje_8k.lef and the rest into build/8k/views.
+# Outside CI.
 VIEWS_DIR ?= $(BUILD_ROOT)/views
 export VIEWS_BUILD_DIR = $(VIEWS_DIR)
+export VIEWS_RTL_TOP = $(filter %/$(TOP).sv,$(RTL_FILES))
 VIEWS_CORNERS = ss tt ff
 TYPICAL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(foreach flavour,LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))) $(MACRO_LIBS)
 export TYPICAL_LIBERTY
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc _800.sdc .v .gds $(VIEWS_CORNERS:%=_%.lib))
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef .sdc _800.sdc .v .gds $(VIEWS_CORNERS:%=_%.lib))
 
 views_layout_inputs = flow/views.tcl $(FLOW_COMMON) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_DIR)/final.odb
-views_ss_inputs = flow/views_timing.tcl $(FLOW_COMMON) $(PNR_VIEWS_HOOK) $(FLOW_DIR)/final.odb $(VIEWS_DIR)/troyes_mje.spef
+views_ss_inputs = flow/views_timing.tcl $(FLOW_COMMON) $(PNR_VIEWS_HOOK) $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef
 views_tt_inputs = $(views_ss_inputs) $(TYPICAL_LIBERTY)
 views_ff_inputs = $(views_ss_inputs) $(FAST_LIBERTY)
 
@@ -388,19 +393,19 @@ views_ss_after = $(FLOW_DIR)/views_layout.stamp
 views_tt_after = $(FLOW_DIR)/views_ss.stamp
 views_ff_after = $(FLOW_DIR)/views_tt.stamp
 
-views_layout_outputs = $(addprefix $(VIEWS_DIR)/troyes_mje,.lef .spef .sdc _800.sdc)
-$(foreach corner,$(VIEWS_CORNERS),$(eval views_$(corner)_outputs = $(VIEWS_DIR)/troyes_mje_$(corner).lib))
+views_layout_outputs = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef .sdc _800.sdc)
+$(foreach corner,$(VIEWS_CORNERS),$(eval views_$(corner)_outputs = $(VIEWS_DIR)/$(TOP)_$(corner).lib))
 
 views_layout_script = flow/views.tcl
 $(foreach corner,$(VIEWS_CORNERS),$(eval views_$(corner)_script = VIEWS_CORNER=$(corner) flow/views_timing.tcl))
 
 $(foreach name,views_layout $(VIEWS_CORNERS:%=views_%),$(eval $(call stage,$(name))))
 
-$(VIEWS_DIR)/troyes_mje.v: $(FLOW_DIR)/final.stamp
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/final.v $@
 
-$(VIEWS_DIR)/troyes_mje.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -409,11 +414,11 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(FLOW_DIR)/final.def $
 
 # Every check runs even where an earlier one failed.
 .PHONY: views lef-check-cases
-views: $(FLOW_DIR)/views_ff.stamp $(VIEWS_DIR)/troyes_mje.v $(VIEWS_DIR)/troyes_mje.gds
+views: $(FLOW_DIR)/views_ff.stamp $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
 	@for view in $(VIEWS_FILES); do \
 	  [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
-	@cmp -s $(FLOW_DIR)/final.v $(VIEWS_DIR)/troyes_mje.v && cmp -s $(FLOW_DIR)/final.gds $(VIEWS_DIR)/troyes_mje.gds \
+	@cmp -s $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v && cmp -s $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds \
 	  || { echo "views: the netlist or GDS differs from the final layout's"; exit 1; }
 	@failed=""; \
 	if $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl > $(FLOW_DIR)/views_check.log 2>&1; then \
@@ -421,7 +426,7 @@ views: $(FLOW_DIR)/views_ff.stamp $(VIEWS_DIR)/troyes_mje.v $(VIEWS_DIR)/troyes_
 	else \
 	  grep -v '^ ' $(FLOW_DIR)/views_check.log | tail -20; failed="$$failed views-check"; \
 	fi; \
-	( $(ABSTRACT_CHECK) --lef $(VIEWS_DIR)/troyes_mje.lef > $(FLOW_DIR)/abstract_check.log 2>&1; \
+	( $(ABSTRACT_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef > $(FLOW_DIR)/abstract_check.log 2>&1; \
 	  $(call check_passed,abstract,$(FLOW_DIR)/abstract_check.log) ) || failed="$$failed abstract"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
 	$(MAKE) --no-print-directory model-zero || failed="$$failed model-zero"; \
@@ -436,8 +441,8 @@ lef-check-cases: $(FLOW_DIR)/views_layout.stamp
 	@[ -n "$(LEF_CASES)" ] || { echo "lef-check-cases: no cases"; exit 1; }
 	@for case in $(LEF_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  CASE_LEF=$(VIEWS_DIR)/troyes_mje.lef CASE_OUT=$(FLOW_DIR)/$$name.lef tclsh $$case > $(FLOW_DIR)/$$name.log 2>&1 \
-	    && ! cmp -s $(VIEWS_DIR)/troyes_mje.lef $(FLOW_DIR)/$$name.lef \
+	  CASE_LEF=$(VIEWS_DIR)/$(TOP).lef CASE_OUT=$(FLOW_DIR)/$$name.lef tclsh $$case > $(FLOW_DIR)/$$name.log 2>&1 \
+	    && ! cmp -s $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/$$name.lef \
 	    || { echo "$$name: the case could not be applied"; tail $(FLOW_DIR)/$$name.log; exit 1; }; \
 	  if $(ABSTRACT_CHECK) --lef $(FLOW_DIR)/$$name.lef > $(FLOW_DIR)/$$name.check 2>&1; then \
 	    echo "$$name: the check passed a spoiled abstract"; exit 1; \

@@ -578,3 +578,249 @@ These figures rest on assumptions that the chip must confirm:
 * The bump array is assumed, and with it the static drop.
 * The budgets of ``rst_n`` and the scan ports, kept from the 800 MHz part,
   are our own choice.
+
+
+Troyes-MJE 8K
+-------------
+
+The derivative ``troyes_mje_8k`` is the block for joins whose build
+dictionaries have up to 8,192 entries. Its top wraps the released top as
+``u_core``, so every instance inside the block is named with ``u_core.`` in
+front, and its payload table sits in eight 256x128 banks of four entries a
+word. It is a die of its own, 305.802 x 171.72 um, signed off as
+``troyes_mje_8k_1000`` at 1.0 ns and as ``troyes_mje_8k_800`` at 1.25 ns.
+``make PART=troyes_mje_8k views`` writes its views from its own final
+layout into ``build/8k/views`` and runs every check of section Checks on
+them. The views' figures below come from the layout of commit 0560406,
+whose floorplan, placement and clock tree the closing layout of commit
+14f4d7a keeps. The closing layout repairs hold to 16 ps instead of 15 ps,
+and its own views have not been built yet.
+
+For the chip the derivative is the released block in a larger outline.
+The ports have the same names, widths and directions, and the constraints
+are the same files, with the same budgets, modes, grades and output hold.
+Clock, reset, scan and the memory test behave as the sections above
+describe, the models are written and checked in the same way, and the
+tolerances of the model check and the integration test are unchanged. The
+signal pins are on M4, the streams, clock, reset and scan on the west edge
+and the results on the east edge. ``VDD`` and ``VSS`` are 1.6 um straps on
+M9 at 5.4 um per net, the first ``VSS`` strap 1.2 um and the first ``VDD``
+strap 3.9 um from the west edge, and the straps run 9 nm past the north and
+south edges as on the released die. The table gives what differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - released parts
+     - derivative
+   * - outline
+     - 273.24 x 150.12 um
+     - 305.802 x 171.72 um
+   * - pin list
+     - ``views/troyes_mje.pins``
+     - ``views/troyes_mje_8k.pins``
+   * - M9 straps
+     - 50 ``VDD``, 51 ``VSS``
+     - 56 ``VDD``, 57 ``VSS``
+   * - payload banks
+     - eight 256x64
+     - eight 256x128
+   * - build codes
+     - 4,096
+     - 8,192
+   * - payload writes
+     - back to back
+     - one pair every two cycles
+   * - ``REVISION`` (0x12)
+     - 0x0000_0201
+     - 0x0000_0300
+   * - ``BUILD_CAPACITY`` (0x13)
+     - refused with ``BAD_PACKET``
+     - 0x0000_2000
+   * - workload power, grade at TT
+     - 108.9 mW
+     - 131.3 mW
+   * - static drop, workload
+     - 0.84% ``VDD``, 0.74% ``VSS``
+     - 1.37% ``VDD``, 0.83% ``VSS``
+   * - scan flops
+     - 12,937
+     - 13,071
+   * - chain and collar map
+     - ``views/troyes_mje.scan_chains.map``
+     - ``views/troyes_mje_8k.scan_chains.map``
+
+Views
+~~~~~
+
+The views are those of section Views under the derivative's name, and
+``troyes_mje_8k.sdc`` and ``troyes_mje_8k_800.sdc`` serve the two parts as
+the released pair does. The GDS leaves the ``fakeram_256x128`` banks empty
+like the other macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``build/8k/views/troyes_mje_8k.lef``
+     - abstract with the 957 signal pins on M4, the supplies on M9 and
+       obstructions over the whole die on M1 to M9
+   * - ``build/8k/views/troyes_mje_8k_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS, TT and FF
+   * - ``build/8k/views/troyes_mje_8k.spef``
+     - parasitics of the final layout
+   * - ``build/8k/views/troyes_mje_8k.sdc``, ``troyes_mje_8k_800.sdc``
+     - functional-mode constraints at 1.0 ns and at 1.25 ns
+   * - ``build/8k/views/troyes_mje_8k.v``, ``troyes_mje_8k.gds``
+     - final netlist and layout
+   * - ``views/troyes_mje_8k.pins``
+     - the pins of the final layout, for the chip's wiring
+   * - ``views/troyes_mje_8k.scan_chains.map``
+     - scan chains and BIST collars of the final layout
+
+Pins
+~~~~
+
+The derivative's pins are not at the released positions. Its floorplan
+places them from the pin ranges of its layout settings, about the middle
+of the taller west edge, and ``views/troyes_mje_8k.pins`` records where
+they came out. The list is written from the final DEF by ``make
+PART=troyes_mje_8k pins-reference DEF=build/8k/flow/final.def``, and the pin
+check of ``make PART=troyes_mje_8k checks`` holds every later layout of the
+derivative to it, pin by pin and strap by strap. The floorplan does not
+read the list, so a change of the pin ranges shows up as a failed pin
+check and not as a silent move. The positions below are in um from the
+south die edge.
+
+==================  =====  ==================  =====
+ports               edge   position (um)       pins
+==================  =====  ==================  =====
+``bdict_*``         west   112.00 to 124.96    136
+``probe_*``         west   90.49 to 102.97     131
+``rst_n``           west   90.40               1
+``clk``             west   81.28               1
+``scan_*``          west   68.03 to 76.00      33
+``pdict_*``         west   47.00 to 67.93      136
+``result_*``        east   70.72 to 134.46     519
+==================  =====  ==================  =====
+
+Registers and payload loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host that serves both dies tells them apart by reading ``BUILD_CAPACITY``
+at 0x13, which answers 0x0000_2000 on the derivative and is refused with
+``BAD_PACKET`` on the released parts. ``BUILD_SIZE`` takes 0 to 8,192.
+
+The payload banks have no write mask, so every ``PAYLOAD_WRITE`` is a
+read-modify-write of one word. ``probe_ready`` is low in the cycle after
+each ``PAYLOAD_WRITE`` transfers, so the table is loaded at most one pair
+every two cycles, and all 8,192 entries take 4,096 packets and about 8,192
+cycles (8.2 us in the grade). A host that sends payload writes back to back
+sees ``probe_ready`` drop after each one. The interface specification,
+section Derivative with 8,192 build codes, gives the field layout and the
+order of a write against the packets behind it.
+
+Power
+~~~~~
+
+The eight 256x128 banks raise the macros' fixed count from 76 to 100 mW.
+Sign-off puts the grade's workload power at 131.3 mW at TT, about 188 mA
+at 0.7 V. The static drop on the same assumed 40 um bump array, centred on
+the larger die (17 ``VDD`` and 22 ``VSS`` bumps over it), is 1.37% on
+``VDD`` (about 9.6 mV) and 0.83% on ``VSS`` (about 5.8 mV), against the
+same 3% limit.
+The worst places are a build staging memory in the north-west on ``VDD``
+and a clock leaf in the band on ``VSS``. The power and drop during BIST,
+which sizes the supply on the released die, are given in the design plan,
+section Derivative with 8,192 build codes.
+
+Timing models and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock reaches 13,071 registers. The models give the earliest and
+latest arrival at a clock sink on ``clk`` at 20 ps of slew, each later than
+on the released die (119 to 273 ps at SS):
+
+======  =============  ===========
+corner  earliest (ps)  latest (ps)
+======  =============  ===========
+SS      126            314
+TT      100            245
+FF      85             206
+======  =============  ===========
+
+The mean arrival at the registers, from which the budgets count, is
+290.5 ps at SS, 227.3 ps at TT and 192.4 ps at FF, read the same way (20 ps
+of slew on ``clk`` and no driver). The released die gives 250.8, 194.9 and
+163.8 ps read so, which puts the derivative's registers about 40 ps later
+at SS. The chip's tree must allow for that when it balances its own
+registers against the block. Sign-off of the closing layout (commit
+14f4d7a) closed setup at SS with +51.0 ps in the grade and hold at FF with
++15.7 ps.
+
+The model check and the zero-load run pass at every corner in both modes
+of both parts. As on the released die, both parts give the same
+differences:
+
+=======  =======================  ========================  =========================  ==============
+corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
+=======  =======================  ========================  =========================  ==============
+SS       0.93                     2.72                      0.90                       5.22
+TT       0.73                     1.81                      0.72                       4.31
+FF       0.98                     1.33                      0.96                       3.83
+=======  =======================  ========================  =========================  ==============
+
+At SS and TT the largest differences are output setups
+(``result_data[134]`` and ``result_valid``), where the model is the
+pessimistic side. At FF the model gives ``result_ready`` 0.98 ps less hold
+for rising data than flat timing does, the only arc among them on the
+optimistic side, well within the tolerance.
+
+The integration test passes at SS and FF in both modes of both parts, and
+every port agrees with flat timing within 0.92 ps at SS (the setup of
+``scan_out[5]``) and 0.98 ps at FF (the hold of ``result_ready``). The
+grade's worst slacks are these:
+
+======  =====  ========================================  ========================================
+corner  mode   worst setup slack (ps)                    worst hold slack (ps)
+======  =====  ========================================  ========================================
+SS      func   +452.9 at ``pdict_last``                  +67.1 at ``result_data[185]``
+               (block +45.1, unused 407.8)               (block +95.1, unused -27.6)
+SS      shift  +9454.5 at ``pdict_last``                 +68.6 at ``result_data[185]``
+               (block +9046.7, unused 407.8)             (block +95.3, unused -26.2)
+FF      func   +674.2 at ``pdict_last``                  +27.6 at ``result_data[111]``
+               (block +222.9, unused 451.4)              (block +34.9, unused -7.1)
+FF      shift  +9657.5 at ``scan_en``                    +27.8 at ``result_data[111]``
+               (block +5716.8, unused 3940.6)            (block +34.4, unused -6.3)
+======  =====  ========================================  ========================================
+
+The 800 MHz part gives the same hold slacks and 250 ps more setup slack in
+the functional mode (``pdict_last`` +702.9 ps at SS and +924.2 ps at FF).
+The least output hold in the wrapper is +27.6 ps at FF, at
+``result_data[111]``, where the released die keeps +34.6 ps. A chip
+register that is clocked later than the reference register, or that needs
+more hold than ``DFFHQNx1_ASAP7_75t_L`` behind 20 um of wire, has 7 ps less
+room on the derivative's result outputs.
+
+Scan and memory test
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the 16 chains of section Scan, 13,071 flops in all:
+fifteen chains of 817, which invert, and one of 816, which does not. 100
+of them are spare flops. The test program must follow
+``views/troyes_mje_8k.scan_chains.map``, which has the released format with
+``u_core.`` in front of every instance. Sign-off holds the committed map to
+the one that the flow writes. For example, the line ``collar 8
+u_core.u_lookup.wide_payload_bank[0].u_ram.u_macro ... 14 134`` says that
+payload bank 0 reports in bit 8 and that its fail flag is flop 134 of
+chain 14.
+
+``BIST_FAIL`` keeps the released positions: map banks in bits 7:0, payload
+banks in bits 15:8 and staging memories in bits 19:16. A payload bank's
+flag covers all 128 bits of its words. March C- runs over 256 words as on
+the released die and takes as many cycles (2,566 in the testbench), and
+the packets of the memory test sequence are unchanged.

@@ -10,7 +10,11 @@ set corners {ss tt ff}
 set problems {}
 
 # Ports of the RTL top, one entry a bit
-set source [read [open rtl/$design.sv]]
+set rtl_top rtl/$design.sv
+if {[info exists ::env(VIEWS_RTL_TOP)] && $::env(VIEWS_RTL_TOP) ne ""} {
+  set rtl_top $::env(VIEWS_RTL_TOP)
+}
+set source [read [open $rtl_top]]
 set start [string first "module $design" $source]
 set header [string range $source $start [string first ");" $source $start]]
 set rtl_ports {}
@@ -27,7 +31,7 @@ foreach line [split $header \n] {
   }
 }
 if {[dict size $rtl_ports] == 0} {
-  lappend problems "no ports found in rtl/$design.sv"
+  lappend problems "no ports found in $rtl_top"
 }
 puts "RTL top: [dict size $rtl_ports] port bits"
 

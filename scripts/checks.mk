@@ -35,9 +35,7 @@ CHECK_LEFS = $(filter %.lef,$(FLOW_PLATFORM))
 
 .PHONY: checks scan-sim reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-check utilization-check checks-cases
 .PHONY: spare-check pin-check pins-reference
-# The pin check needs the part's committed pin list, which the derivative
-# does not have yet.
-checks: scan-sim reset-xcheck vt-check utilization-check spare-check $(if $(PIN_PLACES),pin-check)
+checks: scan-sim reset-xcheck vt-check utilization-check spare-check pin-check
 
 # $(call check_passed,NAME,LOG) follows the command that wrote LOG. A check
 # passes only when that command exited 0 and LOG holds its PASS line, so a
@@ -113,10 +111,17 @@ utilization-check: $(CHECK_DEF)
 	$(call check_passed,utilization,$(CHECK_DIR)/utilization.log)
 
 # Spare cells and pins
-# The spare plan is read from flow/settings.tcl. The pins must stay as they
-# were at the last release, whose pins are kept in views/troyes_mje.pins.
-PINS_REFERENCE = views/troyes_mje.pins
+# The spare plan is read from flow/settings.tcl. The pins must stay where the
+# part's committed list puts them. The released die's list comes from
+# Release 1.3, and its floorplan places the pins from it. The derivative's
+# floorplan places its pins from the pin ranges, so its list only records
+# where they came out in the layout of commit 14f4d7a.
+PINS_REFERENCE = views/$(TOP).pins
+ifeq ($(PART),troyes_mje)
 PINS_RELEASE = Release 1.3 (commit 324a44a)
+else
+PINS_RELEASE = the Troyes-MJE 8K layout of commit 14f4d7a
+endif
 
 # $(call spares,DEF,LOG,TABLE) and $(call pins,DEF,LOG). On an ECO's layout
 # SPARE_USED names the spare pins that the ECO connects.
@@ -138,8 +143,8 @@ pin-check: $(CHECK_DEF) $(PINS_REFERENCE)
 	$(call check_passed,pins,$(CHECK_DIR)/pins.log)
 
 # The reference is written by hand from the final DEF of a release and then
-# committed, as in make pins-reference DEF=<final DEF of the release>. No
-# build runs it.
+# committed, as in make pins-reference DEF=<final DEF of the release>, with
+# PART=troyes_mje_8k for the derivative's list. No build runs it.
 pins-reference:
 	@[ -n "$(DEF)" ] || { echo "pins-reference: name the release's final DEF, as in DEF=final.def"; exit 1; }
 	python3 scripts/check_pins.py --write $(PINS_REFERENCE) --def $(DEF) --release "$(PINS_RELEASE)"

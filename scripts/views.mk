@@ -59,33 +59,33 @@ flat_compare = { PORTS_CORNER=$(1) PORTS_MODE=$(2) PORTS_BOUNDARY=$(3) PORTS_CHE
 model_check = rm -f $(4).*; \
   $(call flat_clock,$(1),$(2),clock,$(MODEL_CHECK_SLEW),$(4)) && \
   $(call model_session,scripts/model_check.tcl,$(4),PORTS_MODE=$(2) MODEL_LIB=$(3) PORTS_SLEW=$(MODEL_CHECK_SLEW) \
-    PORTS_LOAD=$(MODEL_CHECK_LOAD) PORTS_NETLIST=$(MODEL_CHECK_DIR)/troyes_mje_ports.v) && \
+    PORTS_LOAD=$(MODEL_CHECK_LOAD) PORTS_NETLIST=$(MODEL_CHECK_DIR)/$(TOP)_ports.v) && \
   $(call flat_compare,$(1),$(2),clock,model-check,model,$(4),$(MODEL_ZERO_ALLOWANCE))
 
 # $(call integration,CORNER,MODE,PREFIX)
 integration = rm -f $(3).*; \
   $(call flat_clock,$(1),$(2),budget,$(INTEGRATION_CLOCK_SLEW),$(3)) && \
   $(call model_session,scripts/integration.tcl,$(3),PORTS_CORNER=$(1) PORTS_MODE=$(2) \
-    MODEL_LIB=$(VIEWS_DIR)/troyes_mje_$(1).lib PORTS_NETLIST=$(INTEGRATION_DIR)/troyes_mje_wrapper.v \
+    MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib PORTS_NETLIST=$(INTEGRATION_DIR)/$(TOP)_wrapper.v \
     WRAPPER_REGISTER=$(INTEGRATION_REGISTER) WRAPPER_WIRE=$(INTEGRATION_WIRE) \
     WRAPPER_CLOCK_SLEW=$(INTEGRATION_CLOCK_SLEW)) && \
   $(call flat_compare,$(1),$(2),budget,integration,wrapper,$(3),$(INTEGRATION_TOLERANCE))
 
-$(MODEL_CHECK_DIR)/troyes_mje_ports.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
+$(MODEL_CHECK_DIR)/$(TOP)_ports.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
 	@mkdir -p $(MODEL_CHECK_DIR)
-	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/troyes_mje.lef --macro troyes_mje --top troyes_mje_ports --clock clk --out $@
+	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/$(TOP).lef --macro $(TOP) --top $(TOP)_ports --clock clk --out $@
 
 # Model check
 # Every port's setup and hold, or clock-to-output, in the model against flat
 # timing of the routed block with the views' parasitics, at each corner and
 # mode. Each pair runs even where an earlier one failed.
-model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
+model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/$(TOP)_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
 	@rm -f $(MODEL_CHECK_DIR)/failed_*; \
 	for grade in $(VIEWS_GRADES); do \
 	  ( export PORTS_GRADE=$$grade; \
 	    for corner in $(MODEL_CHECK_CORNERS); do \
 	      for mode in $(BLOCK_MODES); do \
-	        { $(call model_check,$$corner,$$mode,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_CHECK_DIR)/$${grade}_$${corner}_$$mode); } \
+	        { $(call model_check,$$corner,$$mode,$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(MODEL_CHECK_DIR)/$${grade}_$${corner}_$$mode); } \
 	          || echo "$$grade/$$corner/$$mode" >> $(MODEL_CHECK_DIR)/failed_$$grade; \
 	      done; \
 	    done ) & \
@@ -102,13 +102,13 @@ model-check: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/
 MODEL_ZERO_DIR = $(FLOW_DIR)/model_zero
 model-zero: MODEL_CHECK_SLEW = 0
 model-zero: MODEL_CHECK_LOAD = 0.04
-model-zero: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
+model-zero: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/$(TOP)_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS)
 	@mkdir -p $(MODEL_ZERO_DIR)
 	@rm -f $(MODEL_ZERO_DIR)/failed_*; \
 	for grade in $(VIEWS_GRADES); do \
 	  ( export PORTS_GRADE=$$grade; \
 	    for corner in $(MODEL_CHECK_CORNERS); do \
-	      { $(call model_check,$$corner,func,$(VIEWS_DIR)/troyes_mje_$$corner.lib,$(MODEL_ZERO_DIR)/$${grade}_$$corner); } \
+	      { $(call model_check,$$corner,func,$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(MODEL_ZERO_DIR)/$${grade}_$$corner); } \
 	        || echo "$$grade/$$corner" >> $(MODEL_ZERO_DIR)/failed_$$grade; \
 	    done ) & \
 	done; \
@@ -119,13 +119,13 @@ model-zero: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/m
 # Each case edits a copy of the slow model, and the check must fail on it in
 # the functional mode with the messages that the case names.
 MODEL_CASES = $(wildcard tests/cases/model_*.sh)
-model-check-cases: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS) $(MODEL_CASES)
+model-check-cases: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/$(TOP)_ports.v scripts/model_check.tcl $(VIEWS_TIMING_SCRIPTS) $(MODEL_CASES)
 	@[ -n "$(MODEL_CASES)" ] || { echo "model-check-cases: no cases"; exit 1; }
 	@for case in $(MODEL_CASES); do \
 	  name=$$(basename $$case .sh); \
 	  prefix=$(MODEL_CHECK_DIR)/$$name; \
-	  sh $$case $(VIEWS_DIR)/troyes_mje_ss.lib $$prefix-model.lib || { echo "$$name: the case could not be applied"; exit 1; }; \
-	  if cmp -s $(VIEWS_DIR)/troyes_mje_ss.lib $$prefix-model.lib; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  sh $$case $(VIEWS_DIR)/$(TOP)_ss.lib $$prefix-model.lib || { echo "$$name: the case could not be applied"; exit 1; }; \
+	  if cmp -s $(VIEWS_DIR)/$(TOP)_ss.lib $$prefix-model.lib; then echo "$$name: the case changed nothing"; exit 1; fi; \
 	  if { $(call model_check,ss,func,$$prefix-model.lib,$$prefix); } > $$prefix-check.txt 2>&1; then \
 	    echo "$$name: the check passed an edited model"; exit 1; \
 	  fi; \
@@ -144,12 +144,12 @@ model-check-cases: $(MODEL_CHECK_VIEWS) $(MODEL_CHECK_DIR)/troyes_mje_ports.v sc
 # A register on every port of the block, read as its abstract and model, at
 # SS and FF in both modes. Each port's slack must equal the block's own flat
 # slack plus the part of its budget that the register and wire leave unused.
-$(INTEGRATION_DIR)/troyes_mje_wrapper.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
+$(INTEGRATION_DIR)/$(TOP)_wrapper.v: $(FLOW_DIR)/views_layout.stamp scripts/block_wrapper.py
 	@mkdir -p $(INTEGRATION_DIR)
-	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/troyes_mje.lef --macro troyes_mje --top troyes_mje_wrapper --clock clk \
+	python3 scripts/block_wrapper.py --lef $(VIEWS_DIR)/$(TOP).lef --macro $(TOP) --top $(TOP)_wrapper --clock clk \
 	  --register $(INTEGRATION_REGISTER) --out $@
 
-integration: $(MODEL_CHECK_VIEWS) $(INTEGRATION_DIR)/troyes_mje_wrapper.v scripts/integration.tcl $(VIEWS_TIMING_SCRIPTS)
+integration: $(MODEL_CHECK_VIEWS) $(INTEGRATION_DIR)/$(TOP)_wrapper.v scripts/integration.tcl $(VIEWS_TIMING_SCRIPTS)
 	@rm -f $(INTEGRATION_DIR)/failed_*; \
 	for grade in $(VIEWS_GRADES); do \
 	  ( export PORTS_GRADE=$$grade; \

@@ -18,6 +18,12 @@ gds = "$flow_dir/final.gds"
 # (make PART=troyes_mje_8k power-sources) into signoff/power_sources_8k.toml,
 # which both parts include.
 
+# Hand-off views
+# The chain and collar map is written by the clock-tree stage of the flow.
+[[rebuilt]]
+committed = "views/troyes_mje_8k.scan_chains.map"
+built = "$flow_dir/scan_chains_final.map"
+
 # Memories
 # Own behavioural models with the clock check bound into them, as on the
 # released die. The 256x128 payload banks add a model and a check of their
