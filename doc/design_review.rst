@@ -1063,10 +1063,11 @@ bit 63 through directed simulations, and found no fault of its own.
        released queue was 15 to 56 um from its mouth. Crossbar paths then
        run about 220 um where the direct distance is 89 um.
      - serious
-     - Open for the closing layout: a region for each pair's queues in the
-       band slice at its channel mouth, then the head-to-enable paths timed
-       again.
-     - derivative floorplan record, placement timing by class
+     - Each pair's queue registers stand in a fence at its channel mouth,
+       about 5 um deep in the band, and setup repair closes every end that
+       can meet.
+     - derivative closure record: setup after the tree -7.3 ps, on global
+       routes +33.5 ps, grade sign-off +51.0 ps
    * - R30-F2
      - The trial outline assumed 11,000 um2 of cells. The first full pass
        measured 11,425.8 um2 with taps, which fills 56.82% of the trial core
@@ -1080,27 +1081,34 @@ bit 63 through directed simulations, and found no fault of its own.
        across their three vertical signal layers against 764 and 765 planned
        tracks, where the released die's busiest mouth carried 635.
      - minor
-     - Open for the closing layout: payload channels of 21.6 um, which the
-       south wall's length allows (253.08 um).
-     - derivative first full pass (detailed routing clean)
+     - Payload channels of 21.6 um (south wall 253.08 um), with the band
+       east of the north wall as a spare field of its own.
+     - derivative closure record: congestion map, 301 tracks over the
+       plan on global routes and none short, detailed routing clean
    * - R30-F4
      - The tree builder does not hold the 18 ps skew bound: register skew
        is 28.4 ps at FF and 41.1 ps at SS after routing.
      - minor
-     - Open: the early and late registers are traced on the frozen outline
-       before a bound is chosen.
-     - derivative first full pass, clock report
+     - The trace put the reorder buffer's late-clocked row count at the
+       late end and spare flops and far channel leaves at the early end, so
+       the 18 ps bound is for the tree's own registers without those.
+     - clock report, group tree: 16.8 ps at FF on the closing layout
    * - R30-F5
      - The reset input register and the probe port's ready and skid
        registers moved east, 292 and 265 um from their pins, where the plan
        registers ``rst_n`` at the west edge. Both still meet setup.
      - minor
-     - Open for the closing layout: a region in the west field for them.
-     - derivative first full pass, sign-off timing
+     - A fence at the west edge, level with the probe pins, for the
+       handshake registers and the reset input register.
+     - grade sign-off on the closing layout: ``probe_valid`` paths
+       +119.4 ps, ``pdict_valid`` +70.4 ps
    * - R30-F6
      - The plan reads the drop per wall in BIST too, but the derivative has
        no BIST power configuration, and ``make bist-power`` serves the
        released parts only.
      - minor
-     - Open: BIST configurations for the derivative.
-     - none yet
+     - BIST configurations of both derivative parts, with the window and
+       edge counts of the derivative testbench's run and the drop read per
+       wall.
+     - ``make PART=troyes_mje_8k bist-power`` on the closing layout of
+       commit 14f4d7a: 164.4 mW, VDD 1.45% at the north wall (grade)

@@ -2532,7 +2532,29 @@ and control do not). The fixed macro power is then 8 x 4 + 8 x 7 + 4 x 3 =
 derivative does not carry, so its power is reported and not bounded. The
 payload banks put 56 mW into the south wall against 32 mW of map banks in
 the north wall, so we read the drop per wall, in the workload and in BIST.
-Sign-off will measure the power and the drop.
+
+In BIST the derivative draws more than in the workload, as the released
+die does. ``make PART=troyes_mje_8k bist-power`` runs sign-off's power and
+drop checks on the derivative testbench's ``mbist`` run in the mbist mode
+at TT. That run loads the whole payload table and a job before the BIST,
+so activity is counted only over edges 17,114 to 19,676, from the
+controller's start to done. In that window every 256x64 and 256x128 is
+clocked 2,560 times and every 128x64 port 640 times, and the target fails
+if they are not. The drop is read per wall from sign-off's voltage at
+every cell pin. On the closing layout (commit 14f4d7a):
+
+========================================  =================  =================
+BIST at TT                                1,000 MHz grade    800 MHz part
+========================================  =================  =================
+power                                     164.4 mW           152.1 mW
+VDD drop, north wall, south wall, rest    1.45, 1.34, 0.79%  1.35, 1.25, 0.67%
+VSS drop, north wall, south wall, rest    0.78, 0.78, 0.82%  0.73, 0.73, 0.67%
+========================================  =================  =================
+
+That is 33 mW over the grade's workload. The worst point is not in the
+payload banks but at the westmost staging memory of the north wall, which
+stands about 22 um west of the first VDD feed point. Every drop stays
+within 3%.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2559,13 +2581,46 @@ The first layout in this outline fills 55.96% of it without the spares
 grows from here. The band is now 45.72 um tall and 74.32 um of the core's
 width lie east of the walls.
 
-The plan's aim of setup within about 5% of the period at placement is not
-met (-159.2 ps on the frozen outline), because both crossbars run the full
-wall length and the placer draws the bank queues towards the reorder
-buffer (design review, rows R30-F1 to R30-F5). The routed layouts miss by
-about 25 ps at SS, on a port path, so the closing work is in the layout:
-queue regions at the channel mouths, the west registers held west, and
-wider payload channels.
+The first layout on this outline placed at -159.2 ps, far from the plan's
+aim of about 5% of the period, because both crossbars run the full wall
+length and the placer drew the bank queues towards the reorder buffer
+(design review, rows R30-F1 to R30-F5). Its routed layout missed by
+26.6 ps at SS on a port path, so the closing work went into the layout.
+
+Closing layout
+~~~~~~~~~~~~~~
+
+The closing layout keeps the frozen RTL and outline and changes four
+things (record Derivative closure in the frozen outline).
+
+* Each pair's bank queue registers stand in a fence at their channel's
+  mouth. The fence spans the mouth and 12 um past it on either side and
+  has rows enough to fill it to 45% before the scan swap, so it is about
+  5 um deep and leaves the middle of the 45.72 um band to the lanes and
+  the crossbar buses. Only the registers are fenced, because the placer
+  keeps every other cell out of a region, and the queues' logic places
+  around them.
+* The probe port's handshake registers and the reset input register stand
+  in a small fence at the west edge, level with the probe pins, where the
+  decoder and the reset tree had drawn them 238 um east.
+* The payload channels are 21.6 um wide, so the south wall is 253.08 um
+  long. Its mouths carry twice a map channel's pin escapes. The band east
+  of the shorter north wall is a spare field of its own, and the spare
+  grid takes 50 groups.
+* Setup repair closes every end that can meet, not only the worst, and
+  runs at the router's high effort. Hold is repaired to 16 ps. Detailed routing starts within the
+  released 20 ps of setup on global routes.
+
+The placed layout reads -149.6 ps before any setup repair, which still
+misses the aim, but the flow repairs setup from the tree on. After the
+tree's repair the layout is at -7.3 ps and on global routes at +33.5 ps,
+within 5% of the period before detailed routing starts. The skew bound of
+18 ps is for the tree's own registers, without the reorder buffer's row
+count, which is clocked late on purpose, and the spare flops. They spread
+over 16.8 ps at FF. Hold is repaired to 16 ps, so that sign-off, whose
+extraction reads a few tenths of a ps less on some scan links, keeps the
+15 ps of the released die. The closing layout gives SIGNOFF PASS for both
+parts (commit 14f4d7a).
 
 
 Sizing

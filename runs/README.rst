@@ -563,6 +563,24 @@ DRC counts the kit deck's markers in sign-off.
      - 199 tracks over the reserve, none short
      - 0
      - core 52,512 um2, 55.96% without spares, 56.13% with
+   * - `derivative_closure`_ (trials A to F)
+     - 9e27c87 to 14f4d7a
+     - flow to the final layout; A and D to sign-off
+     - flow: -26.8 (first layout), +8.7 (A), +45.4 (D), +50.3 (F); sign-off +9.2 (A), +47.9 (D)
+     - 
+     - +14.6 at FF (D)
+     - 1,462 tracks over the reserve (A), 362 (D)
+     - 0 (D)
+     - placement -266.6 (A), -149.6 (D, F)
+   * - `derivative_closure`_ (closing run)
+     - 14f4d7a
+     - ``make signoff-8k`` from a clean checkout, both parts, every mode; SIGNOFF PASS (both)
+     - +51.0 / +51.0 (1.0 ns), +301.0 (1.25 ns)
+     - 0
+     - +15.7 at FF
+     - 301 tracks over the reserve, none short
+     - 0
+     - core 52,512 um2, 55.90% without spares, 56.09% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -582,3 +600,4 @@ DRC counts the kit deck's markers in sign-off.
 .. _part_package: part_package.rst
 .. _derivative_floorplan: derivative_floorplan.rst
 .. _derivative_first_pass: derivative_first_pass.rst
+.. _derivative_closure: derivative_closure.rst

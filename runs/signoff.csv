@@ -61,35 +61,35 @@ troyes_mje_8k_1000,bench_merge_entries_per_cycle,0.9995
 troyes_mje_8k_1000,bench_peak_codes_per_cycle,8
 troyes_mje_8k_1000,bench_probe_latency_cycles,8
 troyes_mje_8k_1000,bench_sustained_codes_per_cycle,6.846
-troyes_mje_8k_1000,cell_area_um2,11276.8
+troyes_mje_8k_1000,cell_area_um2,11253.7
 troyes_mje_8k_1000,core_area_um2,52512.3
 troyes_mje_8k_1000,die_area_um2,52512.3
 troyes_mje_8k_1000,excepted_endpoints,0
 troyes_mje_8k_1000,exceptions,3
-troyes_mje_8k_1000,hold_slack_ns,0.014576
+troyes_mje_8k_1000,hold_slack_ns,0.01569
 troyes_mje_8k_1000,period_ns,1
-troyes_mje_8k_1000,power_mw,130.939
-troyes_mje_8k_1000,setup_slack_ns,-0.02656
+troyes_mje_8k_1000,power_mw,131.252
+troyes_mje_8k_1000,setup_slack_ns,0.050958
 troyes_mje_8k_1000,synth_cells,56773
-troyes_mje_8k_1000,timed_endpoints,86695
-troyes_mje_8k_1000,wire_length_um,904684
+troyes_mje_8k_1000,timed_endpoints,86713
+troyes_mje_8k_1000,wire_length_um,930100
 troyes_mje_8k_800,bench_mbist_cycles,2566
 troyes_mje_8k_800,bench_merge_entries_per_cycle,0.9995
 troyes_mje_8k_800,bench_peak_codes_per_cycle,8
 troyes_mje_8k_800,bench_probe_latency_cycles,8
 troyes_mje_8k_800,bench_sustained_codes_per_cycle,6.846
-troyes_mje_8k_800,cell_area_um2,11276.8
+troyes_mje_8k_800,cell_area_um2,11253.7
 troyes_mje_8k_800,core_area_um2,52512.3
 troyes_mje_8k_800,die_area_um2,52512.3
 troyes_mje_8k_800,excepted_endpoints,0
 troyes_mje_8k_800,exceptions,3
-troyes_mje_8k_800,hold_slack_ns,0.014576
+troyes_mje_8k_800,hold_slack_ns,0.01569
 troyes_mje_8k_800,period_ns,1.25
-troyes_mje_8k_800,power_mw,125.333
-troyes_mje_8k_800,setup_slack_ns,0.22344
+troyes_mje_8k_800,power_mw,125.585
+troyes_mje_8k_800,setup_slack_ns,0.300958
 troyes_mje_8k_800,synth_cells,56773
-troyes_mje_8k_800,timed_endpoints,86695
-troyes_mje_8k_800,wire_length_um,904684
+troyes_mje_8k_800,timed_endpoints,86713
+troyes_mje_8k_800,wire_length_um,930100
 troyes_mje_eco1,bench_mbist_cycles,2566
 troyes_mje_eco1,bench_merge_entries_per_cycle,0.9993
 troyes_mje_eco1,bench_peak_codes_per_cycle,8
