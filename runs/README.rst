@@ -581,6 +581,15 @@ DRC counts the kit deck's markers in sign-off.
      - 301 tracks over the reserve, none short
      - 0
      - core 52,512 um2, 55.90% without spares, 56.09% with
+   * - `derivative_closure`_ (released parts)
+     - b4e9da6
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS (both released parts), final DEF Release 2.2's
+     - as Release 2.2
+     - 
+     - as Release 2.2
+     - as Release 2.2
+     - 0
+     - as Release 2.2
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst

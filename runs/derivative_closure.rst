@@ -228,6 +228,23 @@ wall (plan, section Power of the derivative). The pin list
 final DEF and clock-tree map afterwards, and the pin check passes on it
 (959 pins).
 
+Released parts
+--------------
+
+Every layout change of this record is a setting of the derivative, and the
+released die's settings leave each new step off. ``make signoff`` from a
+clean checkout of commit b4e9da6, which holds the fences, the channel
+widths, the spare fields and the repair hooks, rebuilt the released die
+into an empty build folder and gave SIGNOFF PASS for ``troyes_mje_1000``
+and ``troyes_mje_800`` (31 checks passed each), with every own check, the
+views checks and their bad-input cases passing, and exit status 0 in 2
+hours 23 minutes on the shared machine. Its final DEF is Release 2.2's
+file (SHA-256 d7264321...b85528). The later commits change for the
+released die only the clock report (one more table), the views' file
+names, which take the part's top (the released LEF, SPEF, SDCs, netlist and
+models were rebuilt byte-identical and their checks pass), and the BIST
+power target's part names (its released output is unchanged).
+
 Not run
 -------
 
