@@ -591,10 +591,11 @@ word. It is a die of its own, 305.802 x 171.72 um, signed off as
 ``troyes_mje_8k_1000`` at 1.0 ns and as ``troyes_mje_8k_800`` at 1.25 ns.
 ``make PART=troyes_mje_8k views`` writes its views from its own final
 layout into ``build/8k/views`` and runs every check of section Checks on
-them. The views' figures below come from the layout of commit 0560406,
+them. The detailed figures below come from the layout of commit 0560406,
 whose floorplan, placement and clock tree the closing layout of commit
-14f4d7a keeps. The closing layout repairs hold to 16 ps instead of 15 ps,
-and its own views have not been built yet.
+14f4d7a keeps, and which repairs hold to 15 ps instead of 16 ps. The views
+of the closing layout pass every check as well (section Views of the
+closing layout).
 
 For the chip the derivative is the released block in a larger outline.
 The ports have the same names, widths and directions, and the constraints
@@ -805,6 +806,20 @@ The least output hold in the wrapper is +27.6 ps at FF, at
 register that is clocked later than the reference register, or that needs
 more hold than ``DFFHQNx1_ASAP7_75t_L`` behind 20 um of wire, has 7 ps less
 room on the derivative's result outputs.
+
+Views of the closing layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make PART=troyes_mje_8k views`` on the build of the closing run (commit
+14f4d7a) wrote the views and passed every check for both parts. The
+largest difference between the models and flat timing is now the setup of
+``result_ready``, where the model is on the optimistic side by 2.25 ps at
+SS, 1.48 ps at TT and 1.98 ps at FF, within the tolerances of 5.22, 4.32
+and 3.84 ps. The zero-load run reads 2.24, 1.50 and 2.00 ps there, against
+its 2.50 ps. The integration test agrees with flat timing within 2.26 ps
+at SS and 1.99 ps at FF. Its least output hold is +28.3 ps at FF
+(``result_data[316]``), and its worst setup in the grade +456.9 ps at SS
+(``bdict_last``) and +676.7 ps at FF (``pdict_last``).
 
 Scan and memory test
 ~~~~~~~~~~~~~~~~~~~~

@@ -248,8 +248,10 @@ power target's part names (its released output is unchanged).
 Not run
 -------
 
-No release run of the derivative was made. The hand-off views and their
-checks were built on the layout of commit 0560406, which has this layout's
-placement and tree but repairs hold to 15 ps, and not yet on this one.
+No release run of the derivative was made, and ``make signoff-8k`` does
+not build the hand-off views. They were built afterwards on this run's
+build with ``make PART=troyes_mje_8k views`` (commit 7ecbfd3's scripts),
+and every views check passed for both parts (integration notes, section
+Troyes-MJE 8K).
 Every figure at the macros' pins rests on their typical-only views, and the
 drop rests on the assumed micro-bump array.
