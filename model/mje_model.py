@@ -37,7 +37,7 @@ REVISION = 0x12
 BUILD_CAPACITY = 0x13
 
 # release of the layers that the die carries: major in bits 15:8, minor in 7:0
-REVISION_VALUE = 2 << 8 | 1
+REVISION_VALUE = 3 << 8 | 0
 
 REGISTER_NAMES = {
     CODE_BASE: "CODE_BASE",

@@ -244,7 +244,7 @@ def test_map_builder_tail_is_undefined_after_size_grows():
 
 def test_reset_values():
     state = MergeJoinEngine().register_state()
-    assert state.pop("REVISION") == 0x201
+    assert state.pop("REVISION") == 0x300
     assert set(state.values()) == {0}
 
 
@@ -449,11 +449,11 @@ def test_random_join_matches_naive_join(seed):
 
 # revision register
 
-def test_revision_reads_release_2_0():
+def test_revision_reads_release_3_0():
     engine = MergeJoinEngine()
     engine.run([reg_read(REVISION)])
-    assert engine.outputs == [Answer(REVISION, 0x0000_0201)]
-    assert engine.outputs[0].data == 0x12 << 32 | 0x0201
+    assert engine.outputs == [Answer(REVISION, 0x0000_0300)]
+    assert engine.outputs[0].data == 0x12 << 32 | 0x0300
     assert engine.read(REFUSED_COUNT) == 0 and engine.read(ERRORS) == 0
 
 
@@ -461,13 +461,13 @@ def test_revision_stays_after_merge_bist_and_reset():
     engine = sample_job()
     engine.run([probe_beat([1] * 8), reg_read(REVISION), bist_start(), Wait(), reg_read(REVISION),
                 Reset(), reg_read(REVISION)])
-    assert [answer.value for answer in engine.outputs if isinstance(answer, Answer)] == [0x201] * 3
+    assert [answer.value for answer in engine.outputs if isinstance(answer, Answer)] == [0x300] * 3
 
 
 def test_revision_write_is_refused_and_leaves_the_value():
     engine = MergeJoinEngine()
     engine.run([reg_write(REVISION, 0), reg_write(REVISION, 0xFFFF_FFFF), reg_read(REVISION)])
-    assert engine.outputs[-1].value == 0x201
+    assert engine.outputs[-1].value == 0x300
     assert engine.read(ERRORS) == BAD_PACKET
     assert engine.read(REFUSED_COUNT) == 2
 
@@ -586,7 +586,7 @@ def test_derivative_identity_registers():
 def test_released_identity_registers():
     engine = MergeJoinEngine(part=TROYES_MJE)
     engine.run([reg_read(REVISION), reg_read(BUILD_CAPACITY)])
-    assert engine.outputs == [Answer(REVISION, 0x0201), Answer(BUILD_CAPACITY, 0)]
+    assert engine.outputs == [Answer(REVISION, 0x0300), Answer(BUILD_CAPACITY, 0)]
     assert engine.read(ERRORS) == BAD_PACKET and engine.read(REFUSED_COUNT) == 1
     assert "BUILD_CAPACITY" not in engine.register_state()
 

@@ -9,6 +9,7 @@ module mje_config
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         tree_idle,
   input  logic         port_enable,
 
   input  logic         probe_valid,
@@ -116,13 +117,16 @@ module mje_config
 
   // Dispatch
   // Nothing leaves the head while an answer waits for the lookup, so later
-  // rows cannot reach the output stage ahead of it.
+  // rows cannot reach the output stage ahead of it. A packet also waits
+  // while a reset is in the tree, because one taken at the first low sample
+  // of rst_n could otherwise write a memory before the units reset. A beat
+  // writes no memory, and the reset clears whatever it started.
   assign beat_held  = head_valid & ~head_cfg & ~answer_valid & ~payload_hold;
   assign beat_valid = beat_held & map_valid;
   assign beat_sent  = beat_valid & beat_ready;
   assign beat_drop  = beat_held & ~map_valid & ~merge_pending;
   assign beat_taken = beat_sent | beat_drop;
-  assign packet_go  = head_valid & head_cfg & ~answer_valid & lookup_idle & ~payload_hold;
+  assign packet_go  = head_valid & head_cfg & ~answer_valid & lookup_idle & ~payload_hold & tree_idle;
   assign head_take  = beat_taken | packet_go;
 
   assign beat_codes = head_data;

@@ -22,8 +22,8 @@ package mje_part_pkg;
 
   // Release of the layers that the die carries, read from REVISION: major
   // number in bits 15:8, minor in bits 7:0
-  localparam logic [7:0] REVISION_MAJOR = 8'd2;
-  localparam logic [7:0] REVISION_MINOR = 8'd1;
+  localparam logic [7:0] REVISION_MAJOR = 8'd3;
+  localparam logic [7:0] REVISION_MINOR = 8'd0;
 
   // The released die has no BUILD_CAPACITY register.
   localparam bit CAPACITY_REGISTER = 1'b0;

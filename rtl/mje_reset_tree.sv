@@ -7,6 +7,7 @@ module mje_reset_tree (
   output logic rst_merge,
   output logic rst_lookup,
   output logic rst_mbist,
+  output logic tree_idle,
   output logic port_enable
 );
 
@@ -57,10 +58,16 @@ module mje_reset_tree (
   assign rst_lookup = rst_lookup_q;
   assign rst_mbist  = rst_mbist_q;
 
+  // Tree idle
+  // Low from the edge that first samples rst_n low until the units have
+  // reset, so that the decoder does not act on a beat or packet that was
+  // taken at that edge.
+  assign tree_idle = ~reset_in & ~reset_stage
+                   & ~(rst_config_q | rst_merge_q | rst_lookup_q | rst_mbist_q);
+
   // Handshake enable
   // The raw port is in the term, so the ready registers already load low at
   // the first edge that samples rst_n low, well before the units reset.
-  assign port_enable = rst_n & ~reset_in & ~reset_stage
-                     & ~(rst_config_q | rst_merge_q | rst_lookup_q | rst_mbist_q);
+  assign port_enable = rst_n & tree_idle;
 
 endmodule

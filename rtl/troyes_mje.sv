@@ -40,6 +40,7 @@ module troyes_mje
   logic rst_merge;
   logic rst_lookup;
   logic rst_mbist;
+  logic tree_idle;
   logic port_enable;
 
   // Configuration to lookup
@@ -103,12 +104,14 @@ module troyes_mje
     .rst_merge   (rst_merge),
     .rst_lookup  (rst_lookup),
     .rst_mbist   (rst_mbist),
+    .tree_idle   (tree_idle),
     .port_enable (port_enable)
   );
 
   mje_config u_config (
     .clk              (clk),
     .rst              (rst_config),
+    .tree_idle        (tree_idle),
     .port_enable      (port_enable),
     .probe_valid      (probe_valid),
     .probe_ready      (probe_ready),

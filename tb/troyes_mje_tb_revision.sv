@@ -8,8 +8,8 @@ package mje_tb_revision_pkg;
   localparam logic [7:0] REG_PROBE_STALL_COUNT = 8'h10;
   localparam logic [7:0] REG_REVISION = 8'h12;
 
-  // Release 2.1: major number in bits 15:8, minor in bits 7:0
-  localparam logic [31:0] REVISION_VALUE = {16'd0, 8'd2, 8'd1};
+  // Release 3.0: major number in bits 15:8, minor in bits 7:0
+  localparam logic [31:0] REVISION_VALUE = {16'd0, 8'd3, 8'd0};
 
   class mje_tb_revision_bench extends mje_tb_bench;
     // lane 0 of every answer, by tag
@@ -404,10 +404,10 @@ package mje_tb_revision_pkg;
     // tests
 
     task revision_writes();
-      logic [31:0] values[7];
+      logic [31:0] values[8];
       logic [31:0] count_before;
       logic [31:0] count_after;
-      values = '{32'h0000_0000, 32'hffff_ffff, 32'h0000_0105, 32'h0000_0201,
+      values = '{32'h0000_0000, 32'hffff_ffff, 32'h0000_0105, 32'h0000_0201, 32'h0000_0300,
                  32'h0001_0200, ~REVISION_VALUE, $urandom};
       foreach (values[i]) begin
         refused_access(REG_REVISION, 1'b1, values[i]);
