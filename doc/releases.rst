@@ -397,7 +397,8 @@ afd0208. It is Release 1.4 with ECO 2, which added ``REVISION`` (reading
 cells. It closed ``REVISION`` by metal alone through the spare cells.
 
 ``git checkout afd0208`` followed by ``make signoff`` rebuilds it and
-ECO 2 and runs their sign-off. Its closing run from a clean checkout of
+ECO 2 and runs their sign-off. A copy of ECO 2's files is kept under
+``eco/eco2/`` outside the build. Its closing run from a clean checkout of
 that commit took 2,603 s on this machine, with the layout stages and the
 ECO's steps on 8 threads and the sign-off command on all 15 cores, and
 signed off Release 1.4 and then ECO 2 (SIGNOFF PASS for both). The release
@@ -468,7 +469,8 @@ with the layout stages on 8 threads and the sign-off command on all 15
 cores. The sign-off command's release run on the ECO's configuration, on
 that build, gave SIGNOFF PASS in 895 s with the record judged, 21 of 21
 figures within 2% (run record ECO 1: probe stall counter on Release 1.2).
-Its ECO files left the tree at Release 1.4 and stay at that commit.
+Its ECO files run from that commit, and a copy of them is kept under
+``eco/eco1/`` outside the build.
 
 ``git checkout 324a44a`` followed by ``make signoff`` rebuilds it. Besides
 the limits files, the lock now holds the stall testbench as a file of its
