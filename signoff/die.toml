@@ -60,6 +60,14 @@ top = "troyes_mje_tb_revision"
 files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_revision.sv"]
 plusargs = ["+test=revision", "+test=bist_fail_read"]
 
+# Every kind of item transferred at the first low sample of rst_n, each
+# followed by reads and lookups that must show no trace of it in the
+# registers, the answers or the payload table.
+[[extra_bench]]
+top = "troyes_mje_tb_reset_edge"
+files = ["tb/mje_tb_pkg.sv", "tb/mje_tb_tests.sv", "tb/troyes_mje_tb_reset_edge.sv"]
+plusargs = ["+test=reset_edge"]
+
 # Faults
 # An open gate changes no output, so only the memory clock check can see
 # it: one case holds the 256x64 banks' gates open, the other both port gates
@@ -71,3 +79,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/regfile_clock_gates_open.patch"
 fails = "bench"
+
+# The decoder acts on a packet taken at the first low sample of rst_n
+# before the units reset, so a payload write taken there lands in the table.
+# Only the reset-edge bench sees it, and the bench check runs the main
+# testbench alone. A coverage run takes every extra bench and stops at a run
+# that fails, so it judges this fault.
+[[fault]]
+patch = "tests/cases/reset_edge_decoder.patch"
+command = "signoff run signoff/troyes_mje_1000.toml --only coverage --out build/signoff/reset_edge_fault"
+says = "run test=reset_edge of troyes_mje_tb_reset_edge does not pass"

@@ -39,3 +39,11 @@ model = ["tb/macros/fakeram_256x128.sv", "tb/mje_tb_macro_clocks.sv", "tb/8k/mje
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv", "tb/mje_tb_macro_clocks.sv"]
+
+# Faults
+# The decoder acts on a packet taken at the first low sample of rst_n
+# before the units reset. The reset run's reset-edge cases must catch the
+# payload write that then lands in the table.
+[[fault]]
+patch = "tests/cases/reset_edge_decoder.patch"
+fails = "bench"

@@ -4,6 +4,10 @@ package mje_8k_tb_tests_pkg;
   import mje_tb_tests_pkg::*;
   import mje_8k_tb_pkg::*;
 
+  // table of the reset-edge cases: pairs 0 to 31 and their other halves
+  localparam int EDGE_PAIRS = 32;
+  localparam int EDGE_CODES = 2 * EDGE_PAIRS;
+
   // The released bench's helpers that never touch the payload table are
   // used as they stand. Every method that writes or reads payload entries
   // is given again here, and the tests call them through this class, since
@@ -23,6 +27,14 @@ package mje_8k_tb_tests_pkg;
     int read_edges[$];
     int answered_read_edge = -1;
     longint answers_seen = 0;
+
+    // the item that the last first low sample transferred
+    bit taken_at_reset = 1'b0;
+    probe_item_t item_at_reset;
+    bit strict_reset_edge = 1'b0;
+    int reset_cases = 0;
+    int skid_cases = 0;
+    int head_hold = 0;
 
     function new();
       super.new();
@@ -47,10 +59,13 @@ package mje_8k_tb_tests_pkg;
       bit bist_was_running;
       bist_was_running = model_8k.bist_running;
       if (first_low) begin
+        taken_at_reset = take_probe && probe_q.size() > 0;
+        if (taken_at_reset) item_at_reset = probe_q[0];
         model_8k.lose_unconfirmed_payload();
-        // A payload write taken at this edge is dropped, but its memory
-        // write may still complete before the logic resets.
-        if (take_probe && probe_q.size() > 0 && probe_q[0].cfg && probe_q[0].data[3:0] == OP_PAYLOAD_WRITE) begin
+        // A payload write taken at this edge is dropped. The reset-edge
+        // cases hold its pair to the old entries, and elsewhere, as in the
+        // bursts of the reset run, the pair is marked unknown.
+        if (taken_at_reset && !strict_reset_edge && probe_q[0].cfg && probe_q[0].data[3:0] == OP_PAYLOAD_WRITE) begin
           model_8k.lose_pair(int'(probe_q[0].data[27:16]));
         end
       end
@@ -1318,6 +1333,282 @@ package mje_8k_tb_tests_pkg;
       read_all_registers();
 
       run_payload_write_resets(base);
+      test_reset_edge();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // items at the reset edge
+
+    function logic [127:0] payload_packet(int pair);
+      logic [127:0] data;
+      data = packet(OP_PAYLOAD_WRITE);
+      data[27:16] = 12'(pair);
+      return data;
+    endfunction
+
+    function logic [127:0] write_packet(logic [7:0] address, logic [31:0] value);
+      logic [127:0] data;
+      data = packet(OP_REG_WRITE);
+      data[15:8] = address;
+      data[63:32] = value;
+      return data;
+    endfunction
+
+    function logic [127:0] read_packet(logic [7:0] address);
+      logic [127:0] data;
+      data = packet(OP_REG_READ);
+      data[15:8] = address;
+      data[127:96] = 32'(next_tag++);
+      return data;
+    endfunction
+
+    function logic [127:0] table_beat(int first);
+      logic [127:0] data;
+      for (int k = 0; k < 8; k++) data[16 * k +: 16] = 16'((first + k) % EDGE_CODES);
+      return data;
+    endfunction
+
+    // A payload write at the reset edge carries entries that differ from
+    // those just loaded, so that a write that lands shows in the lookups.
+    function logic [127:0] fresh_entries(logic cfg, logic [127:0] data);
+      int pair;
+      if (!cfg || data[3:0] != OP_PAYLOAD_WRITE) return data;
+      pair = int'(data[27:16]);
+      for (int half = 0; half < 2; half++) begin
+        data[64 + 32 * half +: 32] = {1'b1, model_8k.payload_entry[2 * pair + half][30:0]
+                                            ^ 31'($urandom_range(32'h7fff_ffff, 1))};
+      end
+      return data;
+    endfunction
+
+    // eight beats over the 64 codes, no two codes of a beat on one bank
+    function void send_clean_beats();
+      for (int i = 0; i < 8; i++) begin
+        logic [15:0] codes[8];
+        foreach (codes[k]) begin
+          int bank;
+          bank = (k + i) % 8;
+          codes[k] = 16'(16 * ((i + k) % 4) + 8 * (bank[1] ^ bank[0]) + bank);
+        end
+        send_codes(codes);
+      end
+    endfunction
+
+    // Both halves of the first four words of every bank, all present. The
+    // read behind them confirms the writes.
+    task load_edge_table();
+      for (int w = 0; w < EDGE_PAIRS; w++) begin
+        send_payload(w, {1'b1, 31'($urandom)}, {1'b1, 31'($urandom)});
+        send_payload(w + PAYLOAD_PAIRS / 2, {1'b1, 31'($urandom)}, {1'b1, 31'($urandom)});
+      end
+      void'(send_read(REG_ERRORS));
+      drain();
+    endtask
+
+    // Equal dictionaries of 64 entries, or with both_halves 128 probe
+    // entries on build codes 0 to 63 and 4,096 to 4,159, then every code
+    // looked up. The sizes go first.
+    task look_up_edge_table(string name, bit both_halves, output int probe_entries, output int build_entries);
+      mje_tb_job job;
+      int codes[$];
+      longint lanes_before;
+      for (int b = 0; b < EDGE_CODES; b++) begin
+        codes.push_back(b);
+        if (both_halves) codes.push_back(b + BUILD_CODES / 2);
+      end
+      job = make_code_job(codes);
+      probe_entries = job.probe_count();
+      build_entries = job.build_count();
+      lanes_before = result_lanes;
+      start_job(job);
+      send_codes('{16'd2, 16'd3, 16'd10, 16'd21, 16'd36, 16'd47, 16'd52, 16'd63});
+      send_code_run(0, probe_entries);
+      drain();
+      if (result_lanes - lanes_before != probe_entries + 8) begin
+        fail($sformatf("%s: %0d result lanes from the table, expected %0d", name, result_lanes - lanes_before,
+                       probe_entries + 8));
+      end
+    endtask
+
+    // every register, against its value after reset or after the lookups
+    task expect_edge_registers(string name, int probe_entries, int build_entries);
+      logic [7:0] addresses[13] = '{REG_CODE_BASE, REG_PROBE_SIZE, REG_BUILD_SIZE, REG_JOIN_KIND,
+                                     REG_STATUS, REG_ERRORS, REG_BIST_FAIL, REG_ROW_COUNT,
+                                     REG_RESULT_COUNT, REG_RANGE_MISS_COUNT, REG_NO_MAP_COUNT,
+                                     REG_DICT_ERROR_COUNT, REG_REFUSED_COUNT};
+      logic [31:0] expected[13];
+      int tags[13];
+      foreach (expected[i]) expected[i] = '0;
+      if (probe_entries > 0) begin
+        expected[1] = probe_entries;
+        expected[2] = build_entries;
+        expected[4] = 32'd1;
+        expected[7] = probe_entries + 8;
+        expected[8] = probe_entries + 8;
+      end
+      foreach (addresses[i]) tags[i] = send_read(addresses[i]);
+      drain();
+      foreach (addresses[i]) begin
+        if (answer_value[tags[i]] !== expected[i]) begin
+          fail($sformatf("%s: register %02h reads %08h, expected %08h", name, addresses[i],
+                         answer_value[tags[i]], expected[i]));
+        end
+      end
+    endtask
+
+    // One low sample of rst_n at the edge that transfers the item. The next
+    // item is offered through the reset and must be taken at the first edge
+    // with probe_ready high.
+    task reset_taking(string name, logic cfg, logic [127:0] data);
+      int start_resets;
+      start_resets = resets;
+      reset_on_offer = 1'b1;
+      send_item(cfg, data);
+      while (resets == start_resets) @(tick);
+      reset_cases++;
+      if (!taken_at_reset) begin
+        fail($sformatf("bench: %s: the item was not transferred at the reset edge %0d", name, reset_first_edge));
+      end else if (item_at_reset.cfg !== cfg || item_at_reset.data !== data) begin
+        fail($sformatf("bench: %s: another item was transferred at the reset edge", name));
+      end
+      check_first_take = 1'b1;
+    endtask
+
+    // STATUS is read in the first cycle with probe_ready high, then every
+    // register, and then the table is looked up. With sizes_first the size
+    // writes go first.
+    task check_after_edge_reset(string name, bit sizes_first, bit both_halves);
+      int tag;
+      int probe_entries;
+      int build_entries;
+      logic [31:0] status;
+      if (!sizes_first) begin
+        tag = send_read(REG_STATUS);
+        wait_answer(tag, status);
+        if (status !== 32'd0) fail($sformatf("%s: STATUS %08h in the first read after the reset, expected 0", name, status));
+        expect_edge_registers(name, 0, 0);
+      end
+      look_up_edge_table(name, both_halves, probe_entries, build_entries);
+      expect_edge_registers(name, probe_entries, build_entries);
+      $display("%s: registers and the table of %0d codes checked up to edge %0d", name,
+               both_halves ? 2 * EDGE_CODES : EDGE_CODES, edge_count);
+    endtask
+
+    task edge_case(string name, logic cfg, logic [127:0] data, bit sizes_first = 1'b0, bit both_halves = 1'b0);
+      load_edge_table();
+      reset_taking(name, cfg, fresh_entries(cfg, data));
+      $display("%s: taken at the reset edge %0d", name, reset_first_edge);
+      check_after_edge_reset(name, sizes_first, both_halves);
+    endtask
+
+    // Edges that a packet spends in the head behind the clean beats. The
+    // read behind it waits in the skid register and probe_ready stays low
+    // until the head frees, so the second read behind it is taken at the
+    // edge after the packet leaves. The map must be valid.
+    task time_head_hold();
+      int held;
+      int first;
+      int second;
+      drain();
+      send_clean_beats();
+      held = send_read(REG_ROW_COUNT);
+      first = send_read(REG_ROW_COUNT);
+      second = send_read(REG_ROW_COUNT);
+      drain();
+      head_hold = read_take_edge[second] - 1 - read_take_edge[held];
+      $display("packet behind the clean beats taken at edge %0d, reads behind it at %0d and %0d, so %0d edges in the head",
+               read_take_edge[held], read_take_edge[first], read_take_edge[second], head_hold);
+      if (read_take_edge[first] != read_take_edge[held] + 1 || head_hold < 3) begin
+        fail($sformatf("bench: the packet behind the beats left the head after %0d edges", head_hold));
+      end
+    endtask
+
+    // A code base write waits in the head behind the clean beats, and the
+    // item is transferred `delay` edges after it. While delay is below
+    // head_hold the item goes into the skid register, and at head_hold into
+    // the head as it frees.
+    task skid_case(string name, int delay, logic cfg, logic [127:0] data);
+      int packet_edge;
+      string place;
+      load_edge_table();
+      send_clean_beats();
+      send_write(REG_CODE_BASE, 32'($urandom_range(16'hffff, 1)));
+      if (delay > 1) begin
+        while (probe_q.size() > 0) @(tick);
+        packet_edge = edge_count;
+        step(delay - 2);
+      end else begin
+        while (probe_q.size() > 1) @(tick);
+        packet_edge = edge_count + 1;
+      end
+      reset_taking(name, cfg, fresh_entries(cfg, data));
+      if (reset_first_edge != packet_edge + delay) begin
+        fail($sformatf("bench: %s: reset edge %0d, expected %0d", name, reset_first_edge, packet_edge + delay));
+      end
+      if (delay < head_hold) begin
+        skid_cases++;
+        place = "the skid register";
+      end else begin
+        place = "the head";
+      end
+      $display("%s: transferred %0d edges after the packet, into %s", name, reset_first_edge - packet_edge, place);
+      check_after_edge_reset(name, 1'b0, 1'b0);
+    endtask
+
+    // Every kind of item at the first low sample of rst_n, each followed by
+    // reads and lookups that must show no trace of it
+    task test_reset_edge();
+      int pair;
+      logic [127:0] data;
+      strict_reset_edge = 1'b1;
+      apply_reset(1);
+      drain();
+
+      // no map yet
+      edge_case("probe beat with no map", 1'b0, table_beat(8));
+
+      // the case that the decoder once wrote into the table, then the
+      // other half of the same word with both halves looked up
+      edge_case("payload write of pair 1", 1'b1, payload_packet(1), 1'b1);
+      edge_case("payload write of pair 2,049", 1'b1, payload_packet(1 + PAYLOAD_PAIRS / 2), 1'b0, 1'b1);
+      pair = $urandom_range(EDGE_PAIRS - 1);
+      edge_case($sformatf("payload write of pair %0d", pair), 1'b1, payload_packet(pair));
+
+      // registers
+      edge_case("write of CODE_BASE", 1'b1, write_packet(REG_CODE_BASE, 32'($urandom_range(16'hffff, 1))));
+      edge_case("write of PROBE_SIZE", 1'b1, write_packet(REG_PROBE_SIZE, 32'($urandom_range(8192, 1))));
+      edge_case("write of BUILD_SIZE", 1'b1, write_packet(REG_BUILD_SIZE, 32'($urandom_range(BUILD_CODES, 1))));
+      edge_case("write of JOIN_KIND", 1'b1, write_packet(REG_JOIN_KIND, 32'd1));
+      edge_case("read of CODE_BASE", 1'b1, read_packet(REG_CODE_BASE));
+      edge_case("read of STATUS", 1'b1, read_packet(REG_STATUS));
+
+      // starts, with the sizes of the last lookups in place
+      edge_case("MERGE_START", 1'b1, packet(OP_MERGE_START));
+      edge_case("BIST_START", 1'b1, packet(OP_BIST_START));
+
+      // refused packets
+      edge_case("opcode 0", 1'b1, packet(4'd0));
+      data = packet(4'($urandom_range(15, 6)));
+      edge_case($sformatf("opcode %0d", data[3:0]), 1'b1, data);
+      edge_case("write to BIST_FAIL", 1'b1, write_packet(REG_BIST_FAIL, $urandom));
+
+      // a beat with the map valid
+      edge_case("probe beat", 1'b0, table_beat(24));
+
+      // behind a full head, and then as the head frees
+      time_head_hold();
+      for (int delay = 1; delay <= head_hold; delay++) begin
+        pair = (7 * delay) % EDGE_PAIRS;
+        skid_case($sformatf("payload write of pair %0d behind a waiting packet", pair), delay, 1'b1,
+                  payload_packet(pair));
+      end
+      skid_case("BIST_START behind a waiting packet", 1, 1'b1, packet(OP_BIST_START));
+      skid_case("probe beat behind a waiting packet", 1, 1'b0, table_beat(40));
+
+      $display("%0d resets with an item at the reset edge, %0d of the items into the skid register",
+               reset_cases, skid_cases);
+      if (skid_cases < 2) fail($sformatf("bench: only %0d items went into the skid register", skid_cases));
+      strict_reset_edge = 1'b0;
     endtask
 
     task test_jobs();
@@ -1567,6 +1858,7 @@ package mje_8k_tb_tests_pkg;
         "reset": test_reset();
         "jobs": test_jobs();
         "conflict": test_conflict();
+        "reset_edge": test_reset_edge();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
