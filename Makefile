@@ -24,7 +24,7 @@ RTL_FILES = rtl/mje_pkg.sv rtl/8k/mje_part_pkg.sv \
 MACRO_MASTERS = fakeram_256x64 fakeregfile_128x64 fakeram_256x128
 FLOW_PART = 8k
 PART_SETTINGS = flow/settings_8k.tcl
-PIN_PLACES =
+PIN_PLACES = views/troyes_mje_8k.pins
 else
 $(error PART is troyes_mje or troyes_mje_8k, not $(PART))
 endif

@@ -77,10 +77,12 @@ set west_region_members {
 }
 
 # Floorplan: pins
-# No earlier release fixes these pins, so the ranges place them. The west
-# ranges keep their released lengths about the middle of the band between
-# the staging macros, and the result pins keep 8 um from the corners.
-set pin_places ""
+# The pins stay where the closing layout of commit 14f4d7a put them, as
+# written to views/troyes_mje_8k.pins, so that a chip wired to that list
+# needs no change. The ranges below placed them there: the west ranges keep
+# their released lengths about the middle of the band between the staging
+# macros, and the result pins keep 8 um from the corners.
+set pin_places views/troyes_mje_8k.pins
 set pin_middle [expr {round($core_height / 2)}]
 set pin_regions [list \
   [list left [expr {$pin_middle - 39}] [expr {$pin_middle - 18}] pdict_*] \

@@ -112,10 +112,9 @@ utilization-check: $(CHECK_DEF)
 
 # Spare cells and pins
 # The spare plan is read from flow/settings.tcl. The pins must stay where the
-# part's committed list puts them. The released die's list comes from
-# Release 1.3, and its floorplan places the pins from it. The derivative's
-# floorplan places its pins from the pin ranges, so its list only records
-# where they came out in the layout of commit 14f4d7a.
+# part's committed list puts them, and each part's floorplan places its pins
+# from that list. The released die's list comes from Release 1.3, the
+# derivative's from its layout of commit 14f4d7a.
 PINS_REFERENCE = views/$(TOP).pins
 ifeq ($(PART),troyes_mje)
 PINS_RELEASE = Release 1.3 (commit 324a44a)
