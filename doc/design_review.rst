@@ -1112,3 +1112,36 @@ bit 63 through directed simulations, and found no fault of its own.
        wall.
      - ``make PART=troyes_mje_8k bist-power`` on the closing layout of
        commit 14f4d7a: 164.4 mW, VDD 1.45% at the north wall (grade)
+
+Packet at the first reset edge
+------------------------------
+
+A reset test of both dies showed that the decoder could act on a packet
+taken at the edge that first samples ``rst_n`` low. The fault and its fix
+were reviewed against the interface specification, section Reset, and
+against every opcode and the derivative's read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-1
+     - With the block idle, ``rst_n`` low for one sample and a
+       ``PAYLOAD_WRITE`` offered in the same cycle: the packet is taken
+       at that edge, the decoder accepts it in the next cycle and the bank
+       writes it one edge before the units reset. The payload table, which
+       must survive a reset, then holds the dropped packet's entries, on
+       every part.
+     - serious
+     - The decoder acts on a packet only while no reset is in the reset
+       tree, from the first low sample until the units have reset. Beats
+       write no memory, and the reset clears what they start. ``REVISION``
+       reads 0x0300 on both dies.
+     - the reset-edge runs of both testbenches, with every opcode and a
+       beat at that edge, and the sign-off fault case that takes the term
+       out again
