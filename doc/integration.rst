@@ -504,8 +504,8 @@ matches the final layout. It has three kinds of line:
 A collar line ties a bit of ``BIST_FAIL`` to its macro and to the chain
 position of its fail flag, so a failing memory can be found from a scan
 dump as well as from a register read. For example, the line
-``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 52`` says that
-payload bank 0 reports in bit 8 and that its fail flag is flop 52 of
+``collar 8 u_lookup.payload_bank[0].u_ram.u_macro ... 3 801`` says that
+payload bank 0 reports in bit 8 and that its fail flag is flop 801 of
 chain 3.
 
 The chains were stitched afresh for Release 2.1, and both parts use its
@@ -830,8 +830,8 @@ of them are spare flops. The test program must follow
 ``views/troyes_mje_8k.scan_chains.map``, which has the released format with
 ``u_core.`` in front of every instance. Sign-off holds the committed map to
 the one that the flow writes. For example, the line ``collar 8
-u_core.u_lookup.wide_payload_bank[0].u_ram.u_macro ... 14 134`` says that
-payload bank 0 reports in bit 8 and that its fail flag is flop 134 of
+u_core.u_lookup.wide_payload_bank[0].u_ram.u_macro ... 14 111`` says that
+payload bank 0 reports in bit 8 and that its fail flag is flop 111 of
 chain 14.
 
 ``BIST_FAIL`` keeps the released positions: map banks in bits 7:0, payload

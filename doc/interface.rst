@@ -12,7 +12,8 @@ error flags, the result format, and what happens when two requests meet.
 All ports are synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready stream happens at a rising edge where both ``valid`` and ``ready``
 are high. Once ``valid`` is high it stays high, with its data stable, until the
-transfer. ``ready`` may rise and fall at any time.
+transfer, or until ``rst_n`` is sampled low, after which the source may
+withdraw the beat. ``ready`` may rise and fall at any time.
 
 
 Ports
@@ -120,7 +121,9 @@ Dictionary streams
 Each dictionary entry is a byte string of 0 to 64 bytes, sent as one or more
 beats. Every beat but the last of an entry carries exactly 16 bytes; the last
 carries 0 to 16 and has ``last`` set. An empty string is one beat with
-``len`` = 0 and ``last`` set. Bytes compare as unsigned numbers, byte 0 first,
+``len`` = 0 and ``last`` set. A string of 16, 32 or 48 bytes may also end
+with an empty last beat, and is then the same string and not malformed.
+Bytes compare as unsigned numbers, byte 0 first,
 and a proper prefix sorts before the longer string. Entry ``j`` of the build
 dictionary (counting from 0) has build code ``j``. Entry ``i`` of the probe
 dictionary is the map entry for rebased probe code ``i``.
@@ -136,7 +139,8 @@ time, so entries of the next job wait in the source until their merge-start
 packet has acted.
 
 Malformed entries are counted in ``DICT_ERROR_COUNT`` and set the error flag
-``DICT_FORMAT``. The merge goes on with a defined entry:
+``DICT_FORMAT``, both two edges after the entry's last beat is transferred.
+The merge goes on with a defined entry:
 
 * A beat without ``last`` that carries fewer than 16 bytes is padded with zero
   bytes to 16.
@@ -160,7 +164,8 @@ its read. Each side's staging holds up to 32 entries, so entries wait there
 whenever the merge falls behind their stream.
 
 An entry has C chunks and is sent in C beats (2 for 17 to 32 bytes, 3 for 33
-to 48 and 4 for 49 to 64). P is the number of leading chunks that it shares
+to 48 and 4 for 49 to 64), or in C + 1 when it ends with an empty last
+beat. P is the number of leading chunks that it shares
 with the entry it is compared against, so the order is decided in chunk P.
 Entries decided in chunk 0 (P = 0) need only the chunk 0 that is read ahead,
 and they retire one a cycle as long as they wait in staging, like short
@@ -187,7 +192,9 @@ that all sort below the current entry of the other side.
    * - run, P = C - 1
      - P + 2
    * - run, P from 1 to C - 2
-     - P + 3
+     - P + 3 for entries that wait in staging (4.06 measured at C = 3,
+       P = 1 and 4.94 at C = 4, P = 2); C when the run arrives from the
+       streams into empty staging (3.0 at C = 3 and 4.0 at C = 4)
 
 For example, take 64-byte probe entries that all sort below the current build
 entry and share their first 16 bytes with it (C = 4, P = 1). A probe entry
@@ -245,11 +252,13 @@ A probe beat meets one of three map states:
    * - valid
      - looked up as above
    * - absent, merge active
-     - the beat waits in the input register (``probe_ready`` low) until the
-       merge is done and the map is valid, then is looked up
+     - the beat waits in the input register until the merge is done and
+       the map is valid, then is looked up (see Results for the register
+       behind it)
    * - absent, no merge active
      - the beat is taken at once and gives no results; its eight codes are
-       counted in ``NO_MAP_COUNT`` and set the error flag ``NO_MAP``
+       counted in ``NO_MAP_COUNT``, never in ``RANGE_MISS_COUNT``, and set
+       the error flag ``NO_MAP``
 
 The map is absent after reset, after a BIST run, and from an accepted
 merge-start until that merge is done.
@@ -347,8 +356,9 @@ and the last word of the map has been written. Only then is the map marked
 valid and the merge inactive. A merge with ``PROBE_SIZE`` = 0 still takes and
 discards its build entries. Raising ``PROBE_SIZE`` after a merge brings codes
 into range whose map entries that merge never wrote; their results are
-undefined until the next merge. A merge with both sizes 0 is done within a few
-cycles.
+undefined until the next merge. A merge with both sizes 0 is done at once: a
+``STATUS`` read transferred 4 or more edges after the ``MERGE_START`` finds
+the merge done and the map valid.
 
 Accepted ``BIST_START`` marks the map absent, sets the ``PAYLOAD_LOST`` flag,
 clears the 20 fail flags and runs March C- on every memory of the block. The
@@ -399,14 +409,15 @@ reset value.
    * - 0x04
      - ``STATUS``
      - RO
-     - 
+     - 0
      - bit 0 map valid, bit 1 merge active, bit 2 BIST running, bit 3 BIST
        done since the last ``BIST_START``
    * - 0x05
      - ``ERRORS``
      - RW1C
      - 0
-     - sticky error flags, below; writing 1 to a bit clears it
+     - sticky error flags, below; writing 1 to a bit clears it, but a flag
+       set in the same cycle as that write stays set
    * - 0x06
      - ``BIST_FAIL``
      - RO
@@ -452,10 +463,9 @@ reset value.
    * - 0x12
      - ``REVISION``
      - RO
-     - 0x201
+     - 0x300
      - bits 15:8 major and bits 7:0 minor release number of the layers
-       that the die carries (from Release 1.5). The derivative reads
-       0x300.
+       that the die carries (from Release 1.5)
    * - 0x13
      - ``BUILD_CAPACITY``
      - RO
@@ -485,9 +495,11 @@ Reset).
 the die's layers, so a later metal-only change of the block brings its own
 value. Releases 2.0 and 2.1 behave at their ports exactly as Release 1.5
 does, cycle for cycle, and this register is how the host tells them apart.
-It names the release of the die, not the part: from Release 2.1 one die
-serves both the 1,000 MHz grade and the 800 MHz part, and both read
-0x0000_0201, so the host knows the part by the clock that it gives it.
+Release 3.0 differs from them only at a reset that meets a packet (section
+Reset). The register names the release of the die, not the part: one die
+serves both the 1,000 MHz grade and the 800 MHz part, so the host knows the
+part by the clock that it gives it, and the derivative by
+``BUILD_CAPACITY``.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +517,9 @@ serves both the 1,000 MHz grade and the 800 MHz part, and both read
    * - 2.1
      - 0x0000_0201
      - 2, 1
+   * - 3.0
+     - 0x0000_0300
+     - 3, 0
 
 A read is answered like any other and moves no counter, and a write is
 refused with ``BAD_PACKET`` as for every read-only register. Addresses 0x07,
@@ -559,8 +574,9 @@ Results
 -------
 
 A result beat carries the results of one row group, which is the
-``LANES`` consecutive probe codes that the block looks up together (one probe
-beat when ``LANES`` is 8). Its results are packed into lanes 0 to
+``LANES`` consecutive probe codes that the block looks up together.
+``LANES`` is 8 on every part, so a row group is one probe beat. Its
+results are packed into lanes 0 to
 ``result_count - 1`` in increasing row order, lane ``k`` in
 ``result_data[64k+63:64k]``. The other lanes are 0. A group with no result
 gives no beat, and the block never holds results back to fill a beat.
@@ -587,11 +603,26 @@ caused them. When ``result_ready`` is low the block holds the offered beat,
 fills its internal buffers and then lowers ``probe_ready``. Dictionary
 streams are not held back by the result stream.
 
+The probe input has two registers. A beat or packet that cannot leave
+waits in the input register, one more item is taken into a register behind
+it, and ``probe_ready`` falls only when both are full.
+
 With ``result_ready`` held high, and no two codes on one memory bank within
 any beat in flight, the last result of a probe beat taken at edge 0 is
 transferred at edge 8 or earlier, whether the beats come singly or back to
-back. The block's requirement allows 11. With uniformly spread codes and
-``LANES`` = 8 the block sustains at least 6 codes a cycle.
+back. The block's requirement allows 11. A packet ahead of the beat that
+still waits at the barrier delays it, as if the beat had been held at the
+port until the packet acted. Its last result is then transferred at most 8
+edges after the last result or answer of the items ahead of it, or 9 on
+the derivative behind a ``PAYLOAD_WRITE``, whose decoder idles for one
+cycle after one. For example, with beat A taken at edge 0, a ``REG_READ``
+at edge 1 and beat B at edge 3, A's result is transferred at edge 8, the
+answer at edge 10 and B's result at edge 17.
+
+The block sustains at least 6 codes a cycle on uniformly spread codes:
+every code equally likely over the rebased probe range, a map in which
+half of the probe entries match, 80% of the payload entries present, and
+``result_ready`` held high, as in the testbench's ``workload`` run.
 
 
 Requests that meet
@@ -666,9 +697,10 @@ still to be reset.
    * - ``scan_out``
      - chain contents; not reset
 
-A beat transferred at the edge that first samples ``rst_n`` low is dropped
-with everything in flight. An access in the first cycle that a ready is high
-again is taken normally.
+A beat or packet that the block takes at the edge that first samples
+``rst_n`` low is dropped with everything in flight, whatever its opcode. A
+result beat transferred at that edge is delivered. An access in the first
+cycle that a ready is high again is taken normally.
 
 Reset sets the registers and counters to their reset values, marks the map
 absent, ends a merge or BIST run, and restarts the row numbering. It leaves
@@ -677,8 +709,9 @@ the map must be built again. After a reset during a merge the host sends
 both dictionaries again, from their first entry, behind a new merge-start;
 the beats of the cut merge that were already taken are lost. After a reset
 during BIST the memory contents are undefined, and a payload entry is
-undefined until it is first written. A memory write that is under way in the three
-cycles before the logic resets may still complete.
+undefined until it is first written. A payload write taken before the edge
+that first samples ``rst_n`` low may still complete in the three cycles
+before the logic resets.
 
 
 Memory test
@@ -690,9 +723,11 @@ address sequence. The 128-word staging memories take part while address bit
 writing all zeros and all ones and ``r0`` and ``r1`` expecting them, is
 ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0), ten operations a
 word, one a cycle. A read whose data differs from the expected word in any
-bit sets that memory's fail flag. The run takes 2,560 operation cycles and a
-few cycles of pipeline; ``STATUS`` bit 3 rises at its end and the fail flags
-can then be read in ``BIST_FAIL``.
+bit sets that memory's fail flag. The run takes 2,560 operation cycles and
+a short pipeline. With nothing ahead of it, a ``STATUS`` read transferred
+2,564 or more edges after the ``BIST_START`` sees bit 3 set, and the fail
+flags can then be read in ``BIST_FAIL``. One transferred 2,563 edges after
+it still sees BIST running.
 
 
 Derivative with 8,192 build codes
@@ -875,8 +910,8 @@ The host tells the derivative from the released parts by reading address
 0x13, which answers 0x0000_2000 on the derivative. On the released parts
 0x13 stays unused, so the read is refused with ``BAD_PACKET``, counts in
 ``REFUSED_COUNT`` and answers 0. A write to 0x13 is refused with
-``BAD_PACKET`` on every part, as for any read-only register. The released
-parts keep ``REVISION`` at 0x0000_0201.
+``BAD_PACKET`` on every part, as for any read-only register. From Release
+3.0 the released parts read ``REVISION`` 0x0000_0300 too.
 
 BIST flags
 ~~~~~~~~~~

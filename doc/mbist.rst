@@ -40,10 +40,10 @@ Fail flags
 ======  ===========================================  ==============
 bits    memory                                       instance
 ======  ===========================================  ==============
-7:0     code-map banks 0 to 7                        ``u_lookup/map_bank[N]/u_ram/u_macro``
-15:8    payload banks 0 to 7                         ``u_lookup/payload_bank[N]/u_ram/u_macro``
-17:16   build staging, bits 63:0 and 127:64          ``u_merge/staging_build[N]/u_ram/u_macro``
-19:18   probe staging, bits 63:0 and 127:64          ``u_merge/staging_probe[N]/u_ram/u_macro``
+7:0     code-map banks 0 to 7                        ``u_lookup.map_bank[N].u_ram.u_macro``
+15:8    payload banks 0 to 7                         ``u_lookup.payload_bank[N].u_ram.u_macro``
+17:16   build staging, bits 63:0 and 127:64          ``u_merge.staging_build[N].u_ram.u_macro``
+19:18   probe staging, bits 63:0 and 127:64          ``u_merge.staging_probe[N].u_ram.u_macro``
 ======  ===========================================  ==============
 
 A flag is sticky until the next ``BIST_START`` and is set by any read whose
