@@ -29,9 +29,10 @@ All packets are beats with ``probe_cfg`` = 1. ``result_ready`` is held high.
 ==  ==========================================  ===========================================
 
 Every packet field not shown is zero. The run takes 2,560 operation cycles
-(10 operations on each of 256 words) and a few cycles of pipeline; the
-testbench's ``mbist`` run measured 2,566 cycles from the start packet to
-done. A status poll every 100 cycles or so is enough, and a single read
+(10 operations on each of 256 words) and a short pipeline. With nothing
+ahead of it, a ``STATUS`` read transferred 2,564 edges or more after the
+``BIST_START`` sees the run done (interface specification, section Memory
+test). A status poll every 100 cycles or so is enough, and a single read
 after 3,000 cycles also serves.
 
 Fail flags
