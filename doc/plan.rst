@@ -70,7 +70,7 @@ Units
 ============================  ===============  ==========================================================
 unit                          instance         contents
 ============================  ===============  ==========================================================
-reset tree                    ``u_reset``      ``rst_n`` input register, two tree stages, ``port_enable``
+reset tree                    ``u_reset``      ``rst_n`` input register, two tree stages, ``port_enable``, ``tree_idle``
 configuration decoder         ``u_config``     probe input register and skid, packet decode, barrier,
                                                registers, counters, error flags, payload writes, answers,
                                                merge and BIST start
@@ -586,6 +586,17 @@ edge R+3. With the valids cleared, nothing left in the pipeline's data
 registers can act. ``port_enable`` holds the handshakes low from edge R until
 the pulse has left the tree. The port timing is given in the interface
 specification, section Reset.
+
+A packet that the probe port takes at edge R lands in the input register,
+because ``probe_ready`` only falls there, and the decoder would act on it in
+the next cycle, before the units reset. A payload write would then reach
+the payload table, which a reset must leave alone. The tree therefore also
+gives the decoder ``tree_idle``, the term of ``port_enable`` without the raw
+port, and the decoder acts on a packet only while it is high. A packet
+taken at edge R thus waits in the input register until the reset clears it.
+Keeping the raw port out of that term leaves ``rst_n``'s input budget on the
+ready registers alone. Beats need no such hold, because a beat writes no
+memory and the reset clears whatever it starts.
 
 Modes
 ~~~~~
