@@ -590,6 +590,33 @@ DRC counts the kit deck's markers in sign-off.
      - as Release 2.2
      - 0
      - as Release 2.2
+   * - `reset_fix`_ (trials)
+     - f7fa57b and variants
+     - final, flow timing; own utilization check
+     - +27.3 to +57.4 (released die), +15.3 to +50.3 (derivative)
+     - 0
+     - +14.9 to +16.1 at FF
+     - 
+     - 
+     - 55.84% to 56.22% without spares
+   * - `reset_fix`_ (released die)
+     - ee192dc
+     - ``make signoff`` from a clean checkout, both parts, every mode; SIGNOFF PASS (both)
+     - +44.8 / +44.8 (1.0 ns), +294.8 (1.25 ns)
+     - 0
+     - +14.8 at FF
+     - 75 tracks over the reserve, none short
+     - 0
+     - core 41,019 um2, 55.96% without spares, 56.13% with
+   * - `reset_fix`_ (derivative)
+     - ee192dc
+     - ``make signoff-8k`` from a clean checkout, both parts, every mode; SIGNOFF PASS (both)
+     - +26.8 / +26.8 (1.0 ns), +276.8 (1.25 ns)
+     - 0
+     - +15.3 at FF
+     - 644 tracks over the reserve, none short
+     - 0
+     - core 52,512 um2, 55.90% without spares, 56.08% with
 
 .. _lanes: lanes.rst
 .. _trial_place: trial_place.rst
@@ -610,3 +637,4 @@ DRC counts the kit deck's markers in sign-off.
 .. _derivative_floorplan: derivative_floorplan.rst
 .. _derivative_first_pass: derivative_first_pass.rst
 .. _derivative_closure: derivative_closure.rst
+.. _reset_fix: reset_fix.rst

@@ -25,18 +25,18 @@ troyes_mje_1000,bench_probe_latency_cycles,8
 troyes_mje_1000,bench_sustained_codes_per_cycle,6.794
 troyes_mje_1000,bench_workload_window_end_ns,9841.5
 troyes_mje_1000,bench_workload_window_start_ns,7486.5
-troyes_mje_1000,cell_area_um2,10500.6
+troyes_mje_1000,cell_area_um2,10500.9
 troyes_mje_1000,core_area_um2,41018.8
 troyes_mje_1000,die_area_um2,41018.8
 troyes_mje_1000,excepted_endpoints,0
 troyes_mje_1000,exceptions,3
-troyes_mje_1000,hold_slack_ns,0.010786
+troyes_mje_1000,hold_slack_ns,0.014802
 troyes_mje_1000,period_ns,1
-troyes_mje_1000,power_mw,108.855
-troyes_mje_1000,setup_slack_ns,0.067336
-troyes_mje_1000,synth_cells,53949
+troyes_mje_1000,power_mw,108.459
+troyes_mje_1000,setup_slack_ns,0.044819
+troyes_mje_1000,synth_cells,54621
 troyes_mje_1000,timed_endpoints,84445
-troyes_mje_1000,wire_length_um,671868
+troyes_mje_1000,wire_length_um,648078
 troyes_mje_800,bench_mbist_cycles,2566
 troyes_mje_800,bench_merge_entries_per_cycle,0.9993
 troyes_mje_800,bench_peak_codes_per_cycle,8
@@ -44,52 +44,52 @@ troyes_mje_800,bench_probe_latency_cycles,8
 troyes_mje_800,bench_sustained_codes_per_cycle,6.794
 troyes_mje_800,bench_workload_window_end_ns,12301.9
 troyes_mje_800,bench_workload_window_start_ns,9358.1
-troyes_mje_800,cell_area_um2,10500.6
+troyes_mje_800,cell_area_um2,10500.9
 troyes_mje_800,core_area_um2,41018.8
 troyes_mje_800,die_area_um2,41018.8
 troyes_mje_800,excepted_endpoints,0
 troyes_mje_800,exceptions,3
-troyes_mje_800,hold_slack_ns,0.010786
+troyes_mje_800,hold_slack_ns,0.014802
 troyes_mje_800,period_ns,1.25
-troyes_mje_800,power_mw,102.85
-troyes_mje_800,setup_slack_ns,0.317336
-troyes_mje_800,synth_cells,53949
+troyes_mje_800,power_mw,102.537
+troyes_mje_800,setup_slack_ns,0.294819
+troyes_mje_800,synth_cells,54621
 troyes_mje_800,timed_endpoints,84445
-troyes_mje_800,wire_length_um,671868
+troyes_mje_800,wire_length_um,648078
 troyes_mje_8k_1000,bench_mbist_cycles,2566
 troyes_mje_8k_1000,bench_merge_entries_per_cycle,0.9995
 troyes_mje_8k_1000,bench_peak_codes_per_cycle,8
 troyes_mje_8k_1000,bench_probe_latency_cycles,8
 troyes_mje_8k_1000,bench_sustained_codes_per_cycle,6.846
-troyes_mje_8k_1000,cell_area_um2,11253.7
+troyes_mje_8k_1000,cell_area_um2,11251.7
 troyes_mje_8k_1000,core_area_um2,52512.3
 troyes_mje_8k_1000,die_area_um2,52512.3
 troyes_mje_8k_1000,excepted_endpoints,0
 troyes_mje_8k_1000,exceptions,3
-troyes_mje_8k_1000,hold_slack_ns,0.01569
+troyes_mje_8k_1000,hold_slack_ns,0.015333
 troyes_mje_8k_1000,period_ns,1
-troyes_mje_8k_1000,power_mw,131.252
-troyes_mje_8k_1000,setup_slack_ns,0.050958
-troyes_mje_8k_1000,synth_cells,56773
+troyes_mje_8k_1000,power_mw,131.327
+troyes_mje_8k_1000,setup_slack_ns,0.026822
+troyes_mje_8k_1000,synth_cells,56651
 troyes_mje_8k_1000,timed_endpoints,86713
-troyes_mje_8k_1000,wire_length_um,930100
+troyes_mje_8k_1000,wire_length_um,951629
 troyes_mje_8k_800,bench_mbist_cycles,2566
 troyes_mje_8k_800,bench_merge_entries_per_cycle,0.9995
 troyes_mje_8k_800,bench_peak_codes_per_cycle,8
 troyes_mje_8k_800,bench_probe_latency_cycles,8
 troyes_mje_8k_800,bench_sustained_codes_per_cycle,6.846
-troyes_mje_8k_800,cell_area_um2,11253.7
+troyes_mje_8k_800,cell_area_um2,11251.7
 troyes_mje_8k_800,core_area_um2,52512.3
 troyes_mje_8k_800,die_area_um2,52512.3
 troyes_mje_8k_800,excepted_endpoints,0
 troyes_mje_8k_800,exceptions,3
-troyes_mje_8k_800,hold_slack_ns,0.01569
+troyes_mje_8k_800,hold_slack_ns,0.015333
 troyes_mje_8k_800,period_ns,1.25
-troyes_mje_8k_800,power_mw,125.585
-troyes_mje_8k_800,setup_slack_ns,0.300958
-troyes_mje_8k_800,synth_cells,56773
+troyes_mje_8k_800,power_mw,125.645
+troyes_mje_8k_800,setup_slack_ns,0.276822
+troyes_mje_8k_800,synth_cells,56651
 troyes_mje_8k_800,timed_endpoints,86713
-troyes_mje_8k_800,wire_length_um,930100
+troyes_mje_8k_800,wire_length_um,951629
 troyes_mje_eco1,bench_mbist_cycles,2566
 troyes_mje_eco1,bench_merge_entries_per_cycle,0.9993
 troyes_mje_eco1,bench_peak_codes_per_cycle,8
