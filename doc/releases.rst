@@ -8,6 +8,20 @@ power down and mended its timing model. The releases are listed newest first, ea
 what it changed, its closing run and how to rebuild it.
 
 
+Since Release 2.2
+-----------------
+
+No release has been made since Release 2.2. At commit ee192dc both dies
+were laid out again, because the decoder could act on a packet taken at
+the edge that first samples ``rst_n`` low and so write a dropped
+``PAYLOAD_WRITE`` into the payload table. The decoder now acts on no packet
+while a reset is in the reset tree, and both dies read ``REVISION``
+0x0000_0300, the value that Release 3.0 will carry. The released die keeps
+its pins, outline and straps, and the derivative's pins now come from its
+committed list. Clean runs of that commit gave SIGNOFF PASS for all four
+parts (run record Reset-edge fix and new layouts of both dies).
+
+
 Release 2.2
 -----------
 
