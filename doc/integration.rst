@@ -13,20 +13,22 @@ it signs off (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
 of one flow folder), so one clean run gives the signed-off layout and every
 view. ``make views`` writes and checks them again without the sign-off.
 Neither target builds anything new in the layout, both run outside CI, and
-both fail when a view is missing, empty or fails its checks. The figures in
-this note belong to Release 2.1, the final layout of its closing run (run
-``closing_2_1``), unless a sentence names another release.
+both fail when a view is missing, empty or fails its checks.
 
-Release 2.1 is Release 2.0 with each SRAM clock pin behind a clock gate of
-its own, so that a memory is clocked only in the cycles that use it. Its
-signal pins, outline, supply pins and straps are those of Releases 1.3 to
-2.0, so the chip's wiring to the block does not change. Everything inside
-the pins was laid out again, so the timing models, the chains and the clock
-arrivals are new. At its ports Release 2.1 behaves as Releases 1.5 and 2.0
-do, cycle for cycle, and ``REVISION`` reads 0x0000_0201 in both parts
-(interface specification, section Registers). The 800 MHz part is now built
-from Release 2.1 too, in place of Release 1.5, whose integration notes stay
-at commit afd0208.
+Every figure in this note comes from the new layout of commit ee192dc, which
+is not yet released and which Release 3.0 will carry. For the released die
+the figures were taken from a clean ``make signoff`` and ``make bist-power``
+of that commit. For the derivative they come from ``make signoff-8k``,
+``make PART=troyes_mje_8k views`` and ``make PART=troyes_mje_8k
+bist-power``, run on a clean clone of the same commit.
+
+The new layout keeps the signal pins, outline, supply pins and straps that
+the die has had since Release 1.3, so the chip's wiring to the block does
+not change. Everything inside the pins was laid out again, so the timing
+models, the scan chains and the clock arrivals are new. At its ports the
+block differs from earlier releases only when a reset meets a packet
+(section Reset), and ``REVISION`` reads 0x0000_0300 in both parts
+(interface specification, section Registers).
 
 The two parts use the same views but for the constraints. The 1,000 MHz
 grade takes ``troyes_mje.sdc`` and the 800 MHz part ``troyes_mje_800.sdc``,
@@ -87,7 +89,7 @@ clock-to-output and would have hidden hold misses at the top. The ports get
 no driving cell in these sessions, because the model would count the driver
 into every arc (about 25 ps on ASAP7). The top must therefore time the
 block's inputs with its own drivers. Outputs were characterized over loads
-up to 23 fF, or up to 92 fF for 29 of them (``bdict_ready`` and
+up to 23 fF, or up to 92 fF for 61 of them (``bdict_ready`` and
 ``result_valid`` among them), and each output carries that load as its
 ``max_capacitance``. The macros have typical views only, which every corner
 uses with the 10% derate of the constraints.
@@ -118,21 +120,22 @@ arrival, which the model does not carry.
 ======  =============  ===========
 corner  earliest (ps)  latest (ps)
 ======  =============  ===========
-SS      119            273
-TT      93             213
-FF      79             181
+SS      116            275
+TT      90             213
+FF      76             179
 ======  =============  ===========
 
 The figures are at 20 ps of slew on ``clk``. The mean arrival at the
 registers, from which the budgets count, is given in section Clock. The
 top's clock tree should reach ``clk`` so that the block's registers line up
 with its own. A tree that took the midpoint of the earliest and latest
-arrival as the block's insertion delay (196 ps at SS) would clock the
+arrival as the block's insertion delay (195 ps at SS) would clock the
 block's registers about 75 ps later than its own at SS, because the
 earliest sinks are the memory clock gates, which hang on early taps. The
-block closed hold at FF with +10.8 ps, so there is little room for a clock
-that reaches the block's registers later than the registers that drive its
-inputs.
+block's inputs closed hold at FF with +16.6 ps (``probe_data[121]`` into
+the configuration input's skid register), so there is little room for a
+clock that reaches the block's registers later than the registers that
+drive its inputs.
 
 ``make model-check`` compares every port of each model with flat timing of
 the routed block, on the final layout with the views' parasitics, at the
@@ -160,64 +163,40 @@ The allowance covers what is left where the bound is zero. At 0 ps of slew
 and 0.04 fF of load the tables are read at their first points, and
 ``make model-zero``, which ``make views`` runs after the model check,
 compares the model with flat timing there at every corner and fails on a
-difference over the allowance. On the Release 2.0 layout the largest such
-difference is 1.77 ps, at the hold arc of ``probe_data[3]`` at SS, and the
-allowance keeps 0.73 ps above it. With the flat side in the router's own
-timer, which also writes the models, it was 1.0 ps on Release 1.0 and
-0.62 ps on Release 2.0.
-
-Up to Release 2.0 the tolerance was a fixed 4 ps. At SS the bound and the
-zero-load difference added up to 3.81 ps on the Release 1.2 layout, 4.24 ps
-on the Release 1.4 layout and 4.02 ps on the Release 2.0 layout, so the
-fixed figure could fail a right model. Because the bound is read from the
-model's own tables, a bent table widens the tolerance of every arc. A model
-whose arcs are offset shows at zero load, where the bound adds nothing.
-
-On the Release 2.0 layout (commit a68b09f), with the flat side in
-OpenROAD, the check passed at every corner in both modes:
-
-=======  =======================  ========================  =========================  ==============
-corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
-=======  =======================  ========================  =========================  ==============
-SS       1.67                     3.40                      1.77                       5.90
-TT       0.92                     1.84                      0.92                       4.34
-FF       0.57                     1.37                      0.56                       3.87
-=======  =======================  ========================  =========================  ==============
+difference over the allowance. The largest such difference is 0.82 ps, at
+the setup arc of ``bdict_valid`` at SS, so the allowance keeps 1.68 ps
+above it. Because the bound is read from the model's own tables, a bent
+table widens the tolerance of every arc. A model whose arcs are offset
+shows at zero load, where the bound adds nothing.
 
 The check runs for both parts. The model is the same file for both, and
 the flat side differs only in its clock period, so the two parts give the
-same differences. On the Release 2.1 layout, which Release 2.2 keeps, it
-passes at every corner in both modes of both parts, and so does the
-zero-load run (Release 2.2's closing run, commit d03d1ef, whose final DEF
-equals Release 2.1's):
+same differences. It passes at every corner in both modes of both parts,
+and so does the zero-load run:
 
 =======  =======================  ========================  =========================  ==============
 corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
 =======  =======================  ========================  =========================  ==============
-SS       0.44                     2.83                      0.45                       5.33
-TT       0.39                     1.82                      0.42                       4.32
-FF       0.42                     1.35                      0.39                       3.85
+SS       0.80                     3.12                      0.82                       5.62
+TT       0.48                     2.04                      0.48                       4.54
+FF       0.42                     1.48                      0.43                       3.98
 =======  =======================  ========================  =========================  ==============
 
-Release 2.1's model failed at one arc. It asked ``rst_n`` for 9.42 ps more
-setup at SS than flat timing (7.16 ps at TT, 6.40 ps at FF), and in the
-zero-load run ``probe_valid`` for 4.73 ps more hold at SS. In both cases
-the model was the pessimistic side. The cause was one default of the
-router's timer, which writes the model. It times the inputs of a gate that
-carry one signal as switching together, where sign-off's timer takes them
-one at a time. ``rst_n`` reaches A1, A2 and A3 of the OA331x1 in front of
-``result_valid``, and the router added 8.8 ps for their joint fall. On
-``probe_valid``'s shortest path it made an AO32x1 4.6 ps faster for the
-same reason. The model's session now sets the router to time such inputs
-one at a time (the views hook, described with the tools), and every stage
-of both paths then agrees with sign-off's timer within 0.1 ps. The trace
-is in the runs record of Release 2.2.
+The largest differences at SS and TT are the setup of ``bdict_valid`` and
+at FF the setup of ``result_data[186]``, all with the model asking for
+more than flat timing.
+
+The model's session has the router time the inputs of a gate that carry
+one signal one at a time, as sign-off's timer does (the views hook,
+described with the tools). By default the router times them as switching
+together, and the model then asks for several ps more setup or hold than
+flat timing where one signal enters more than one input of a gate.
 
 ``make model-check-cases`` runs the check on edited copies of the SS model
 and requires it to fail with the messages that each case names. One case
 asks for the data at ``bdict_valid`` 25 ps earlier in its setup arc, which
-the check finds as a difference of -25.01 ps against its tolerance of
-5.90 ps. The other leaves out the hold arc of ``result_ready``.
+the check finds as a difference of -25.80 ps against its tolerance of
+5.62 ps. The other leaves out the hold arc of ``result_ready``.
 
 
 Integration test
@@ -240,66 +219,54 @@ The block's own slack at each port comes from flat timing of the routed
 block with its own constraints at the same corner and mode, in OpenROAD as
 in sign-off, with the slew and load that the wrapper gives the pin. The
 arrival or required time at every pin must agree with the wrapper's within
-6 ps, the model check's largest tolerance on the Release 2.0 layout (5.90 ps at SS)
-rounded up. The rest of the wrapper's slack is the part of the budget that
-the wrapper leaves unused. At an input this is the budget less the
-register's clock-to-output and the wire. At an output it is the budget less
-the register's setup or hold time and the wire, and also less the spread
-between the reference register's early and late arrival (37.8 ps at SS and
-23.2 ps at FF in the functional mode). The spread appears because sign-off
-counts an output budget from the reference register's arrival on the
-data's side, late for setup and early for hold, where the wrapper's
-register captures on the other side. The test also fails where a slack is
-negative.
+6 ps, the model check's largest tolerance (5.62 ps at SS) rounded up. The
+rest of the wrapper's slack is the part of the budget that the wrapper
+leaves unused. At an input this is the budget less the register's
+clock-to-output and the wire. At an output it is the budget less the
+register's setup or hold time and the wire, and also less the spread
+between the reference register's early and late arrival (37.3 ps at SS and
+22.4 ps at FF in the functional mode). The spread appears because sign-off
+counts an output budget from the reference register's arrival on the data's
+side, late for setup and early for hold, where the wrapper's register
+captures on the other side. The test also fails where a slack is negative.
 
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +466.2 at ``bdict_valid``                 +78.0 at ``bdict_ready``
-               (block +58.2, unused 408.2)               (block +104.4, unused -25.9)
-SS      shift  +9474.9 at ``bdict_valid``                +86.6 at ``bdict_ready``
-               (block +9066.9, unused 408.2)             (block +109.4, unused -22.3)
-FF      func   +682.3 at ``bdict_valid``                 +34.6 at ``result_data[283]``
-               (block +230.9, unused 451.6)              (block +37.4, unused -2.4)
-FF      shift  +9678.7 at ``scan_en``                    +38.7 at ``result_data[283]``
-               (block +5730.5, unused 3948.2)            (block +40.4, unused -1.3)
+SS      func   +464.1 at ``bdict_valid``                 +71.2 at ``result_valid``
+               (block +52.1, unused 412.7)               (block +96.3, unused -24.9)
+SS      shift  +9469.9 at ``bdict_valid``                +77.0 at ``result_valid``
+               (block +9057.9, unused 412.7)             (block +102.6, unused -25.5)
+FF      func   +682.8 at ``bdict_valid``                 +25.8 at ``scan_out[15]``
+               (block +228.9, unused 454.3)              (block +29.9, unused -3.8)
+FF      shift  +9671.5 at ``scan_en``                    +28.9 at ``scan_out[15]``
+               (block +5725.5, unused 3946.0)            (block +32.9, unused -3.7)
 ======  =====  ========================================  ========================================
 
-Every port agreed with flat timing within 0.85 ps at SS (the hold of
-``result_data[424]``) and 0.46 ps at FF. The 800 MHz part gives the same
-hold slacks and differences, and 250 ps more setup slack at every port in
-the functional mode (``bdict_valid`` +716.2 ps at SS and +932.3 ps at FF).
-In the shift mode the flat session took other registers as reference,
-which gives the wrapper a little more hold at the outputs. On Release
-2.1's views the test had failed at ``rst_n`` (setup for falling data 9.42 ps
-apart at SS and 6.40 ps at FF), from the model arc of the model check's
-section. On the Release 2.0 layout every port had agreed within 1.71 ps at
-SS and 0.56 ps at FF, and the block's own hold at ``result_data[193]``
-matched sign-off's output hold check there within 0.8 ps.
+Every port agrees with flat timing within 0.85 ps at SS (the hold of
+``result_count[2]``) and 0.46 ps at FF (the hold of ``scan_out[8]``). The
+800 MHz part gives the same hold slacks and differences, and 250 ps more
+setup slack at every port in the functional mode (``bdict_valid`` +714.1 ps
+at SS and +932.8 ps at FF). In the shift mode the flat session takes other
+registers as reference, which gives the wrapper a little more hold at the
+outputs.
 
-Until Release 2.0 the block's side ran in the router's timer, which reads
-the budgets' reference pin differently. It takes the reference register's
-arrival on the capture side, late for hold, and credits the clock tree
-that this register shares with the port's own register. At
-``result_data[193]`` at FF it took the late arrival of
-``u_lookup.u_rob.row[2].lane[2].stored_data[24]`` (191.9 ps) less a credit
-of 8.8 ps, where sign-off took the early arrival of its own reference
-register (169.4 ps), and so read +19.7 ps of block hold against sign-off's
-+31.8 ps. The credit depends on which register lies nearest the mean
-arrival, so the split between block and unused budget moved from release
-to release. The wrapper's own slack moved only with the reference
-register's late arrival, by 0.3 ps at most.
+The block's side runs in sign-off's timer and not in the router's, which
+writes the models, because the router reads the budgets' reference pin
+differently. It takes the reference register's arrival on the capture
+side, late for hold, and credits the clock tree that this register shares
+with the port's own register. That credit depends on which register lies
+nearest the mean arrival, so the split between block and unused budget
+would move from layout to layout.
 
 The minimum output delay of -30 ps in the budgets leaves 30 ps for the hold
 time of the chip's register, counted from the reference register's early
-arrival. ``result_data[283]`` kept +34.6 ps of hold at FF in the wrapper
-(Release 2.0: +31.8 ps at ``result_data[193]``, Release 1.4: +30.0 ps at
-``result_data[30]``, Release 1.1: +25.5 ps at ``result_data[86]``), where
-the register needs about 9 ps. With a minimum
-output delay of 0 ps, the first closing run of Release 1.1 had left
-+2.0 ps there. A chip register that needs more than about 40 ps of hold
-and wire delay at FF, or that is clocked later than the reference
-register's late arrival, needs hold buffers on those outputs.
+arrival. In the wrapper the least hold at FF is +25.8 ps, at
+``scan_out[15]``, and +28.2 ps among the result outputs (at
+``result_data[246]``), where the register needs about 9 ps. A chip register
+that needs more than about 35 ps of hold and wire delay at FF, or that is
+clocked later than the reference register's late arrival, needs hold
+buffers on those outputs.
 
 
 Clock
@@ -320,17 +287,17 @@ slew.
 ======  ========================  ==============
 corner  mean arrival (ps)         port skew (ps)
 ======  ========================  ==============
-SS      270.7                     15.6
-TT      206.9                     12.0
-FF      171.6                     10.3
+SS      270.4                     15.2
+TT      206.9                     11.5
+FF      172.1                     9.5
 ======  ========================  ==============
 
 The port skew is the largest distance from the mean of the arrival at any
-of the 1,178 registers on port paths, against a limit of 50 ps (5% of
+of the 1,176 registers on port paths, against a limit of 50 ps (5% of
 the 1,000 MHz grade's period). The largest at SS is the reorder buffer's row
 count, which has a late clock of its own. Over all registers the final
-layout's clock report gives 254.2 to 286.1 ps at SS and 156.8 to 184.2 ps
-at FF, and sign-off gives a clock slew of 31.3 ps at the registers at TT.
+layout's clock report gives 253.5 to 284.9 ps at SS and 161.3 to 180.5 ps
+at FF, and sign-off gives a clock slew of 29.7 ps at the registers at TT.
 
 The macros are not on the register tree. Each macro clock pin is driven
 by a clock gate of its own (``ICGx4_ASAP7_75t_SL``) beside it in the
@@ -342,9 +309,9 @@ least 25 ps ahead of every register that drives their inputs at FF, and
 places the tap beside that net's driver, so that the register tree keeps
 its balance. Clocking the macros early gives their inputs the hold time
 they need without a wall of hold buffers in the channels. In the final
-layout the macros lead those registers by 33.2 to 79.4 ps at FF and by
-47.6 to 121.0 ps at SS, the gates take 48 to 56 ps at SS, and the gates'
-clock pins are the block's earliest sinks (about 97 ps at SS for the
+layout the macros lead those registers by 27.5 to 78.6 ps at FF and by
+40.7 to 123.6 ps at SS, the gates take 49 to 54 ps at SS, and the gates'
+clock pins are the block's earliest sinks (about 92 ps at SS for the
 staging memories, whose taps hang on the root). The gates and taps are
 internal, and the chip sees only ``clk``.
 
@@ -361,9 +328,11 @@ reaches every register of the block by the third edge after it, and
 
 Reset sets every register and counter to its reset value, marks the map
 absent and ends a merge or BIST run. It leaves the memories alone, so the
-payload table survives a reset but the map must be merged again. The scan
-chains are not reset. The port behaviour in and after reset is given in the
-interface specification, section Reset.
+payload table survives a reset but the map must be merged again. A beat or
+packet that the block takes at the edge that first samples ``rst_n`` low is
+dropped with everything in flight. The scan chains are not reset. The port
+behaviour in and after reset is given in the interface specification,
+section Reset.
 
 
 Port budgets and pin sides
@@ -392,7 +361,7 @@ The minimum external delay is 0 ps on every input. Every output holds its
 value for at least 30 ps past the mean arrival (a minimum output delay of
 -30 ps), which covers the hold time of a chip register such as
 ``DFFHQNx1_ASAP7_75t_L``. Sign-off read the least output hold at
-``result_data[283]``, +35.4 ps at FF. In the shift mode the streams keep
+``result_data[251]``, +30.2 ps at FF. In the shift mode the streams keep
 their budgets, which bind nothing at 10 ns. ``rst_n`` and the scan ports
 keep the budgets of the 800 MHz part, 500 ps at speed and 4 ns in shift,
 in place of a share of the shorter period. These budgets are our own
@@ -414,34 +383,33 @@ signals.
 
 The chip must supply 0.7 V, the voltage of the typical libraries (the SS
 and FF models assume 0.63 and 0.77 V). Sign-off puts the 1,000 MHz grade's
-power at 108.9 mW in the workload run at TT, about 156 mA. Of this, 76.0 mW
+power at 108.5 mW in the workload run at TT, about 155 mA. Of this, 76.0 mW
 is the specification's fixed count for the macros, 17.1 mW the macros as
-their Liberty states them, and 15.7 mW the standard cells (4.38 mW of it
-the clock network), with 2.83 mW of leakage in all.
-The 800 MHz part's workload run at 1.25 ns gives 102.9 mW (76.0, 14.2 and
-12.6 mW in the same split), since only the switching share follows the
+their Liberty states them, and 15.3 mW the standard cells (4.13 mW of it
+the clock network), with 2.85 mW of leakage in all.
+The 800 MHz part's workload run at 1.25 ns gives 102.5 mW (76.0, 14.2 and
+12.3 mW in the same split), since only the switching share follows the
 clock.
 
 The workload is not the block's heaviest case. March C- enables every
 256x64 memory in nearly every cycle of the BIST and each 128x64 port in a
 quarter of them, so the memories' own power is about three times the
 workload's. Sign-off's power and drop checks give the figures below over
-the BIST alone, at TT in the mbist mode, on the Release 2.1 layout that
-Release 2.2 keeps (``make bist-power``, which runs
+the BIST alone, at TT in the mbist mode (``make bist-power``, which runs
 ``signoff/troyes_mje_1000_bist.toml`` into ``build/signoff/bist_1000`` and
 ``signoff/troyes_mje_800_bist.toml`` into ``build/signoff/bist_800``). The
 design plan, section Power recovery, gives the run and its window. Chip
-integration should size the supply for the BIST figure, 138.7 mW or about
-198 mA for the grade and 126.7 mW or about 181 mA for the part.
+integration should size the supply for the BIST figure, 138.4 mW or about
+198 mA for the grade and 126.5 mW or about 181 mA for the part.
 
 =========================  ====================  ====================
 BIST at TT                 1,000 MHz grade       800 MHz part
 =========================  ====================  ====================
-power (mW)                 138.7                 126.7
+power (mW)                 138.4                 126.5
 memories, fixed count      76.0                  76.0
 memories, their Liberty    51.2                  41.5
-standard cells             11.5                  9.3
-drop on ``VDD``            0.93%, 6.49 mV        0.85%, 5.96 mV
+standard cells             11.2                  9.0
+drop on ``VDD``            0.94%, 6.58 mV        0.85%, 5.96 mV
 drop on ``VSS``            0.90%, 6.28 mV        0.84%, 5.85 mV
 =========================  ====================  ====================
 
@@ -455,18 +423,16 @@ net along the chord that it covers.
 =======  ===============  ==================================================
 net      static drop      worst place
 =======  ===============  ==================================================
-``VDD``  0.84%, 5.90 mV   clock buffer ``clkbuf_leaf_75_clk``, band, west
+``VDD``  0.88%, 6.14 mV   clock buffer ``clkbuf_leaf_78_clk``, band, west
 ``VSS``  0.74%, 5.18 mV   ``u_merge.staging_build[0]`` macro, north-west
 =======  ===============  ==================================================
 
-The limit is 3% of 0.7 V, or 21 mV, on each net. Release 2.0, whose
-memories drew their clock power on every edge, dropped 1.34% and 1.58%,
-more than BIST does now. The drop rests on the assumed array, on the
-workload run's activity and on the macros' power, which is an estimate. The phase of the real array against the block is not
-known, and on the Release 1.0 layout a shift of half a pitch in x, y or
-both gave 1.14% to 2.54%. A
-chip whose bumps differ from this array, or that puts signal bumps over
-the block, must analyse the drop again. No dynamic drop was analysed.
+The limit is 3% of 0.7 V, or 21 mV, on each net. The drop rests on the
+assumed array, on the workload run's activity and on the macros' power,
+which is an estimate. The phase of the real array against the block is not
+known, and a shift of the array moves the drop. A chip whose bumps differ
+from this array, or that puts signal bumps over the block, must analyse the
+drop again. No dynamic drop was analysed.
 
 
 Scan
@@ -508,11 +474,9 @@ dump as well as from a register read. For example, the line
 payload bank 0 reports in bit 8 and that its fail flag is flop 801 of
 chain 3.
 
-The chains were stitched afresh for Release 2.1, and both parts use its
-map. The test program of each release must follow the map committed with
-it. Release 1.5's is
-``views/troyes_mje_eco2.scan_chains.map`` at commit afd0208, and Release
-1.3's is ``views/troyes_mje_eco1.scan_chains.map`` at commit 324a44a.
+The chains were stitched afresh for the new layout, so the map is new, and
+both parts use it. A die of an earlier release must be tested with the map
+committed at that release's commit, which the release notes give.
 
 
 
@@ -528,7 +492,7 @@ run took 2,566 cycles from the start packet to done in the testbench, about
 2.6 us. It leaves every memory at zero and the map absent, so the payload
 table must be loaded and the map merged again before the next job. The BIST
 mode was signed off with the functional mode, both closing setup at SS with
-+67.3 ps at 1.0 ns and +317.3 ps at 1.25 ns. Each memory's clock gate opens
++44.8 ps at 1.0 ns and +294.8 ps at 1.25 ns. Each memory's clock gate opens
 in exactly the cycles in which March C- uses it.
 
 
@@ -591,11 +555,7 @@ word. It is a die of its own, 305.802 x 171.72 um, signed off as
 ``troyes_mje_8k_1000`` at 1.0 ns and as ``troyes_mje_8k_800`` at 1.25 ns.
 ``make PART=troyes_mje_8k views`` writes its views from its own final
 layout into ``build/8k/views`` and runs every check of section Checks on
-them. The detailed figures below come from the layout of commit 0560406,
-whose floorplan, placement and clock tree the closing layout of commit
-14f4d7a keeps, and which repairs hold to 15 ps instead of 16 ps. The views
-of the closing layout pass every check as well (section Views of the
-closing layout).
+them.
 
 For the chip the derivative is the released block in a larger outline.
 The ports have the same names, widths and directions, and the constraints
@@ -634,18 +594,15 @@ south edges as on the released die. The table gives what differs.
    * - payload writes
      - back to back
      - one pair every two cycles
-   * - ``REVISION`` (0x12)
-     - 0x0000_0201
-     - 0x0000_0300
    * - ``BUILD_CAPACITY`` (0x13)
      - refused with ``BAD_PACKET``
      - 0x0000_2000
    * - workload power, grade at TT
-     - 108.9 mW
+     - 108.5 mW
      - 131.3 mW
    * - static drop, workload
-     - 0.84% ``VDD``, 0.74% ``VSS``
-     - 1.37% ``VDD``, 0.83% ``VSS``
+     - 0.88% ``VDD``, 0.74% ``VSS``
+     - 1.37% ``VDD``, 0.76% ``VSS``
    * - scan flops
      - 12,937
      - 13,071
@@ -686,16 +643,16 @@ like the other macros.
 Pins
 ~~~~
 
-The derivative's pins are not at the released positions. Its floorplan
-places them from the pin ranges of its layout settings, about the middle
-of the taller west edge, and ``views/troyes_mje_8k.pins`` records where
-they came out. The list is written from the final DEF by ``make
-PART=troyes_mje_8k pins-reference DEF=build/8k/flow/final.def``, and the pin
-check of ``make PART=troyes_mje_8k checks`` holds every later layout of the
-derivative to it, pin by pin and strap by strap. The floorplan does not
-read the list, so a change of the pin ranges shows up as a failed pin
-check and not as a silent move. The positions below are in um from the
-south die edge.
+The derivative's pins are not at the released positions. They sit about
+the middle of the taller west edge, where the pin placer put them on the
+derivative's first closing layout (commit 14f4d7a), and
+``views/troyes_mje_8k.pins`` records them. The list was written from that
+layout's final DEF by ``make PART=troyes_mje_8k pins-reference``. The
+floorplan places every signal pin from the list, as the released die's
+floorplan does from its own, and the pin check of ``make
+PART=troyes_mje_8k checks`` holds the final layout to it, pin by pin and
+strap by strap. The new layout keeps every pin of the list. The positions
+below are in um from the south die edge.
 
 ==================  =====  ==================  =====
 ports               edge   position (um)       pins
@@ -714,7 +671,9 @@ Registers and payload loading
 
 A host that serves both dies tells them apart by reading ``BUILD_CAPACITY``
 at 0x13, which answers 0x0000_2000 on the derivative and is refused with
-``BAD_PACKET`` on the released parts. ``BUILD_SIZE`` takes 0 to 8,192.
+``BAD_PACKET`` on the released parts. ``REVISION`` reads 0x0000_0300 on
+every part, so it does not tell the dies apart. ``BUILD_SIZE`` takes 0 to
+8,192.
 
 The payload banks have no write mask, so every ``PAYLOAD_WRITE`` is a
 read-modify-write of one word. ``probe_ready`` is low in the cycle after
@@ -730,38 +689,51 @@ Power
 
 The eight 256x128 banks raise the macros' fixed count from 76 to 100 mW.
 Sign-off puts the grade's workload power at 131.3 mW at TT, about 188 mA
-at 0.7 V. The static drop on the same assumed 40 um bump array, centred on
-the larger die (17 ``VDD`` and 22 ``VSS`` bumps over it), is 1.37% on
-``VDD`` (about 9.6 mV) and 0.83% on ``VSS`` (about 5.8 mV), against the
-same 3% limit.
-The worst places are a build staging memory in the north-west on ``VDD``
-and a clock leaf in the band on ``VSS``. The power and drop during BIST,
-which sizes the supply on the released die, are given in the design plan,
-section Derivative with 8,192 build codes.
+at 0.7 V, and the 800 MHz part's at 125.6 mW. The static drop on the same
+assumed 40 um bump array, centred on the larger die (17 ``VDD`` and 22
+``VSS`` bumps over it), is 1.37% on ``VDD`` (about 9.6 mV) and 0.76% on
+``VSS`` (about 5.3 mV), against the same 3% limit. On both nets the worst
+place is the build staging memory in the north-west corner
+(``u_core.u_merge.staging_build[0]``).
+
+As on the released die, the BIST is the heaviest case and sizes the
+supply, at 164.3 mW or about 235 mA for the grade and 152.0 mW or about
+217 mA for the part. ``make PART=troyes_mje_8k bist-power`` gives:
+
+=========================  ====================  ====================
+BIST at TT                 1,000 MHz grade       800 MHz part
+=========================  ====================  ====================
+power (mW)                 164.3                 152.0
+memories, fixed count      100.0                 100.0
+memories, their Liberty    51.4                  41.6
+standard cells             12.9                  10.4
+drop on ``VDD``            1.45%, 10.17 mV       1.36%, 9.49 mV
+drop on ``VSS``            0.78%, 5.46 mV        0.73%, 5.11 mV
+=========================  ====================  ====================
 
 Timing models and clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock reaches 13,071 registers. The models give the earliest and
 latest arrival at a clock sink on ``clk`` at 20 ps of slew, each later than
-on the released die (119 to 273 ps at SS):
+on the released die (116 to 275 ps at SS):
 
 ======  =============  ===========
 corner  earliest (ps)  latest (ps)
 ======  =============  ===========
-SS      126            314
-TT      100            245
-FF      85             206
+SS      241            355
+TT      189            277
+FF      160            233
 ======  =============  ===========
 
 The mean arrival at the registers, from which the budgets count, is
-290.5 ps at SS, 227.3 ps at TT and 192.4 ps at FF, read the same way (20 ps
-of slew on ``clk`` and no driver). The released die gives 250.8, 194.9 and
-163.8 ps read so, which puts the derivative's registers about 40 ps later
+327.8 ps at SS, 256.5 ps at TT and 216.7 ps at FF, read the same way (20 ps
+of slew on ``clk`` and no driver). The released die gives 251.0, 194.9 and
+163.6 ps read so, which puts the derivative's registers about 77 ps later
 at SS. The chip's tree must allow for that when it balances its own
-registers against the block. Sign-off of the closing layout (commit
-14f4d7a) closed setup at SS with +51.0 ps in the grade and hold at FF with
-+15.7 ps.
+registers against the block. Sign-off closed setup at SS with +26.8 ps in
+the grade and hold at FF with +15.3 ps, the latter at an input
+(``probe_data[106]`` into the configuration input's skid register).
 
 The model check and the zero-load run pass at every corner in both modes
 of both parts. As on the released die, both parts give the same
@@ -770,56 +742,45 @@ differences:
 =======  =======================  ========================  =========================  ==============
 corner   largest difference (ps)  interpolation bound (ps)  zero-load difference (ps)  tolerance (ps)
 =======  =======================  ========================  =========================  ==============
-SS       0.93                     2.72                      0.90                       5.22
-TT       0.73                     1.81                      0.72                       4.31
-FF       0.98                     1.33                      0.96                       3.83
+SS       1.04                     3.76                      1.09                       6.26
+TT       0.81                     2.21                      0.80                       4.71
+FF       0.68                     1.35                      0.68                       3.85
 =======  =======================  ========================  =========================  ==============
 
-At SS and TT the largest differences are output setups
-(``result_data[134]`` and ``result_valid``), where the model is the
-pessimistic side. At FF the model gives ``result_ready`` 0.98 ps less hold
-for rising data than flat timing does, the only arc among them on the
-optimistic side, well within the tolerance.
+At every corner the largest difference is an output's setup
+(``result_valid`` at SS, ``result_data[407]`` at TT and
+``result_data[470]`` at FF), where the model is the pessimistic side.
 
 The integration test passes at SS and FF in both modes of both parts, and
-every port agrees with flat timing within 0.92 ps at SS (the setup of
-``scan_out[5]``) and 0.98 ps at FF (the hold of ``result_ready``). The
-grade's worst slacks are these:
+every port agrees with flat timing within 1.04 ps at SS (the setup of
+``result_valid``) and 0.71 ps at FF (the setup of ``probe_data[5]``). The
+test keeps its tolerance of 6 ps, although the model check allows 6.26 ps
+at SS on this die. The grade's worst slacks are these:
 
 ======  =====  ========================================  ========================================
 corner  mode   worst setup slack (ps)                    worst hold slack (ps)
 ======  =====  ========================================  ========================================
-SS      func   +452.9 at ``pdict_last``                  +67.1 at ``result_data[185]``
-               (block +45.1, unused 407.8)               (block +95.1, unused -27.6)
-SS      shift  +9454.5 at ``pdict_last``                 +68.6 at ``result_data[185]``
-               (block +9046.7, unused 407.8)             (block +95.3, unused -26.2)
-FF      func   +674.2 at ``pdict_last``                  +27.6 at ``result_data[111]``
-               (block +222.9, unused 451.4)              (block +34.9, unused -7.1)
-FF      shift  +9657.5 at ``scan_en``                    +27.8 at ``result_data[111]``
-               (block +5716.8, unused 3940.6)            (block +34.4, unused -6.3)
+SS      func   +415.2 at ``probe_data[9]``               +70.0 at ``scan_out[12]``
+               (block +122.9, unused 292.4)              (block +100.8, unused -30.4)
+SS      shift  +9414.2 at ``probe_data[9]``              +69.0 at ``scan_out[12]``
+               (block +9121.9, unused 292.4)             (block +100.3, unused -31.0)
+FF      func   +640.6 at ``probe_data[9]``               +24.2 at ``scan_out[12]``
+               (block +205.5, unused 435.1)              (block +33.0, unused -8.7)
+FF      shift  +9639.3 at ``probe_data[9]``              +22.9 at ``scan_out[12]``
+               (block +9204.2, unused 435.1)             (block +31.0, unused -8.0)
 ======  =====  ========================================  ========================================
 
 The 800 MHz part gives the same hold slacks and 250 ps more setup slack in
-the functional mode (``pdict_last`` +702.9 ps at SS and +924.2 ps at FF).
-The least output hold in the wrapper is +27.6 ps at FF, at
-``result_data[111]``, where the released die keeps +34.6 ps. A chip
+the functional mode (``probe_data[9]`` +665.2 ps at SS and +890.6 ps at
+FF). The least output hold in the wrapper at FF is +24.2 ps in the
+functional mode and +22.9 ps in the shift mode, both at ``scan_out[12]``,
+where the released die keeps +25.8 and +28.9 ps (``scan_out[15]``). The
+result outputs keep +42.4 ps or more in the functional mode
+(``result_data[235]``), against +28.2 ps on the released die. A chip
 register that is clocked later than the reference register, or that needs
-more hold than ``DFFHQNx1_ASAP7_75t_L`` behind 20 um of wire, has 7 ps less
-room on the derivative's result outputs.
-
-Views of the closing layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make PART=troyes_mje_8k views`` on the build of the closing run (commit
-14f4d7a) wrote the views and passed every check for both parts. The
-largest difference between the models and flat timing is now the setup of
-``result_ready``, where the model is on the optimistic side by 2.25 ps at
-SS, 1.48 ps at TT and 1.98 ps at FF, within the tolerances of 5.22, 4.32
-and 3.84 ps. The zero-load run reads 2.24, 1.50 and 2.00 ps there, against
-its 2.50 ps. The integration test agrees with flat timing within 2.26 ps
-at SS and 1.99 ps at FF. Its least output hold is +28.3 ps at FF
-(``result_data[316]``), and its worst setup in the grade +456.9 ps at SS
-(``bdict_last``) and +676.7 ps at FF (``pdict_last``).
+more hold than ``DFFHQNx1_ASAP7_75t_L`` behind 20 um of wire, therefore has
+up to 6 ps less room on the derivative's scan outputs and more on its
+result outputs.
 
 Scan and memory test
 ~~~~~~~~~~~~~~~~~~~~
