@@ -338,8 +338,13 @@ timing-classes:
 	@tail -1 $(CLASS_RUN)/classes.log
 
 # Reference and cycle models
+# The tests run under the first Python on the list that has pytest: the
+# python3 found first in PATH need not be the system's, which apt serves.
+PYTEST_CANDIDATES ?= python3 /usr/bin/python3
+PYTEST_PYTHON ?= $(firstword $(foreach python,$(PYTEST_CANDIDATES),$(if $(shell $(python) -m pytest --version > /dev/null 2>&1 && echo yes),$(python))))
 model-test:
-	python3 -m pytest -q model
+	@test -n "$(PYTEST_PYTHON)" || { echo "model-test: none of $(PYTEST_CANDIDATES) has pytest"; exit 1; }
+	$(PYTEST_PYTHON) -m pytest -q model
 
 # Murphi models of the lookup ordering, outside CI
 model:
