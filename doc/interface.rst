@@ -608,16 +608,35 @@ waits in the input register, one more item is taken into a register behind
 it, and ``probe_ready`` falls only when both are full.
 
 With ``result_ready`` held high, and no two codes on one memory bank within
-any beat in flight, the last result of a probe beat taken at edge 0 is
-transferred at edge 8 or earlier, whether the beats come singly or back to
-back. The block's requirement allows 11. A packet ahead of the beat that
-still waits at the barrier delays it, as if the beat had been held at the
-port until the packet acted. Its last result is then transferred at most 8
-edges after the last result or answer of the items ahead of it, or 9 on
-the derivative behind a ``PAYLOAD_WRITE``, whose decoder idles for one
-cycle after one. For example, with beat A taken at edge 0, a ``REG_READ``
-at edge 1 and beat B at edge 3, A's result is transferred at edge 8, the
-answer at edge 10 and B's result at edge 17.
+any beat in flight, probe items leave the input register in order, each by
+its due edge. The last result of a beat is transferred at most 7 edges after
+its due edge, and the answer to a ``REG_READ`` at most 2 after. An item's
+due edge is the latest of:
+
+- the edge after its own transfer;
+- the due edge of the item ahead plus 1, or plus 2 when that item is a
+  ``REG_READ``, whose answer the next item waits for, or, on the
+  derivative, a ``PAYLOAD_WRITE``, after which the decoder idles for one
+  cycle;
+- for a packet, which waits at the barrier, the last result of every beat
+  ahead, taking a beat that gives no result at its due edge plus 7.
+
+Every term comes from the ports: the transfers, the opcodes and the
+results. Where nothing ahead holds it back, a beat taken at edge 0 is due at
+edge 1, so its last result is transferred at edge 8 or earlier, whether the
+beats come singly or back to back. The block's requirement allows 11. For
+example, with beat A taken at edge 0, a ``REG_READ`` at edge 1 and beat B at
+edge 3, the due edges are 1, 8 and 10, and A's result, the answer and B's
+result are transferred at edges 8, 10 and 17. With three ``REG_WRITE``
+packets offered back to back from edge 1 in place of the read, and B behind
+them, B is due at edge 11 and its result is transferred at edge 18, 10 edges
+after A's.
+
+A beat that waits for a merge (see Probe stream) holds the input register
+until the merge is done. The item taken into the register behind it waits
+with it and leaves in order after it, and later items are held at the port.
+The waiting beat counts as due at the edge before the first transfer that
+follows the item behind it, and the items behind it are due as above.
 
 The block sustains at least 6 codes a cycle on uniformly spread codes:
 every code equally likely over the rebased probe range, a map in which
